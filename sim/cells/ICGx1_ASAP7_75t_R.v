@@ -1,0 +1,22 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_R.v : clock gate model for own simulation runs
+// ============================================================================
+
+module ICGx1_ASAP7_75t_R (
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE,
+    output wire GCLK
+);
+
+    reg enable_latch;
+
+    // Transparent while the clock is low
+    always @(CLK or ENA or SE) begin
+        if (!CLK)
+            enable_latch = ENA | SE;
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule

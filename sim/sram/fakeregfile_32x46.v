@@ -1,0 +1,31 @@
+// ============================================================================
+// fakeregfile_32x46.v : behavioural model of the fakeregfile_32x46 macro, LEF ports
+// ============================================================================
+
+module fakeregfile_32x46 (
+    input  wire         wclk,
+    input  wire         wen_in,
+    input  wire [4:0] waddr_in,
+    input  wire [45:0] wdata_in,
+    input  wire [45:0] wmask_in,
+    input  wire         rclk,
+    input  wire         ren_in,
+    input  wire [4:0] raddr_in,
+    output reg  [45:0] rdata_out
+);
+
+    reg [45:0] mem [0:31];
+
+    // Write under the bit mask
+    always @(posedge wclk) begin
+        if (wen_in)
+            mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+
+    // Registered read, old data on a same-address write
+    always @(posedge rclk) begin
+        if (ren_in)
+            rdata_out <= mem[raddr_in];
+    end
+
+endmodule
