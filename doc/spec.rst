@@ -194,7 +194,8 @@ Code  Name                Meaning and forwarding
                           Forwarded unchanged, no lookup
 5     ``MALFORMED``       Bad version, IHL below 5, VXLAN I flag clear,
                           GRE version or R flag, or a frame that ends
-                          before the tunnel header does. Forwarded unchanged
+                          at or before the end of the tunnel header.
+                          Forwarded unchanged
 6     ``LONG_HEADER``     Tunnel header ends beyond byte 128. Forwarded
                           unchanged, no lookup
 7     ``FRAGMENT``        Outer IPv4 MF set or offset nonzero, or an outer
@@ -428,3 +429,78 @@ write-only.
 0x40             VXLAN UDP port [15:0], reset 4789
 0x41             Geneve UDP port [15:0], reset 6081
 ===============  ============================================================
+
+10. Unit interfaces
+===================
+
+10.1 Lane result
+----------------
+
+``pipe_dispatch`` starts a lane with ``start``, the first 128 bytes of the
+packet on ``hdr_data[1023:0]`` (byte ``i`` in bits ``8i+7`` to ``8i``),
+``hdr_len[7:0]`` (the frame length, at most 128) and ``hdr_more`` (the frame is
+longer than 128 bytes). A lane takes a start only while its ``ready`` is high.
+It drops ``ready`` for ceil(``hdr_len`` / 16) cycles. Every lane gives its
+result with a one-cycle ``res_valid`` a fixed number of cycles after the start,
+so results leave the lanes in packet order. The result fields are listed below.
+
+==========================  ==================================================
+Field                       Meaning
+==========================  ==================================================
+``res_code[3:0]``           0 ``BYPASS``, 1 complete tunnel header (a lookup
+                            candidate), 5 ``MALFORMED``, 6 ``LONG_HEADER``,
+                            7 ``FRAGMENT``
+``res_tunnel_type[2:0]``    As in the key, 0 when no tunnel was found
+``res_vni[31:0]``           VNI or GRE key field of the key
+``res_outer_src[127:0]``    Outer source address, as in the key
+``res_outer_dst[127:0]``    Outer destination address, same layout
+``res_outer_ipv6``          Outer header is IPv6
+``res_strip_mode[1:0]``     0 none, 1 inner Ethernet, 2 inner IP
+``res_strip_start[6:0]``    First byte removed: 0 for mode 1, the L2 length
+                            for mode 2
+``res_strip_len[7:0]``      Bytes removed, at most 128
+``res_ethertype[15:0]``     EtherType written at ``res_strip_start`` - 2 in
+                            mode 2
+``res_outer_ip_check[1:0]`` Final outer IP status (section 5.4)
+``res_inner_ip_check[1:0]`` Final inner IP status
+``res_outer_l4_mode[1:0]``  0 ``NONE``, 1 to be checked, 3 ``NOT_CHECKED``
+``res_outer_l4_prefix``     [15:0] sum of the bytes before the L4 header
+``res_outer_l4_pseudo``     [15:0] sum of the pseudo-header, 0 for GRE
+``res_outer_ip_end``        [15:0] offset of the first byte after the IP
+                            packet
+``res_inner_l4_*``          The same four fields for the inner L4 check
+==========================  ==================================================
+
+All sums are 16-bit one's-complement sums of big-endian words aligned to byte 0
+of the packet (word ``j`` is bytes ``2j`` and ``2j+1``). An L4 header always
+starts at an even offset. The pipe completes an L4 check as the sum of the
+whole frame, less the prefix, less the bytes from the IP end to the end of the
+frame, plus the pseudo-header. The check is ``GOOD`` when that sum is 0xFFFF or
+0x0000, and ``BAD`` otherwise or when the frame ends before the IP end.
+
+10.2 Strip input
+----------------
+
+``pipe_strip`` takes the packet as buffered, on ``in_valid``, ``in_ready``,
+``in_data[511:0]``, ``in_keep[63:0]``, ``in_last`` and ``in_user[47:0]``, with
+``in_strip_mode``, ``in_strip_start``, ``in_strip_len`` and ``in_ethertype``
+(section 10.1) held for every beat of the packet. It removes the segment,
+rewrites the EtherType in mode 2, and gives the realigned packet on ``out_*``
+to ``pipe_egress``. ``out_user`` is ``in_user`` of the input beat that
+completes the output beat, so the last output beat carries the last input
+beat's checks.
+
+10.3 Insert engine and table
+----------------------------
+
+``tbl_insert`` asks for a bank cycle with ``ins_req`` held until
+``ins_grant``. The request names ``ins_half``, ``ins_rows[31:0]`` (the row of
+each way, as in the hash), and for a write ``ins_write``, ``ins_way[1:0]`` and
+``ins_wdata[255:0]`` (an encoded entry). A read returns the four ways' entries
+on ``ins_rsp_data[1023:0]`` (way ``w`` in bits ``256w+255`` to ``256w``) with
+``ins_rsp_valid``, a fixed number of cycles after the grant. The arbiter grants
+at most one bank cycle in any 16 cycles, and during it no lookup uses that
+half. ``tbl_stash`` shows its four entries (``stash_valid[3:0]``,
+``stash_key[663:0]``, ``stash_action[127:0]``) and is written with
+``stash_wr_en``, ``stash_wr_index[1:0]``, ``stash_wr_valid``,
+``stash_wr_key[165:0]`` and ``stash_wr_action[31:0]``.

@@ -27,7 +27,27 @@ module tbl_hash (
         end
     endfunction
 
-    assign hash[31:0] = crc32c_key(key);
-    assign hash[32]   = ^key;
+    // The CRC is linear, so each hash bit is the parity of the key under a
+    // constant mask. Written as masks, synthesis builds balanced XOR trees
+    // instead of the serial chain of the loop.
+    wire [165:0] mask [0:31];
+
+    genvar bit_index;
+    genvar key_index;
+
+    generate
+        for (key_index = 0; key_index < 166; key_index = key_index + 1) begin : g_column
+            localparam [31:0] COLUMN = crc32c_key({165'd0, 1'b1} << key_index);
+            for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : g_bit
+                assign mask[bit_index][key_index] = COLUMN[bit_index];
+            end
+        end
+
+        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : g_hash
+            assign hash[bit_index] = ^(key & mask[bit_index]);
+        end
+    endgenerate
+
+    assign hash[32] = ^key;
 
 endmodule
