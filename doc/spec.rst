@@ -30,7 +30,11 @@ Level         Instances                   Macros
 2. Clocks, resets and modes
 ===========================
 
-The design has two clocks and two resets, listed below.
+2.1 Clocks
+----------
+
+The design has two clocks, listed below. Both must run while either reset is
+asserted.
 
 ===============  ==========================================================
 Name             Description
@@ -38,6 +42,16 @@ Name             Description
 ``core_clk``     678 ps in ``func`` and ``mbist``, 10 ns in ``shift``
 ``reg_clk``      5 ns in ``func`` and ``mbist``, 10 ns in ``shift``,
                  asynchronous to ``core_clk``
+===============  ==========================================================
+
+2.2 Resets
+----------
+
+The design has two resets, listed below.
+
+===============  ==========================================================
+Name             Description
+===============  ==========================================================
 ``core_rst_n``   Active low. Asserted asynchronously, released through a
                  synchronizer on ``core_clk``
 ``reg_rst_n``    Active low. Asserted asynchronously, released through a
@@ -46,7 +60,87 @@ Name             Description
 
 Behind the reset synchronizers every register is reset synchronously, because
 no ASAP7 scan flip-flop has an asynchronous reset. Each reset is also carried
-into the other clock domain through a synchronizer.
+into the other clock domain through a two-stage synchronizer, so the other
+domain sees it two or three of its own cycles late.
+
+The effect of each reset is given below. Either reset may be asserted alone,
+in any cycle, or together with the other.
+
+====================  =========================================================
+Reset                 Effect
+====================  =========================================================
+``core_rst_n`` alone  Clears the pipes, the table logic, the stash, the pipe
+                      configuration, the counters and every register of section
+                      9.2. A running command is abandoned and its outcome is
+                      lost. After the release the table is cleared (section 8),
+                      and ``rxN_tready`` stays low until that has finished. The
+                      ``reg_clk`` side of the register port is not reset, and a
+                      register access in progress completes after the reset as
+                      section 9.6 describes
+``reg_rst_n`` alone   Clears the ``reg_clk`` side of the register port, and the
+                      ``core_clk`` side's handshake once it sees the reset. The
+                      streams, the table, the registers and a running command
+                      are not affected. An access that the core had already
+                      taken is still carried out (section 9.6)
+Both                  Both of the above. The register port starts idle
+====================  =========================================================
+
+No port accepts a transfer while the logic behind it is in reset. The
+ports behave as below during and after each reset.
+
+==============================  ====================================================
+Port                            Behaviour
+==============================  ====================================================
+``rxN_tready``                  Low from the first ``core_clk`` edge of a core reset
+                                until the pipe has held four credits after the table
+                                clear, at most 300 ``core_clk`` cycles after
+                                ``core_rst_n`` is released
+``txN_tvalid``                  Low from the first ``core_clk`` edge of a core
+                                reset. A packet being sent is cut off without
+                                ``txN_tlast``
+``reg_ack``                     Low from the first ``reg_clk`` edge of a register
+                                reset. During a core reset it rises for no access,
+                                and one already high falls and stays low until
+                                ``reg_req`` falls (section 9.6)
+``reg_rdata``                   0 after a register reset. Kept through a core reset
+``mbist_done``, ``mbist_fail``  Low during a core reset
+==============================  ====================================================
+
+A transfer offered in the first cycle after a reset is released waits, and is
+taken as soon as the logic behind the port leaves reset. ``reg_req`` raised in
+the first ``reg_clk`` cycle after ``reg_rst_n`` rises is taken when the
+``reg_clk`` side's synchronizer releases, two cycles later.
+
+2.3 Reset length
+----------------
+
+A reset must last until the other clock domain has seen it and acted on it, and
+until the requester has dropped ``reg_req``. The slower clock, ``reg_clk``,
+sets the length. The steps below are counted in ``reg_clk`` cycles.
+
+======  ============================================================
+Cycles  Step
+======  ============================================================
+1       The pin changes between edges, so the first edge can come a
+        cycle later
+2       The other domain's two-stage synchronizer passes it on
+1       The ``reg_clk`` side withdraws a request, clears its
+        acknowledge synchronizer and drops ``reg_ack``
+4       Needed
+======  ============================================================
+
+The ``core_clk`` side needs the same four steps in its own cycles (2.7 ns),
+and the core reset reaches every pipe register within five ``core_clk`` cycles
+(3.4 ns), both well inside one ``reg_clk`` cycle. A requester that drops
+``reg_req`` from a register on the second ``reg_clk`` edge after it sees
+``reg_rst_n`` finishes within three cycles, in parallel with the steps above.
+
+Each reset must therefore be asserted for at least 8 ``reg_clk`` cycles
+(40 ns), twice the four needed, alone or together with the other. In shift mode
+the tester holds both resets released.
+
+2.4 Modes
+---------
 
 The modes below are set by static test inputs. ``test_mode``, ``scan_en`` and
 ``mbist_en`` are never registered.
@@ -108,6 +202,31 @@ Streams follow AXI4-Stream. A beat moves when ``tvalid`` and ``tready`` are
 both high. ``tkeep`` is contiguous from byte 0, and all ones on every beat but
 the last. Byte 0 of a packet is ``tdata[7:0]`` of its first beat.
 
+3.1 Port timing
+---------------
+
+The top's port budgets are given below. They count from the mean clock arrival
+at the registers, every minimum delay is 0, and every port is driven by
+``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
+
+==========================  =====  =========  ===========
+Ports                       Dir    Clock      Budget (ps)
+==========================  =====  =========  ===========
+``rxN`` stream inputs       in     core_clk   305
+``rxN_tready``              out    core_clk   305
+``txN`` stream outputs      out    core_clk   270
+``txN_tready``              in     core_clk   270
+Register port inputs        in     reg_clk    2,500
+Register port outputs       out    reg_clk    2,500
+==========================  =====  =========  ===========
+
+Stream inputs and outputs are ``tdata``, ``tkeep``, ``tlast``, ``tuser`` and
+``tvalid``. Register port inputs are ``reg_req``, ``reg_write``, ``reg_addr``
+and ``reg_wdata``, and its outputs ``reg_ack`` and ``reg_rdata``.
+
+The streams pass the top through port buffers only, so the pipe's ingress and
+egress registers are the only registers between a die pin and the pipe.
+
 4. Pipe ports
 =============
 
@@ -154,6 +273,34 @@ Port                          Dir    Description
 Lookup, configuration and event ports are registered on both sides of the
 boundary. Stream ports are registered once, inside the pipe, by register
 slices with a two-entry skid buffer.
+
+4.1 Port budgets
+----------------
+
+A stream budget of the pipe is the top's budget (section 3.1) plus what lies
+between the die pin and the pipe's pin: the top's port buffer, the channel wire,
+and an allowance for the difference between the clock arrival at the pipe's
+port registers and the top's mean. The buffer delay is that of
+``BUFx4_ASAP7_75t_R`` at SS driving 2.5 fF, read from its Liberty table (42 ps,
+taken as 45). The channel wire is at most 16 um on M4 (2 ps). The clock
+allowance is 10 ps. Ports registered on both sides get half the period each.
+Minimum delays are 0. The first numbers, rounded up to 5 ps, are given below.
+
+===================================  =====  =========  ======  =========
+Ports                                Dir    Top (ps)   Added   Pipe (ps)
+===================================  =====  =========  ======  =========
+``rx_*``                             in     305        57      365
+``rx_tready``                        out    305        57      365
+``tx_*``                             out    270        57      330
+``tx_tready``                        in     270        57      330
+Lookup, configuration, events, BIST  both   --         --      339
+===================================  =====  =========  ======  =========
+
+The pipe then keeps 293 ps (678 - 20 - 365) from an ``rx`` pin to its ingress
+register, and 328 ps from its egress register to a ``tx`` pin, enough for its
+own port buffer and the register's setup or clock-to-output delay. The numbers
+are checked against the placed top, and the buffer delay is replaced by the
+top's measured one.
 
 5. Packet processing
 ====================
@@ -250,6 +397,38 @@ eight bytes of the L4 header lie within bytes 0 to 127. Otherwise the status is
 ``NOT_CHECKED``, and the packet is still decapsulated on a hit. The L4 check of
 any fragment, outer or inner, is ``NOT_CHECKED``.
 
+5.6 Fragments
+-------------
+
+A fragment's L4 sum cannot be checked, because its L4 header and payload are
+spread over several packets, and an outer fragment cannot be decapsulated,
+because only its first fragment carries the tunnel header. The checks of
+fragments are given below. An IPv4 packet is a fragment when MF is set or the
+offset is nonzero, and an IPv6 packet when its next header is a Fragment header.
+
+===================  ==============  =========  ===========  ========  ===========
+Packet               Result          Outer IP   Outer L4     Inner IP  Inner L4
+===================  ==============  =========  ===========  ========  ===========
+Outer IPv4 fragment  ``FRAGMENT``    checked    NOT_CHECKED  NONE      NONE
+Outer IPv6 fragment  ``FRAGMENT``    NONE       NOT_CHECKED  NONE      NONE
+Inner IPv4 fragment  as any tunnel   checked    checked      checked   NOT_CHECKED
+Inner IPv6 fragment  as any tunnel   checked    checked      NONE      NOT_CHECKED
+===================  ==============  =========  ===========  ========  ===========
+
+"Checked" means the status of section 5.4, subject to section 5.5. An inner
+fragment is looked up and decapsulated like any other tunnel packet.
+
+5.7 Forwarding
+--------------
+
+Each pipe forwards packets cut-through and in the order in which they arrive.
+A packet's first beat leaves only when its lookup response has arrived, or,
+for a packet that needs no lookup, when its lane result has, and never before
+the last beat of the packet ahead of it. Later beats follow as they arrive, at
+most one a cycle. A packet is never stored whole, so the checks and the frame
+error are known only with its last beat (section 6.2). The four ports are
+independent of one another.
+
 6. Stream user fields
 =====================
 
@@ -336,6 +515,74 @@ Each of the four ways has two banks of 256 rows, one for each half. A lookup
 reads its half in all four ways and compares the four stash entries in the same
 cycle. An entry moves between ways only within its half.
 
+7.5 Commands
+------------
+
+The insert engine (``tbl_insert``) runs one command at a time. It copies the
+``COMMAND`` fields, ``KEY0`` to ``KEY5`` and ``ACTION`` when it accepts a
+command, and while it runs nothing else writes the table, so the rows it has
+read stay valid until it writes them. Each of its reads and writes takes one
+bank cycle (section 10.3).
+
+An insert of a key that is present, in a way or in the stash, rewrites the
+action in place with one write and sets ``CMD_STATUS[9]``. An absent key is
+written into an empty row among its four rows if there is one. Otherwise the
+engine searches for a cuckoo path of at most eight moves. The first step takes
+one of the key's four rows, and each further step moves the entry found there
+to one of that entry's rows in another way. The path ends at an empty row.
+
+A step to a row that is already on the path is rejected. Such a path evicts the
+entry in that row twice, and written out it leaves one entry in two rows and
+loses another (section 15).
+
+The engine writes a path from the free end backwards, one row per bank cycle.
+The last entry moved goes into the empty row first, each earlier entry goes
+into the row that its successor has just been copied from, and the new key
+goes into its own row last. Every entry is therefore held in at least one row
+in every cycle, and an entry being moved is held for a while in two rows with
+one action. ``CMD_STATUS[7:4]`` counts the entries moved.
+
+A key that finds no path is written into a free stash entry, and
+``CMD_STATUS[8]`` is set. With all four stash entries in use the command ends
+with outcome 2 (table full) and changes nothing. The engine never moves an
+entry between the stash and the ways, so an entry leaves the stash only when
+it is deleted.
+
+A delete clears the entry with one write (outcome 0), or finds no entry
+(outcome 1). A search reports the entry in ``RESULT_ACTION`` and
+``RESULT_LOC`` (outcome 0), or finds none (outcome 1). A read entry copies one
+row or stash entry into ``RESULT_FLAGS``, ``RESULT_KEY0`` to ``RESULT_KEY5``
+and ``RESULT_ACTION``.
+
+7.6 Lookups during commands
+---------------------------
+
+Lookups and engine writes are ordered by the bank cycle in which the banks are
+read or written. The arbiter never grants a lookup and an engine bank cycle on
+one half in the same cycle, and a lookup reads its four ways and the stash in
+one cycle. The outcome of each case is given below.
+
+=============================  =============================================
+Case                           Lookup result
+=============================  =============================================
+Insert of a new key            Miss before the bank cycle that writes the
+                               key, hit with its action from then on
+Insert of a present key        Old action before the write, new action from
+                               the write on
+Delete                         Hit before the write, miss from then on
+Entry moved by another insert  Hit with its action in every cycle. While it
+                               is held in two rows, both hits carry the same
+                               action and count as one hit, not as a
+                               ``LOOKUP_ERROR``
+Two pipes, one key, one cycle  Both are granted, one after the other in
+                               round-robin order, and get the same answer
+                               unless an engine write to that entry falls
+                               between their bank cycles
+=============================  =============================================
+
+Every write of a command is made before ``CMD_STATUS`` shows it finished, so
+a lookup requested after that has been read sees the command's effect.
+
 8. Lookup interface
 ===================
 
@@ -347,6 +594,11 @@ credits to each pipe, and afterwards one for each granted request. A pipe holds
 The top returns each pipe's responses in the order of its requests. Without
 contention a response is in the pipe's port register at most 11 cycles after
 its request left the pipe's port register.
+
+Each cycle the arbiter looks at the oldest request of each pipe, and grants up
+to two of them on different halves, round robin between pipes. A pipe's later
+requests wait behind its oldest, which keeps its responses in order. Requests
+of different pipes are answered in the order of their grants.
 
 9. Registers
 ============
@@ -420,15 +672,77 @@ counted from its event pulses: 0 packets received (``ev_pkt``), 1 decapsulated
 The configuration words of a pipe are listed below. Configuration is
 write-only.
 
-===============  ============================================================
-``cfg_addr``     Contents
-===============  ============================================================
-``8e`` to        Endpoint ``e`` address, word 0 holding bits 31:0. An IPv4
-``8e+3``         address is in word 0
-``8e+4``         Endpoint ``e`` control: [0] valid, [1] IPv6. Reset 0
-0x40             VXLAN UDP port [15:0], reset 4789
-0x41             Geneve UDP port [15:0], reset 6081
-===============  ============================================================
+==================  ==========================================================
+``cfg_addr``        Contents
+==================  ==========================================================
+``8e`` to ``8e+3``  Endpoint ``e`` address, word 0 holding bits 31:0. An IPv4
+                    address is in word 0
+``8e+4``            Endpoint ``e`` control: [0] valid, [1] IPv6. Reset 0
+0x40                VXLAN UDP port [15:0], reset 4789
+0x41                Geneve UDP port [15:0], reset 6081
+==================  ==========================================================
+
+A configuration write has reached the pipe when ``reg_ack`` rises, so every
+packet accepted after that uses the new value.
+
+9.5 Commands through the register port
+--------------------------------------
+
+Registers can be read and written while a command runs. A ``COMMAND`` write
+while ``CMD_STATUS[0]`` is 1 is rejected. It leaves the table, the stash and the running command alone, and
+``CMD_STATUS`` reports outcome 3 from then until the next accepted command,
+while its busy bit and bits 9 to 4 keep describing the running command. An
+opcode other than 1 to 4 is ignored.
+
+A command written during the table clear after a core reset is accepted, reads
+as busy, and runs when the clear has finished. A core reset abandons a running
+command, and its outcome is lost.
+
+A command may be repeated when its access was cut off by a register reset,
+because the core may have carried it out (section 9.6). A repeated insert finds
+the key present and rewrites its action, so the table holds one copy. A
+repeated delete reports outcome 1, and a repeated search or read entry changes
+nothing.
+
+9.6 Register port across resets
+-------------------------------
+
+The two sides of the register port follow the rules below, so that an access
+is acknowledged once, with the data of its own read, and a request starts at
+most one command. Each rule was found necessary in the register port model
+(section 15).
+
++------------------------------------------------------+--------------------------------+
+| Rule                                                 | Reason                         |
++======================================================+================================+
+| The ``reg_clk`` side sends a request to ``core_clk`` | Keeps the two handshakes in    |
+| only while its synchronized acknowledge is low and   | step                           |
+| it sees the core out of reset, and withdraws the     |                                |
+| request when it takes the acknowledge. ``reg_ack``   |                                |
+| then stays high until ``reg_req`` falls              |                                |
++------------------------------------------------------+--------------------------------+
+| The held address and write data and the core's held  | The ``reg_clk`` side learns of |
+| read data are never reset. ``reg_rdata`` is captured | a core reset two cycles late   |
+| in a ``reg_clk`` register when the ``reg_clk`` side  | and may still take an          |
+| takes the acknowledge                                | acknowledge given before it    |
++------------------------------------------------------+--------------------------------+
+| While the ``reg_clk`` side sees the core in reset,   | A stale acknowledge would      |
+| it holds its acknowledge synchronizer clear and      | otherwise complete the request |
+| withdraws a request still out. It sends the request  | sent again                     |
+| again when the core is out of reset, and the core    |                                |
+| carries it out once                                  |                                |
++------------------------------------------------------+--------------------------------+
+| ``reg_ack`` taken low by a core reset stays low      | Raising it again would         |
+| until ``reg_req`` falls                              | acknowledge one access twice   |
++------------------------------------------------------+--------------------------------+
+| While the ``core_clk`` side sees the register reset, | A command it has started must  |
+| it holds its handshake clear. An access it has       | run to its end                 |
+| already taken is finished                            |                                |
++------------------------------------------------------+--------------------------------+
+| The requester drops ``reg_req`` while ``reg_rst_n``  | A request held through the     |
+| is asserted                                          | reset would be sent again and  |
+|                                                      | start its command twice        |
++------------------------------------------------------+--------------------------------+
 
 10. Unit interfaces
 ===================
@@ -444,39 +758,43 @@ It drops ``ready`` for ceil(``hdr_len`` / 16) cycles. Every lane gives its
 result with a one-cycle ``res_valid`` a fixed number of cycles after the start,
 so results leave the lanes in packet order. The result fields are listed below.
 
-==========================  ==================================================
-Field                       Meaning
-==========================  ==================================================
-``res_code[3:0]``           0 ``BYPASS``, 1 complete tunnel header (a lookup
-                            candidate), 5 ``MALFORMED``, 6 ``LONG_HEADER``,
-                            7 ``FRAGMENT``
-``res_tunnel_type[2:0]``    As in the key, 0 when no tunnel was found
-``res_vni[31:0]``           VNI or GRE key field of the key
-``res_outer_src[127:0]``    Outer source address, as in the key
-``res_outer_dst[127:0]``    Outer destination address, same layout
-``res_outer_ipv6``          Outer header is IPv6
-``res_strip_mode[1:0]``     0 none, 1 inner Ethernet, 2 inner IP
-``res_strip_start[6:0]``    First byte removed: 0 for mode 1, the L2 length
-                            for mode 2
-``res_strip_len[7:0]``      Bytes removed, at most 128
-``res_ethertype[15:0]``     EtherType written at ``res_strip_start`` - 2 in
-                            mode 2
-``res_outer_ip_check[1:0]`` Final outer IP status (section 5.4)
-``res_inner_ip_check[1:0]`` Final inner IP status
-``res_outer_l4_mode[1:0]``  0 ``NONE``, 1 to be checked, 3 ``NOT_CHECKED``
-``res_outer_l4_prefix``     [15:0] sum of the bytes before the L4 header
-``res_outer_l4_pseudo``     [15:0] sum of the pseudo-header, 0 for GRE
-``res_outer_ip_end``        [15:0] offset of the first byte after the IP
-                            packet
-``res_inner_l4_*``          The same four fields for the inner L4 check
-==========================  ==================================================
+============================  ==================================================
+Field                         Meaning
+============================  ==================================================
+``res_code[3:0]``             0 ``BYPASS``, 1 complete tunnel header (a lookup
+                              candidate), 5 ``MALFORMED``, 6 ``LONG_HEADER``,
+                              7 ``FRAGMENT``
+``res_tunnel_type[2:0]``      As in the key, 0 when no tunnel was found
+``res_vni[31:0]``             VNI or GRE key field of the key
+``res_outer_src[127:0]``      Outer source address, as in the key
+``res_outer_dst[127:0]``      Outer destination address, same layout
+``res_outer_ipv6``            Outer header is IPv6
+``res_strip_mode[1:0]``       0 none, 1 inner Ethernet, 2 inner IP
+``res_strip_start[6:0]``      First byte removed: 0 for mode 1, the L2 length
+                              for mode 2
+``res_strip_len[7:0]``        Bytes removed, at most 128
+``res_ethertype[15:0]``       EtherType written at ``res_strip_start`` - 2 in
+                              mode 2
+``res_outer_ip_check[1:0]``   Final outer IP status (section 5.4)
+``res_inner_ip_check[1:0]``   Final inner IP status
+``res_outer_l4_mode[1:0]``    0 ``NONE``, 1 to be checked, 2 ``BAD`` (the frame
+                              ends before the L4 header does), 3
+                              ``NOT_CHECKED``
+``res_outer_l4_prefix``       [15:0] sum of the bytes before the L4 header
+``res_outer_l4_pseudo``       [15:0] sum of the pseudo-header, 0 for GRE
+``res_outer_ip_end``          [15:0] offset of the first byte after the IP
+                              packet
+``res_inner_l4_*``            The same four fields for the inner L4 check
+============================  ==================================================
 
 All sums are 16-bit one's-complement sums of big-endian words aligned to byte 0
 of the packet (word ``j`` is bytes ``2j`` and ``2j+1``). An L4 header always
 starts at an even offset. The pipe completes an L4 check as the sum of the
 whole frame, less the prefix, less the bytes from the IP end to the end of the
-frame, plus the pseudo-header. The check is ``GOOD`` when that sum is 0xFFFF or
-0x0000, and ``BAD`` otherwise or when the frame ends before the IP end.
+frame, plus the pseudo-header. The bytes after the IP end are the Ethernet
+padding of a short frame, which the L4 sum must not count. The check is
+``GOOD`` when that sum is 0xFFFF or 0x0000, and ``BAD`` otherwise or when the
+frame ends before the IP end.
 
 10.2 Strip input
 ----------------
@@ -504,3 +822,273 @@ half. ``tbl_stash`` shows its four entries (``stash_valid[3:0]``,
 ``stash_key[663:0]``, ``stash_action[127:0]``) and is written with
 ``stash_wr_en``, ``stash_wr_index[1:0]``, ``stash_wr_valid``,
 ``stash_wr_key[165:0]`` and ``stash_wr_action[31:0]``.
+
+11. Performance
+===============
+
+11.1 Lookup latency
+-------------------
+
+A lookup returns within 11 cycles of leaving the pipe's port register, without
+contention. The planned pipeline, given below, uses nine and keeps two for wire
+stages that placement may show are needed.
+
+=====  ============================================  ==========================
+Cycle  Register stage                                Place
+=====  ============================================  ==========================
+0      Pipe request port register                    Pipe, inner edge
+1      ``tbl_port`` input register                   Spine, facing the pipe
+2      Grant, key and hash registers                 Spine centre
+3      Bank address and key registers (the macro     Bank pins
+       samples the address)
+4      Read data register                            Bank pins
+5      Compare, parity and action register           Bank pins
+6      Merge input register, with the stash result   Spine centre
+7      Response register                             Spine centre
+8      ``tbl_port`` response register                Spine, facing the pipe
+9      Pipe response port register                   Pipe, inner edge
+=====  ============================================  ==========================
+
+11.2 Table capacity
+-------------------
+
+In the worst case every request falls on one half. The arbiter then grants one
+lookup a cycle, and inserts take one cycle in 16, which leaves 0.9375 lookups a
+cycle. A 400 Gb/s port carries 400 G / ((L + 20) x 8) frames a second for
+frames of L bytes, counting preamble and gap. The lookups needed are given below
+for the three frame sizes that the budgets use.
+
+=========  ================  ==================  =================
+Frame (B)  Per port (Mpps)   Lookups a cycle,    Lookups a cycle,
+                             four ports          one port
+=========  ================  ==================  =================
+64         595.2             1.614               0.404
+70         555.6             1.507               0.377
+128        337.8             0.916               0.229
+=========  ================  ==================  =================
+
+Four ports need 4 x 337.84 M / 1.475 G = 0.916 lookups a cycle at 128-byte
+frames, so tunneled line rate holds on all ports from 128-byte frames with 2.3%
+to spare. Below that the table limits the rate, and ``rxN_tready`` applies
+back-pressure. The line-rate run of the testbench prints
+``FIGURE line_rate_pct P``, the frame rate carried on the slowest port as a
+percentage of 400 Gb/s line rate at that frame size, with all four ports
+offered back-to-back 128-byte tunneled frames, every frame a hit, and inserts at
+their limit. The top's limits hold it at 100 or more.
+
+11.3 Parse lanes
+----------------
+
+A lane is busy for ceil(min(L, 128) / 16) cycles a packet, so ``NUM_LANES``
+lanes parse ``NUM_LANES`` / ceil(min(L, 128) / 16) headers a cycle. The rates
+at the planned six lanes and at the smallest setting of three are given below.
+
+=========  ============  =========  =========  =================
+Frame (B)  Busy cycles   6 lanes    3 lanes    Needed, one port
+=========  ============  =========  =========  =================
+64         4             1.5        0.75       0.404
+70         5             1.2        0.6        0.377
+128        8             0.75       0.375      0.229
+=========  ============  =========  =========  =================
+
+Six lanes give at least 0.75 headers a cycle. Three lanes give 3 / 5 = 0.6
+from 70-byte frames against the 0.377 that line rate needs, and keep at least
+1.47 times the need at every frame size from 64 bytes up. The line-rate run
+also measures one pipe alone at 70-byte frames.
+
+11.4 Buffers and queues
+-----------------------
+
+A packet's first beat waits in the payload buffer for its lookup response. The
+planned path from the first beat to the response is 30 cycles without
+contention: 1 for the ingress register, 1 for the second beat, 1 for dispatch,
+11 in the lane, 3 for the endpoint match, hash and request register, 11 for the
+lookup and 2 to pair the response. Under contention a key can find 8 keys
+queued and 4 in flight ahead of it, and a pipe is granted at least
+0.9375 / 4 = 0.234 lookups a cycle, which adds 12 / 0.234 = 51 cycles. The
+sizes that follow are given below.
+
+=================  ==================  =====================================
+Store              Size                Sized for
+=================  ==================  =====================================
+Skid buffers       2 beats each        A registered ``tready`` loses no beat
+Payload buffer     128 beats (8 x      81 beats of the worst wait at one
+                   ``128x64``)         beat a cycle, and 47 beats of
+                                       ``tx_tready`` back-pressure
+Metadata buffer    32 packets (2 x     At most 19 packets in flight (81
+                   ``32x46``)          cycles at 0.229 packets a cycle)
+Key queue          8 keys              Bursts of short frames while the
+                                       credits are out
+Credits, top FIFO  4 per pipe          A credit loop of 5 cycles at up to
+                                       0.8 requests a cycle, twice the 0.404
+                                       that 64-byte frames need
+Stash              4 entries           Keys that find no path within eight
+                                       moves
+=================  ==================  =====================================
+
+``rx_tready`` counts free payload, metadata, lane and key-queue space, less
+the beats in flight, so no store can overflow, and a smaller store only lowers
+the rate.
+
+12. Test
+========
+
+12.1 Scan
+---------
+
+Scan is full. Every flip-flop is in a chain except the stages of the
+synchronizers (``tte_sync`` and ``tte_reset_sync``). Each pipe has eight chains,
+on ``scan_in[7:0]`` and ``scan_out[7:0]``, and the top has four, on bits 35 to
+32 of its own pins. Every chain holds flip-flops of one clock domain only. The
+top's chains 32 to 34 hold its ``core_clk`` flip-flops and chain 35 its
+``reg_clk`` flip-flops. Chains are balanced within a level and are stitched by
+location after global placement. No chain ends on the first stage of a
+synchronizer.
+
+Flip-flops are mapped to the ``DFFHQN`` family and swapped to ``SDFHx1`` after
+the floorplan. The outline is sized, and synthesis is timed, with the scan
+flop's area and setup (``SDFHx1`` is 1.35 um wide against 1.08 um for
+``DFFHQNx1``), because the swap comes after the floorplan. ``SDFHx1`` has only
+an inverted output, so every stage of a chain inverts and patterns allow for
+it.
+
+In shift mode both clocks run at 100 MHz from the tester, ``scan_en`` and
+``test_mode`` are 1, and both resets are held released. Clock gates are
+``ICGx1`` cells behind a wrapper, with their test enable on ``scan_en``.
+
+12.2 Memory BIST
+----------------
+
+Memory BIST covers all 48 macros through a multiplexer in each macro wrapper.
+The controllers run March C- with a solid data background, taking the elements
+up w0, up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0) and up r0. They
+start when ``core_rst_n`` is released with ``mbist_en`` at 1, and all run
+together.
+
+Each pipe reports its ten results on ``mbist_result``. The top keeps all 48 in
+``MBIST_RESULT0`` and ``MBIST_RESULT1``, numbered as in section 9.2, raises
+``mbist_done`` when every controller has finished, and raises ``mbist_fail`` if
+any macro failed. The banks take the longest, about 2,600 cycles (1.8 us). The
+testbench allows 4,096 cycles. A macro's contents are all zero afterwards.
+
+13. Floorplan
+=============
+
+13.1 Pipe
+---------
+
+The pipe's outline is sized for 66% starting utilization, counted as standard
+cells and macros over the core area, with every flip-flop at the scan flop's
+area. The first estimate, given below, takes 0.12 um2 a cell and 12,000
+flip-flops. It is recomputed from the first synthesis.
+
+======================================================  ============
+Item                                                    Area (um2)
+======================================================  ============
+70,000 cells at 0.12 um2                                8,400
+Scan swap, 12,000 x (1.35 - 1.08) x 0.27                875
+8 ``fakeregfile_128x64`` (8.36 x 33.6 um)               2,247
+2 ``fakeregfile_32x46`` (6.08 x 16.8 um)                204
+Total                                                   11,726
+Core at 66%                                             17,767
+======================================================  ============
+
+At 1:1.6 that gives a core of 105.84 x 168.48 um (1,960 sites of 0.054 um by
+624 rows of 0.27 um), 17,832 um2 and 65.8% utilization. The long edges face west and east.
+Stream pins are on the outer long edge (rx above tx), and lookup,
+configuration and test pins on the inner long edge near the end that faces the
+top's horizontal centre line. The eight payload macros stand in two rows of
+four, each macro with a pin channel of about 12 um on its west side, because
+all its pins are on that edge in M4, and with a routing channel between the
+rows. A row is 4 x (8.36 + 12) = 81.4 um wide. The metadata macros stand near
+the lookup pins.
+
+13.2 Top
+--------
+
+The spine holds the eight banks in two columns, the west one mirrored so that
+both face a centre channel of 25 um. Each column holds two banks above and two
+below an 8 um gap on the horizontal centre line, 4 x 84 + 8 = 344 um tall. The
+spine is 2 x 33.25 + 25 + 3.5 = 95 um wide. Arbiter, merge, stash and insert
+engine sit in the centre channel at the centre line, and the register port and
+BIST at its south end.
+
+The pipes stand two on each side of the spine: ``u_pipe0`` north-west (MX),
+``u_pipe1`` south-west (R0), ``u_pipe2`` north-east (R180) and ``u_pipe3``
+south-east (MY), so that every pipe's lookup pins meet near the horizontal
+centre line. With plain channels of 8 um at the die edges, between the pipes of
+a side and beside the spine, the top's core is
+8 + 105.84 + 8 + 95 + 8 + 105.84 + 8 = 338.68 um wide and
+8 + 168.48 + 8 + 168.48 + 8 = 361.44 um tall. Its own logic, about 35,000 cells
+or 4,640 um2 with 6,000 scan flops, fills 54% of the centre channel.
+
+13.3 Pins and layers
+--------------------
+
+Partitions route signals on M1 to M5 and have their grid to M6, with M6 straps
+as block pins. The top routes signals to M7. M8 and M9 carry power only.
+Lookup buses reach the centre channel through the gap between banks and over
+the banks on M6. The macros block M1 to M4, so no signal crosses them below
+M5.
+
+A pipe's outer edge carries 1,222 stream pins (595 rx, 627 tx). At two M4
+tracks (0.096 um) a pin they take 117 um, 70% of the 168.48 um edge. Its inner
+edge carries 317 pins in about 30 um. The top's west and east edges carry 2,444
+stream pins each, 65% of their M4 tracks, and its south edge about 170 pins.
+
+14. Clocks and power
+====================
+
+14.1 Clock distribution
+-----------------------
+
+``core_clk`` enters at the middle of the south edge and runs up the centre
+channel. The top's tree drives the four pipes' clock pins, the banks and the
+top's registers. It balances the pipes' internal insertion delay, taken from
+their timing views, against the top's registers, so that the pipes' port
+registers and the top's are clocked within the 10 ps allowance of section 4.1.
+``reg_clk`` stays at the south end, where the register port is.
+
+14.2 Power grid and IR drop
+---------------------------
+
+VDD and VSS bumps alternate on a 50 um grid over the whole outline, 7 by 7 on
+the top, and are the only sources of the top's grid. Static IR drop is linear
+in current, so the limit of 3% at 1.25 times peak power equals 2.4% at peak.
+The drop is measured at the peak workload's power and is shared as 0.6% in the
+partition and 1.8% at the top, which at the typical corner's 0.7 V are 4.2 mV
+and 12.6 mV. The peak workload drives all four ports with back-to-back
+minimum-size tunneled frames, every packet a hit, random payload, and inserts at
+their limit. SLVT cells are at most 32% of the cells at each level.
+
+14.3 SRAM power
+---------------
+
+SRAM power is taken from the figures below, at one access a cycle, and replaces
+the fakeram Liberty power in run-time copies of those views. All SRAM power
+figures are estimates.
+
+=========================  ======  ============  ==============
+Macro                      Count   mW each       mW in all
+=========================  ======  ============  ==============
+``fakeram7_256x256``       8       6             48
+``fakeregfile_128x64``     32      2.5           80
+``fakeregfile_32x46``      8       1             8
+Total                      48                    136
+=========================  ======  ============  ==============
+
+A pipe's macros take 22 mW and the top's 48 mW.
+
+15. Protocol models
+===================
+
+The register port across both resets (section 9.6) and the insert engine's
+moves against lookups (sections 7.5 and 7.6) are model-checked in Murphi with
+``make -C murphi``. The register port model shows each rule of section 9.6 to
+be needed. With any one of four of them taken out it finds a read completed
+with cleared data, a second acknowledge, an acknowledge with no request out, or
+one request starting two commands. The insert model, at three ways
+of two rows with four keys, a one-entry stash and up to eight moves, found that
+a path which returns to a row destroys an entry unless the step is rejected.
+The Zakynthos-TTE protocol models document gives their sizes, what they leave
+out, and each counterexample as a testbench case.
