@@ -1,0 +1,40 @@
+// ============================================================================
+// tte_regfile_128x64.v : 128x64 register file macro with BIST multiplexer
+// ============================================================================
+
+module tte_regfile_128x64 (
+    input  wire        clk,
+    input  wire        write_enable,
+    input  wire [6:0]  write_address,
+    input  wire [63:0] write_data,
+    input  wire        read_enable,
+    input  wire [6:0]  read_address,
+    output wire [63:0] read_data,
+    input  wire        bist_select,
+    input  wire        bist_write_enable,
+    input  wire [6:0]  bist_write_address,
+    input  wire        bist_write_value,
+    input  wire        bist_read_enable,
+    input  wire [6:0]  bist_read_address
+);
+
+    // BIST multiplexer
+    wire        macro_write_enable  = bist_select ? bist_write_enable : write_enable;
+    wire [6:0]  macro_write_address = bist_select ? bist_write_address : write_address;
+    wire [63:0] macro_write_data    = bist_select ? {64{bist_write_value}} : write_data;
+    wire        macro_read_enable   = bist_select ? bist_read_enable : read_enable;
+    wire [6:0]  macro_read_address  = bist_select ? bist_read_address : read_address;
+
+    fakeregfile_128x64 u_macro (
+        .wclk      (clk),
+        .wen_in    (macro_write_enable),
+        .waddr_in  (macro_write_address),
+        .wdata_in  (macro_write_data),
+        .wmask_in  ({64{1'b1}}),
+        .rclk      (clk),
+        .ren_in    (macro_read_enable),
+        .raddr_in  (macro_read_address),
+        .rdata_out (read_data)
+    );
+
+endmodule
