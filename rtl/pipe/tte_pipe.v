@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tte_pipe #(
-    parameter NUM_LANES = 6
+    parameter NUM_LANES = 3
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,
