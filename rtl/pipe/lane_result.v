@@ -57,13 +57,12 @@ module lane_result (
     input  wire          checksum_zero_in,
 
     // late stages
+    input  wire          stage7_slot,
     input  wire          stage8_valid,
     input  wire          stage8_long,
-    input  wire          stage8_slot,
     input  wire          stage8_ip,
     input  wire          stage8_ipv6,
     input  wire          stage9_valid,
-    input  wire          stage9_slot,
     input  wire          output_long,
     input  wire          output_slot,
     input  wire          output_ip,
@@ -116,6 +115,41 @@ module lane_result (
         end
     endfunction
 
+    // One's complement adder, prefix carries with the end-around carry
+    function automatic [15:0] add_around;
+        input [15:0] first;
+        input [15:0] second;
+        reg   [15:0] generate_bits;
+        reg   [15:0] propagate_bits;
+        reg   [15:0] group_generate;
+        reg   [15:0] group_propagate;
+        reg   [15:0] next_generate;
+        reg   [15:0] next_propagate;
+        reg   [15:0] carry;
+        integer      span;
+        integer      bit_index;
+        begin
+            generate_bits   = first & second;
+            propagate_bits  = first ^ second;
+            group_generate  = generate_bits;
+            group_propagate = propagate_bits;
+            for (span = 1; span < 16; span = span * 2) begin
+                next_generate  = group_generate;
+                next_propagate = group_propagate;
+                for (bit_index = span; bit_index < 16; bit_index = bit_index + 1) begin
+                    next_generate[bit_index]  = group_generate[bit_index] | (group_propagate[bit_index] & group_generate[bit_index - span]);
+                    next_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index - span];
+                end
+                group_generate  = next_generate;
+                group_propagate = next_propagate;
+            end
+            carry[0] = group_generate[15];
+            for (bit_index = 1; bit_index < 16; bit_index = bit_index + 1)
+                carry[bit_index] = group_generate[bit_index - 1] | (group_propagate[bit_index - 1] & group_generate[15]);
+            add_around = propagate_bits ^ carry;
+        end
+    endfunction
+
     // One's complement sum of four words
     function automatic [15:0] sum_of_four;
         input [15:0] first;
@@ -124,12 +158,10 @@ module lane_result (
         input [15:0] fourth;
         reg   [31:0] row_a;
         reg   [31:0] row_b;
-        reg   [16:0] partial;
         begin
             row_a       = carry_save(first, second, third);
             row_b       = carry_save(row_a[31:16], row_a[15:0], fourth);
-            partial     = {1'b0, row_b[31:16]} + {1'b0, row_b[15:0]};
-            sum_of_four = partial[15:0] + {15'd0, partial[16]};
+            sum_of_four = add_around(row_b[31:16], row_b[15:0]);
         end
     endfunction
 
@@ -250,34 +282,55 @@ module lane_result (
     // Cycle 8: outer checks and inner IP decisions
     // ------------------------------------------------------------------------
 
-    wire [63:0] points_8 = slot_points[stage8_slot][63:0];
+    // The record select of cycles 8 and 9 drives some two hundred loads, so
+    // each group of fields gets its own copy of it.
+    reg address_slot_8;
+    reg length_slot_8;
+    reg outer_slot_8;
+    reg frame_slot_8;
+    reg field_slot_8;
+    reg pseudo_slot_9;
+    reg inner_slot_9;
 
-    wire [15:0] point_outer_start   = points_8[15:0];
-    wire [15:0] point_address_start = points_8[31:16];
-    wire [15:0] point_address_end   = points_8[47:32];
-    wire [15:0] point_outer_end     = points_8[63:48];
+    always @(posedge core_clk) begin
+        address_slot_8 <= stage7_slot;
+        length_slot_8  <= stage7_slot;
+        outer_slot_8   <= stage7_slot;
+        frame_slot_8   <= stage7_slot;
+        field_slot_8   <= stage7_slot;
+        pseudo_slot_9  <= address_slot_8;
+        inner_slot_9   <= outer_slot_8;
+    end
 
-    wire [1:0] outer_ip_mode = slot_outer_ip_mode[stage8_slot];
+    wire [31:0] address_points = slot_points[address_slot_8][47:16];
+    wire [31:0] outer_points   = {slot_points[outer_slot_8][63:48], slot_points[outer_slot_8][15:0]};
+
+    wire [15:0] point_outer_start   = outer_points[15:0];
+    wire [15:0] point_address_start = address_points[15:0];
+    wire [15:0] point_address_end   = address_points[31:16];
+    wire [15:0] point_outer_end     = outer_points[31:16];
+
+    wire [1:0] outer_ip_mode = slot_outer_ip_mode[outer_slot_8];
 
     wire [1:0] outer_ip_check = ~stage8_long           ? ((stage8_ip & ~stage8_ipv6) ? CHECK_BAD : CHECK_NONE)
                               : outer_ip_mode == 2'd1 ? (point_outer_end == point_outer_start ? CHECK_GOOD : CHECK_BAD)
                               : outer_ip_mode == 2'd2 ? CHECK_BAD
                               :                         CHECK_NONE;
 
-    wire [15:0] outer_protocol = slot_outer_l4_udp[stage8_slot] ? 16'd17 : 16'd6;
-    wire [15:0] outer_pseudo   = slot_outer_l4_gre[stage8_slot] ? 16'd0
+    wire [15:0] outer_protocol = slot_outer_l4_udp[length_slot_8] ? 16'd17 : 16'd6;
+    wire [15:0] outer_pseudo   = slot_outer_l4_gre[length_slot_8] ? 16'd0
                                : sum_of_four(point_address_end, ~point_address_start,
-                                             outer_protocol, slot_outer_l4_length[stage8_slot]);
+                                             outer_protocol, slot_outer_l4_length[length_slot_8]);
 
     // Inner IP header, in order of the checks
-    wire [7:0]  frame_len   = slot_frame_len[stage8_slot];
-    wire        frame_more  = slot_frame_more[stage8_slot];
-    wire [1:0]  status      = stage8_long ? slot_inner_status[stage8_slot] : 2'd0;
-    wire        ipv6        = slot_inner_ipv6[stage8_slot];
-    wire [7:0]  start       = slot_inner_start[stage8_slot];
-    wire [7:0]  version_ihl = slot_version_ihl[stage8_slot];
-    wire [7:0]  l4_start    = slot_inner_l4_start[stage8_slot];
-    wire [15:0] length      = slot_length_word[stage8_slot];
+    wire [7:0]  frame_len   = slot_frame_len[frame_slot_8];
+    wire        frame_more  = slot_frame_more[frame_slot_8];
+    wire [1:0]  status      = stage8_long ? slot_inner_status[frame_slot_8] : 2'd0;
+    wire        ipv6        = slot_inner_ipv6[frame_slot_8];
+    wire [7:0]  start       = slot_inner_start[frame_slot_8];
+    wire [7:0]  version_ihl = slot_version_ihl[field_slot_8];
+    wire [7:0]  l4_start    = slot_inner_l4_start[field_slot_8];
+    wire [15:0] length      = slot_length_word[field_slot_8];
     wire [15:0] header_len  = {10'd0, version_ihl[3:0], 2'b00};
 
     wire [7:0] minimum_end = start + (ipv6 ? 8'd40 : 8'd20);
@@ -372,25 +425,26 @@ module lane_result (
     // Cycle 9: inner sums and L4 mode
     // ------------------------------------------------------------------------
 
-    wire [63:0] points_9 = slot_points[stage9_slot][127:64];
+    wire [31:0] pseudo_points = slot_points[pseudo_slot_9][111:80];
+    wire [31:0] inner_points  = {slot_points[inner_slot_9][127:112], slot_points[inner_slot_9][79:64]};
 
-    wire [15:0] point_inner_start  = points_9[15:0];
-    wire [15:0] point_pseudo_start = points_9[31:16];
-    wire [15:0] point_pseudo_end   = points_9[47:32];
-    wire [15:0] point_inner_l4     = points_9[63:48];
+    wire [15:0] point_inner_start  = inner_points[15:0];
+    wire [15:0] point_pseudo_start = pseudo_points[15:0];
+    wire [15:0] point_pseudo_end   = pseudo_points[31:16];
+    wire [15:0] point_inner_l4     = inner_points[31:16];
 
-    wire udp = slot_protocol_udp[stage9_slot];
+    wire udp = slot_protocol_udp[pseudo_slot_9];
 
     wire [1:0] inner_ip_check = late_ip_mode != IP_COMPUTE ? late_ip_mode
                               : point_inner_l4 == point_inner_start ? CHECK_GOOD
                               : CHECK_BAD;
 
     wire [1:0] inner_l4_check = late_decided                                          ? late_mode
-                              : slot_fragment[stage9_slot]                            ? 2'd3
-                              : ~slot_protocol_tcp[stage9_slot] & ~udp                ? 2'd0
+                              : slot_fragment[inner_slot_9]                           ? 2'd3
+                              : ~slot_protocol_tcp[inner_slot_9] & ~udp               ? 2'd0
                               : late_bad                                              ? 2'd2
                               : late_beyond                                           ? 2'd3
-                              : udp & slot_checksum_zero[stage9_slot]                 ? 2'd0
+                              : udp & slot_checksum_zero[inner_slot_9]                ? 2'd0
                               :                                                         2'd1;
 
     wire [15:0] inner_pseudo = sum_of_four(point_pseudo_end, ~point_pseudo_start, late_base, udp ? 16'd11 : 16'd0);

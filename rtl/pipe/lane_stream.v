@@ -3,46 +3,47 @@
 // ============================================================================
 
 module lane_stream (
-    input  wire          core_clk,
-    input  wire          rst_n,
-    input  wire [1023:0] header,
-    input  wire          packet_start,
-    input  wire [1:0]    first_blocks,
-    input  wire          packet_long,
-    input  wire          packet_slot,
-    input  wire          reading,
+    input  wire            core_clk,
+    input  wire            rst_n,
+    input  wire [1023:128] header,
+    input  wire [255:0]    start_data,
+    input  wire            packet_start,
+    input  wire [1:0]      first_blocks,
+    input  wire            packet_long,
+    input  wire            packet_slot,
+    input  wire            reading,
 
     // sum points from the parser
-    input  wire [6:0]    outer_start,
-    input  wire [6:0]    address_start,
-    input  wire [6:0]    address_end,
-    input  wire          outer_valid,
-    input  wire [6:0]    outer_end,
-    input  wire          outer_end_valid,
-    input  wire [7:0]    inner_start,
-    input  wire          inner_ipv6,
-    input  wire          inner_valid,
-    input  wire          inner_ethernet,
-    input  wire [4:0]    tunnel_end_block,
+    input  wire [6:0]      outer_start,
+    input  wire [6:0]      address_start,
+    input  wire [6:0]      address_end,
+    input  wire            outer_valid,
+    input  wire [6:0]      outer_end,
+    input  wire            outer_end_valid,
+    input  wire [7:0]      inner_start,
+    input  wire            inner_ipv6,
+    input  wire            inner_valid,
+    input  wire            inner_ethernet,
+    input  wire [4:0]      tunnel_end_block,
 
     // point captures
-    output wire [7:0]    point_write,
-    output wire [127:0]  point_value,
+    output wire [7:0]      point_write,
+    output wire [127:0]    point_value,
 
     // inner IP fields and the record they go to
-    output reg           gather_slot,
-    output wire          version_write,
-    output wire [7:0]    version_ihl,
-    output wire [7:1]    inner_l4_start,
-    output wire          length_write,
-    output wire [15:0]   length_word,
-    output wire          fragment_write,
-    output wire          fragment,
-    output wire          protocol_write,
-    output wire          protocol_tcp,
-    output wire          protocol_udp,
-    output wire          checksum_write,
-    output wire          checksum_zero
+    output reg             gather_slot,
+    output wire            version_write,
+    output wire [7:0]      version_ihl,
+    output wire [7:1]      inner_l4_start,
+    output wire            length_write,
+    output wire [15:0]     length_word,
+    output wire            fragment_write,
+    output wire            fragment,
+    output wire            protocol_write,
+    output wire            protocol_tcp,
+    output wire            protocol_udp,
+    output wire            checksum_write,
+    output wire            checksum_zero
 );
 
     integer index;
@@ -102,27 +103,25 @@ module lane_stream (
 
     // Blocks 0 and 1 are the packet's first two stages. A new start clears
     // the later blocks of the packet before it.
-    reg [7:2] block_later;
+    reg [6:2] block_later;
     reg [2:0] block_index;
 
     always @(posedge core_clk) begin
         if (!rst_n) begin
-            block_later <= 6'd0;
+            block_later <= 5'd0;
             block_index <= 3'd0;
             gather_slot <= 1'b0;
         end
         else if (packet_start) begin
-            block_later <= 6'd0;
+            block_later <= 5'd0;
             block_index <= 3'd0;
             gather_slot <= packet_slot;
         end
         else begin
-            block_later <= {block_later[6:2], first_blocks[1]};
+            block_later <= {block_later[5:2], first_blocks[1]};
             block_index <= block_index + 3'd1;
         end
     end
-
-    wire [7:0] block_onehot = {block_later, first_blocks};
 
     reg owner_long;
 
@@ -137,21 +136,76 @@ module lane_stream (
     // parser's registers become current.
     wire next_phase = inner_ethernet & (block_index >= 3'd2) & ({2'b00, block_index} >= tunnel_end_block) & ~packet_start;
 
-    reg phase_zero;
+    // The next block and its partial sums are registered a cycle ahead, so
+    // that the sum cycle holds one carry-save row, the end-around adder and
+    // the tap select. A start loads the header, so the blocks then come from
+    // the lane's input, and the start is applied last because it drives
+    // every bit.
+    wire [6:0] header_select = {block_later[6:2], first_blocks};
 
-    always @(posedge core_clk) begin
-        if (!rst_n)
-            phase_zero <= 1'b0;
-        else
-            phase_zero <= next_phase;
-    end
+    wire [127:0] pick_12 = ({128{header_select[0]}} & header[128 +: 128]) | ({128{header_select[1]}} & header[256 +: 128]);
+    wire [127:0] pick_34 = ({128{header_select[2]}} & header[384 +: 128]) | ({128{header_select[3]}} & header[512 +: 128]);
+    wire [127:0] pick_56 = ({128{header_select[4]}} & header[640 +: 128]) | ({128{header_select[5]}} & header[768 +: 128]);
+    wire [127:0] pick_7  = {128{header_select[6]}} & header[896 +: 128];
+
+    wire [127:0] header_block = (pick_12 | pick_34) | (pick_56 | pick_7);
+
+    // Block 1 joins only behind the start of an empty frame, which leaves two
+    // stage bits set.
+    wire [127:0] start_block = start_data[127:0] | ({128{first_blocks[0]}} & start_data[255:128]);
+
+    wire [127:0] next_block = packet_start ? start_block : header_block;
+
+    wire [15:0] next_word [0:7];
+
+    generate
+        for (word = 0; word < 8; word = word + 1) begin : g_next_word
+            assign next_word[word] = {next_block[16*word +: 8], next_block[16*word + 8 +: 8]};
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Partial sums of the next block
+    // ------------------------------------------------------------------------
+
+    // Points lie at offsets 2, 6, 10 and 14 of a block, or at 0, 4, 8 and 12
+    // behind an inner Ethernet header. A tap of phase 2 is the tap of phase 0
+    // plus one more word, added through a gate rather than a multiplexer.
+    wire [15:0] extra_0 = next_phase ? 16'd0 : next_word[0];
+    wire [15:0] extra_1 = next_phase ? 16'd0 : next_word[2];
+    wire [15:0] extra_2 = next_phase ? 16'd0 : next_word[4];
+    wire [15:0] extra_3 = next_phase ? 16'd0 : next_word[6];
+
+    wire [31:0] row_a = carry_save(next_word[0], next_word[1], extra_1);
+    wire [31:0] row_b = carry_save(next_word[2], next_word[3], extra_2);
+    wire [31:0] row_c = carry_save(next_word[0], next_word[1], next_word[2]);
+    wire [31:0] row_d = carry_save(next_word[3], next_word[4], next_word[5]);
+
+    wire [31:0] row_e = carry_save(row_d[15:0], next_word[6], next_word[7]);
+    wire [31:0] row_f = carry_save(next_word[0], next_word[1], row_b[31:16]);
+    wire [31:0] row_g = carry_save(row_c[31:16], row_c[15:0], row_d[31:16]);
+
+    wire [31:0] row_h = carry_save(row_f[31:16], row_f[15:0], row_b[15:0]);
+    wire [31:0] row_i = carry_save(row_g[31:16], row_g[15:0], row_d[15:0]);
+    wire [31:0] row_j = carry_save(row_g[31:16], row_g[15:0], row_e[31:16]);
+
+    wire [31:0] row_k = carry_save(row_i[31:16], row_i[15:0], extra_3);
+    wire [31:0] row_l = carry_save(row_j[31:16], row_j[15:0], row_e[15:0]);
 
     reg [127:0] block;
+    reg [15:0]  part_0;
+    reg [31:0]  part_1;
+    reg [31:0]  part_2;
+    reg [31:0]  part_3;
+    reg [31:0]  part_all;
 
-    always @(*) begin
-        block = 128'd0;
-        for (index = 0; index < 8; index = index + 1)
-            block = block | ({128{block_onehot[index]}} & header[128*index +: 128]);
+    always @(posedge core_clk) begin
+        block    <= next_block;
+        part_0   <= extra_0;
+        part_1   <= row_a;
+        part_2   <= row_h;
+        part_3   <= row_k;
+        part_all <= row_l;
     end
 
     wire [15:0] block_word [0:7];
@@ -166,46 +220,27 @@ module lane_stream (
     // Running sum and taps
     // ------------------------------------------------------------------------
 
-    // Points lie at offsets 2, 6, 10 and 14 of a block, or at 0, 4, 8 and 12
-    // behind an inner Ethernet header. A tap of phase 2 is the tap of phase 0
-    // plus one more word, added through a gate rather than a multiplexer.
-    reg  [15:0] running;
-    wire [15:0] base = block_onehot[0] ? 16'd0 : running;
+    // A start clears the running sum, so that the first block adds to zero
+    // without a select in the sum cycle.
+    reg [15:0] running;
 
-    wire [15:0] extra_0 = phase_zero ? 16'd0 : block_word[0];
-    wire [15:0] extra_1 = phase_zero ? 16'd0 : block_word[2];
-    wire [15:0] extra_2 = phase_zero ? 16'd0 : block_word[4];
-    wire [15:0] extra_3 = phase_zero ? 16'd0 : block_word[6];
+    wire [31:0] row_1   = carry_save(running, part_1[31:16], part_1[15:0]);
+    wire [31:0] row_2   = carry_save(running, part_2[31:16], part_2[15:0]);
+    wire [31:0] row_3   = carry_save(running, part_3[31:16], part_3[15:0]);
+    wire [31:0] row_all = carry_save(running, part_all[31:16], part_all[15:0]);
 
-    wire [31:0] row_a = carry_save(base, block_word[0], block_word[1]);
-    wire [31:0] row_b = carry_save(block_word[2], block_word[3], extra_2);
-    wire [31:0] row_c = carry_save(block_word[4], block_word[5], extra_3);
-    wire [31:0] row_d = carry_save(block_word[2], block_word[3], block_word[4]);
-    wire [31:0] row_e = carry_save(block_word[5], block_word[6], block_word[7]);
+    wire [15:0] tap_0 = add_around(running, part_0);
+    wire [15:0] tap_1 = add_around(row_1[31:16], row_1[15:0]);
+    wire [15:0] tap_2 = add_around(row_2[31:16], row_2[15:0]);
+    wire [15:0] tap_3 = add_around(row_3[31:16], row_3[15:0]);
 
-    wire [31:0] row_f = carry_save(row_a[31:16], row_a[15:0], extra_1);
-    wire [31:0] row_g = carry_save(row_a[31:16], row_a[15:0], row_b[31:16]);
-    wire [31:0] row_h = carry_save(row_a[31:16], row_a[15:0], row_c[31:16]);
-    wire [31:0] row_i = carry_save(block_word[2], block_word[3], row_c[15:0]);
-    wire [31:0] row_j = carry_save(row_a[31:16], row_a[15:0], row_d[31:16]);
-    wire [31:0] row_k = carry_save(row_d[15:0], row_e[31:16], row_e[15:0]);
-
-    wire [31:0] row_l = carry_save(row_g[31:16], row_g[15:0], row_b[15:0]);
-    wire [31:0] row_m = carry_save(row_h[31:16], row_h[15:0], row_i[31:16]);
-    wire [31:0] row_n = carry_save(row_j[31:16], row_j[15:0], row_k[31:16]);
-
-    wire [31:0] row_o = carry_save(row_m[31:16], row_m[15:0], row_i[15:0]);
-    wire [31:0] row_p = carry_save(row_n[31:16], row_n[15:0], row_k[15:0]);
-
-    wire [15:0] tap_0 = add_around(base, extra_0);
-    wire [15:0] tap_1 = add_around(row_f[31:16], row_f[15:0]);
-    wire [15:0] tap_2 = add_around(row_l[31:16], row_l[15:0]);
-    wire [15:0] tap_3 = add_around(row_o[31:16], row_o[15:0]);
-
-    wire [15:0] running_next = add_around(row_p[31:16], row_p[15:0]);
+    wire [15:0] running_next = add_around(row_all[31:16], row_all[15:0]);
 
     always @(posedge core_clk) begin
-        running <= running_next;
+        if (packet_start)
+            running <= 16'd0;
+        else
+            running <= running_next;
     end
 
     // ------------------------------------------------------------------------
@@ -234,8 +269,8 @@ module lane_stream (
 
     // The parser's registers still hold the previous packet in blocks 0 and 1.
     // Only the outer start lies in block 0, and nothing past the addresses lies before block 2.
-    wire past_first  = ~block_onehot[0];
-    wire past_second = ~block_onehot[0] & ~block_onehot[1];
+    wire past_first  = ~first_blocks[0];
+    wire past_second = ~first_blocks[0] & ~first_blocks[1];
 
     assign point_enable = {{4{past_second}} & {inner_l4_valid, {3{inner_valid}}},
                            past_second & outer_end_valid,
@@ -254,8 +289,8 @@ module lane_stream (
 
             // The outer start is not known in the first block, where only 14 can lie
             if (point == 0) begin : g_outer_start
-                assign point_write[point] = sum_active & (block_onehot[0] | in_block);
-                assign point_value[16*point +: 16] = block_onehot[0] ? tap_3 : tap_value;
+                assign point_write[point] = sum_active & (first_blocks[0] | in_block);
+                assign point_value[16*point +: 16] = first_blocks[0] ? tap_3 : tap_value;
             end
             // An inner IPv4 header may end on a block boundary at the end of the
             // frame or at 128, so that block is never read. Such a point takes

@@ -9,68 +9,112 @@ module pipe_word_sum (
     output wire [15:0]  sum
 );
 
-    // Big-endian words aligned to byte 0
-    wire [15:0] word [0:31];
-
     genvar index;
+
+    // One's complement carry-save row: the carry out of bit 15 wraps to bit 0
+    function automatic [31:0] carry_save;
+        input [15:0] first;
+        input [15:0] second;
+        input [15:0] third;
+        reg   [15:0] majority;
+        begin
+            majority   = (first & second) | (first & third) | (second & third);
+            carry_save = {first ^ second ^ third, majority[14:0], majority[15]};
+        end
+    endfunction
+
+    // Big-endian words aligned to byte 0
+    wire [511:0] words;
 
     generate
         for (index = 0; index < 32; index = index + 1) begin : g_word
-            assign word[index][15:8] = data[16*index+7:16*index] & {8{byte_mask[2*index]}};
-            assign word[index][7:0]  = data[16*index+15:16*index+8] & {8{byte_mask[2*index+1]}};
+            assign words[16*index+15:16*index+8] = data[16*index+7:16*index] & {8{byte_mask[2*index]}};
+            assign words[16*index+7:16*index]    = data[16*index+15:16*index+8] & {8{byte_mask[2*index+1]}};
         end
     endgenerate
 
-    // First three levels of the tree
-    wire [16:0] level1 [0:15];
-    wire [17:0] level2 [0:7];
-    wire [18:0] level3 [0:3];
+    // The words stay in carry-save rows with the end-around carry until the
+    // last cycle. The total is 0x0000 only when every word is zero, and
+    // 0xFFFF for any other sum of zero.
+
+    // ------------------------------------------------------------------------
+    // Cycle 1: 32 words to 7 rows
+    // ------------------------------------------------------------------------
+
+    wire [351:0] level1;
+    wire [239:0] level2;
+    wire [159:0] level3;
+    wire [111:0] level4;
 
     generate
-        for (index = 0; index < 16; index = index + 1) begin : g_level1
-            assign level1[index] = {1'b0, word[2*index]} + {1'b0, word[2*index+1]};
+        for (index = 0; index < 10; index = index + 1) begin : g_level1
+            assign level1[32*index +: 32] = carry_save(words[48*index +: 16], words[48*index+16 +: 16], words[48*index+32 +: 16]);
         end
-        for (index = 0; index < 8; index = index + 1) begin : g_level2
-            assign level2[index] = {1'b0, level1[2*index]} + {1'b0, level1[2*index+1]};
+        for (index = 0; index < 7; index = index + 1) begin : g_level2
+            assign level2[32*index +: 32] = carry_save(level1[48*index +: 16], level1[48*index+16 +: 16], level1[48*index+32 +: 16]);
         end
-        for (index = 0; index < 4; index = index + 1) begin : g_level3
-            assign level3[index] = {1'b0, level2[2*index]} + {1'b0, level2[2*index+1]};
+        for (index = 0; index < 5; index = index + 1) begin : g_level3
+            assign level3[32*index +: 32] = carry_save(level2[48*index +: 16], level2[48*index+16 +: 16], level2[48*index+32 +: 16]);
+        end
+        for (index = 0; index < 3; index = index + 1) begin : g_level4
+            assign level4[32*index +: 32] = carry_save(level3[48*index +: 16], level3[48*index+16 +: 16], level3[48*index+32 +: 16]);
         end
     endgenerate
 
-    reg [18:0] stage1_q [0:3];
+    assign level1[351:320] = words[511:480];
+    assign level2[239:224] = level1[351:336];
+    assign level4[111:96]  = level3[159:144];
 
-    integer slot;
-
-    always @(posedge core_clk) begin
-        for (slot = 0; slot < 4; slot = slot + 1)
-            stage1_q[slot] <= level3[slot];
-    end
-
-    // Last two levels
-    wire [19:0] level4_low  = {1'b0, stage1_q[0]} + {1'b0, stage1_q[1]};
-    wire [19:0] level4_high = {1'b0, stage1_q[2]} + {1'b0, stage1_q[3]};
-
-    reg [20:0] stage2_q;
+    reg [111:0] stage1_q;
 
     always @(posedge core_clk) begin
-        stage2_q <= {1'b0, level4_low} + {1'b0, level4_high};
+        stage1_q <= level4;
     end
 
-    // Fold the high bits back in
-    wire [15:0] fold_second;
+    // ------------------------------------------------------------------------
+    // Cycle 2: 7 rows to 2
+    // ------------------------------------------------------------------------
 
-    pipe_ones_add u_fold (
-        .a   (stage2_q[15:0]),
-        .b   ({11'd0, stage2_q[20:16]}),
-        .sum (fold_second)
+    wire [79:0] level5;
+    wire [63:0] level6;
+    wire [47:0] level7;
+    wire [31:0] level8;
+
+    generate
+        for (index = 0; index < 2; index = index + 1) begin : g_level5
+            assign level5[32*index +: 32] = carry_save(stage1_q[48*index +: 16], stage1_q[48*index+16 +: 16], stage1_q[48*index+32 +: 16]);
+        end
+    endgenerate
+
+    assign level5[79:64] = stage1_q[111:96];
+    assign level6[31:0]  = carry_save(level5[15:0], level5[31:16], level5[47:32]);
+    assign level6[63:32] = level5[79:48];
+    assign level7[31:0]  = carry_save(level6[15:0], level6[31:16], level6[47:32]);
+    assign level7[47:32] = level6[63:48];
+    assign level8        = carry_save(level7[15:0], level7[31:16], level7[47:32]);
+
+    reg [31:0] stage2_q;
+
+    always @(posedge core_clk) begin
+        stage2_q <= level8;
+    end
+
+    // ------------------------------------------------------------------------
+    // Cycle 3: end-around adder
+    // ------------------------------------------------------------------------
+
+    wire [15:0] total;
+
+    pipe_ones_add u_total (
+        .a   (stage2_q[31:16]),
+        .b   (stage2_q[15:0]),
+        .sum (total)
     );
-
 
     reg [15:0] sum_q;
 
     always @(posedge core_clk) begin
-        sum_q <= fold_second;
+        sum_q <= total;
     end
 
     assign sum = sum_q;
