@@ -29,14 +29,28 @@ module pipe_beat_sum (
     // Beat sum
     // ------------------------------------------------------------------------
 
-    wire [15:0] beat_sum;
+    wire [31:0] beat_rows;
 
     pipe_word_sum u_word_sum (
         .core_clk  (core_clk),
         .data      (beat_data),
         .byte_mask (beat_keep),
-        .sum       (beat_sum)
+        .rows      (beat_rows)
     );
+
+    wire [15:0] beat_total;
+
+    pipe_ones_add u_total (
+        .a   (beat_rows[31:16]),
+        .b   (beat_rows[15:0]),
+        .sum (beat_total)
+    );
+
+    reg [15:0] beat_sum_q;
+
+    always @(posedge core_clk) begin
+        beat_sum_q <= beat_total;
+    end
 
     // Beat flags alongside the tree
     reg [LATENCY-1:0] valid_q;
@@ -77,11 +91,11 @@ module pipe_beat_sum (
 
     pipe_ones_add u_accumulate (
         .a   (packet_sum_q),
-        .b   (beat_sum),
+        .b   (beat_sum_q),
         .sum (add_folded)
     );
 
-    wire [15:0] frame_sum = sum_first ? beat_sum : add_folded;
+    wire [15:0] frame_sum = sum_first ? beat_sum_q : add_folded;
 
     reg        record_write_q;
     reg [7:0]  record_tail_q;

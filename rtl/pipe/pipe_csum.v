@@ -35,7 +35,7 @@ module pipe_csum (
     output wire         ev_csum_bad
 );
 
-    localparam LATENCY = 3;
+    localparam LATENCY = 2;
 
     localparam [1:0] CHECK_GOOD = 2'd1;
     localparam [1:0] CHECK_BAD  = 2'd2;
@@ -44,21 +44,25 @@ module pipe_csum (
     // Sums after each IP end
     // ------------------------------------------------------------------------
 
-    wire [15:0] outer_beat_sum;
-    wire [15:0] inner_beat_sum;
+    // The beat sums stay in carry-save rows, to be folded into the packet
+    // sum and the check in one cycle. The strip gives the last beat of a
+    // short packet three cycles after its last input beat, and a later
+    // status would stall it.
+    wire [31:0] outer_rows;
+    wire [31:0] inner_rows;
 
     pipe_word_sum u_outer_sum (
         .core_clk  (core_clk),
         .data      (beat_data),
         .byte_mask (outer_mask),
-        .sum       (outer_beat_sum)
+        .rows      (outer_rows)
     );
 
     pipe_word_sum u_inner_sum (
         .core_clk  (core_clk),
         .data      (beat_data),
         .byte_mask (inner_mask),
-        .sum       (inner_beat_sum)
+        .rows      (inner_rows)
     );
 
     // Packet terms alongside the trees, used on the last beat only
@@ -100,29 +104,43 @@ module pipe_csum (
     wire                   sum_first = sum_terms[41];
     wire                   sum_last  = sum_terms[40];
 
+    // One's complement carry-save row: the carry out of bit 15 wraps to bit 0
+    function automatic [31:0] carry_save;
+        input [15:0] first;
+        input [15:0] second;
+        input [15:0] third;
+        reg   [15:0] majority;
+        begin
+            majority   = (first & second) | (first & third) | (second & third);
+            carry_save = {first ^ second ^ third, majority[14:0], majority[15]};
+        end
+    endfunction
+
     // Accumulate over the packet
     reg  [15:0] outer_tail_q;
     reg  [15:0] inner_tail_q;
 
-    wire [15:0] outer_folded;
+    wire [15:0] outer_carried = sum_first ? 16'd0 : outer_tail_q;
+    wire [15:0] inner_carried = sum_first ? 16'd0 : inner_tail_q;
+
+    wire [31:0] outer_rows_next = carry_save(outer_rows[31:16], outer_rows[15:0], outer_carried);
+    wire [31:0] inner_rows_next = carry_save(inner_rows[31:16], inner_rows[15:0], inner_carried);
+
+    wire [15:0] outer_tail;
 
     pipe_ones_add u_outer_accumulate (
-        .a   (outer_tail_q),
-        .b   (outer_beat_sum),
-        .sum (outer_folded)
+        .a   (outer_rows_next[31:16]),
+        .b   (outer_rows_next[15:0]),
+        .sum (outer_tail)
     );
 
-    wire [15:0] inner_folded;
+    wire [15:0] inner_tail;
 
     pipe_ones_add u_inner_accumulate (
-        .a   (inner_tail_q),
-        .b   (inner_beat_sum),
-        .sum (inner_folded)
+        .a   (inner_rows_next[31:16]),
+        .b   (inner_rows_next[15:0]),
+        .sum (inner_tail)
     );
-
-
-    wire [15:0] outer_tail = sum_first ? outer_beat_sum : outer_folded;
-    wire [15:0] inner_tail = sum_first ? inner_beat_sum : inner_folded;
 
     always @(posedge core_clk) begin
         if (sum_valid) begin
@@ -135,52 +153,38 @@ module pipe_csum (
     // Final check
     // ------------------------------------------------------------------------
 
-    reg                   final_valid_q;
-    reg  [15:0]           final_outer_tail_q;
-    reg  [15:0]           final_inner_tail_q;
-    reg  [TERMS_WIDTH-3:0] final_terms_q;
+    wire [15:0] final_outer_partial = sum_terms[15:0];
+    wire        final_outer_enable  = sum_terms[16];
+    wire        final_outer_short   = sum_terms[17];
+    wire [15:0] final_inner_partial = sum_terms[33:18];
+    wire        final_inner_enable  = sum_terms[34];
+    wire        final_inner_short   = sum_terms[35];
+    wire [1:0]  final_outer_ip      = sum_terms[37:36];
+    wire [1:0]  final_inner_ip      = sum_terms[39:38];
+    wire        final_valid         = sum_valid & sum_last;
 
-    always @(posedge core_clk) begin
-        if (!rst_n)
-            final_valid_q <= 1'b0;
-        else
-            final_valid_q <= sum_valid & sum_last;
-    end
+    // Partial sum less the bytes after the IP end, taken on the last beat as
+    // the partial sum plus the complements of the rows and the running sum
+    wire [31:0] outer_less_beat = carry_save(final_outer_partial, ~outer_rows[31:16], ~outer_rows[15:0]);
+    wire [31:0] outer_less_all  = carry_save(outer_less_beat[31:16], outer_less_beat[15:0], ~outer_carried);
+    wire [31:0] inner_less_beat = carry_save(final_inner_partial, ~inner_rows[31:16], ~inner_rows[15:0]);
+    wire [31:0] inner_less_all  = carry_save(inner_less_beat[31:16], inner_less_beat[15:0], ~inner_carried);
 
-    always @(posedge core_clk) begin
-        if (sum_valid & sum_last) begin
-            final_outer_tail_q <= outer_tail;
-            final_inner_tail_q <= inner_tail;
-            final_terms_q      <= sum_terms[TERMS_WIDTH-3:0];
-        end
-    end
-
-    wire [15:0] final_outer_partial = final_terms_q[15:0];
-    wire        final_outer_enable  = final_terms_q[16];
-    wire        final_outer_short   = final_terms_q[17];
-    wire [15:0] final_inner_partial = final_terms_q[33:18];
-    wire        final_inner_enable  = final_terms_q[34];
-    wire        final_inner_short   = final_terms_q[35];
-    wire [1:0]  final_outer_ip      = final_terms_q[37:36];
-    wire [1:0]  final_inner_ip      = final_terms_q[39:38];
-
-    // Partial sum less the bytes after the IP end
     wire [15:0] outer_check_sum;
 
     pipe_ones_add u_outer_check (
-        .a   (final_outer_partial),
-        .b   (~final_outer_tail_q),
+        .a   (outer_less_all[31:16]),
+        .b   (outer_less_all[15:0]),
         .sum (outer_check_sum)
     );
 
     wire [15:0] inner_check_sum;
 
     pipe_ones_add u_inner_check (
-        .a   (final_inner_partial),
-        .b   (~final_inner_tail_q),
+        .a   (inner_less_all[31:16]),
+        .b   (inner_less_all[15:0]),
         .sum (inner_check_sum)
     );
-
 
     wire outer_good = (&outer_check_sum) | ~(|outer_check_sum);
     wire inner_good = (&inner_check_sum) | ~(|inner_check_sum);
@@ -202,7 +206,7 @@ module pipe_csum (
         if (!rst_n)
             csum_bad_q <= 1'b0;
         else
-            csum_bad_q <= final_valid_q & any_bad;
+            csum_bad_q <= final_valid & any_bad;
     end
 
     assign ev_csum_bad = csum_bad_q;
@@ -228,7 +232,7 @@ module pipe_csum (
     wire [3:0] packets_next = packets_q + {3'd0, packet_in} - {3'd0, status_pop};
 
     always @(posedge core_clk) begin
-        if (final_valid_q)
+        if (final_valid)
             status_q[status_write_q] <= {inner_status, outer_status};
     end
 
@@ -240,11 +244,11 @@ module pipe_csum (
             packets_q      <= 4'd0;
             room_q         <= 1'b0;
         end else begin
-            if (final_valid_q)
+            if (final_valid)
                 status_write_q <= status_write_q + 3'd1;
             if (status_pop)
                 status_read_q <= status_read_q + 3'd1;
-            status_count_q <= status_count_q + {3'd0, final_valid_q} - {3'd0, status_pop};
+            status_count_q <= status_count_q + {3'd0, final_valid} - {3'd0, status_pop};
             packets_q      <= packets_next;
             room_q         <= (packets_next != 4'd8);
         end

@@ -15,7 +15,6 @@ module pipe_dispatch #(
     input  wire [511:0]         beat_data,
     input  wire [6:0]           beat_count,
 
-    input  wire [NUM_LANES-1:0] lane_ready,
     output wire [NUM_LANES-1:0] lane_start,
     output wire [1023:0]        hdr_data,
     output wire [7:0]           hdr_len,
@@ -36,9 +35,39 @@ module pipe_dispatch #(
     reg  [NUM_LANES-1:0] pointer_q;
     reg                  second_q;
     reg                  available_q;
+    reg  [7:0]           length_q;
+    reg                  more_q;
 
-    // A lane started in this cycle still shows ready but drops it next cycle
-    wire [NUM_LANES-1:0] lane_free = lane_ready & ~reserved_q & ~start_q;
+    // Keep a copy of each lane's busy count, so that a lane can be reserved
+    // in its last busy cycle. Its start comes one cycle later at the
+    // earliest, when the lane is ready again. The registered availability
+    // looks a cycle ahead, so it counts lanes two cycles from ready.
+    wire [3:0] start_blocks = more_q ? 4'd8 : (length_q[7:4] + {3'd0, |length_q[3:0]});
+
+    wire [NUM_LANES-1:0] lane_ending;
+    wire [NUM_LANES-1:0] lane_soon;
+
+    genvar lane;
+
+    generate
+        for (lane = 0; lane < NUM_LANES; lane = lane + 1) begin : g_busy
+            reg [3:0] busy_q;
+
+            always @(posedge core_clk) begin
+                if (!rst_n)
+                    busy_q <= 4'd0;
+                else if (start_q[lane])
+                    busy_q <= start_blocks;
+                else if (busy_q != 4'd0)
+                    busy_q <= busy_q - 4'd1;
+            end
+
+            assign lane_ending[lane] = (busy_q[3:1] == 3'd0);
+            assign lane_soon[lane]   = (busy_q[3:2] == 2'd0) & (busy_q[1:0] != 2'd3) & ~start_q[lane];
+        end
+    endgenerate
+
+    wire [NUM_LANES-1:0] lane_free = lane_ending & ~reserved_q & ~start_q;
 
     // Round robin from the pointer, taking the lowest free lane if none is
     // free at or above it
@@ -83,7 +112,7 @@ module pipe_dispatch #(
                 pointer_q <= pointer_next;
             if (beat_valid)
                 second_q <= beat_first & ~beat_last;
-            available_q <= |(lane_ready & ~reserved_next & ~start_next & ~start_q);
+            available_q <= |(lane_soon & ~reserved_next & ~start_next);
         end
     end
 
@@ -96,8 +125,6 @@ module pipe_dispatch #(
 
     reg [511:0] header_low_q;
     reg [511:0] header_high_q;
-    reg [7:0]   length_q;
-    reg         more_q;
 
     wire low_clk;
     wire high_clk;

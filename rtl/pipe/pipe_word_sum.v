@@ -1,12 +1,12 @@
 // ============================================================================
-// pipe_word_sum.v : one's-complement sum of a masked beat
+// pipe_word_sum.v : carry-save one's-complement sum of a masked beat
 // ============================================================================
 
 module pipe_word_sum (
     input  wire         core_clk,
     input  wire [511:0] data,
     input  wire [63:0]  byte_mask,
-    output wire [15:0]  sum
+    output wire [31:0]  rows
 );
 
     genvar index;
@@ -33,9 +33,9 @@ module pipe_word_sum (
         end
     endgenerate
 
-    // The words stay in carry-save rows with the end-around carry until the
-    // last cycle. The total is 0x0000 only when every word is zero, and
-    // 0xFFFF for any other sum of zero.
+    // The words stay in carry-save rows with the end-around carry. The two
+    // rows of the second cycle are left for the user to add, so that it can
+    // fold in further rows first.
 
     // ------------------------------------------------------------------------
     // Cycle 1: 32 words to 7 rows
@@ -99,24 +99,6 @@ module pipe_word_sum (
         stage2_q <= level8;
     end
 
-    // ------------------------------------------------------------------------
-    // Cycle 3: end-around adder
-    // ------------------------------------------------------------------------
-
-    wire [15:0] total;
-
-    pipe_ones_add u_total (
-        .a   (stage2_q[31:16]),
-        .b   (stage2_q[15:0]),
-        .sum (total)
-    );
-
-    reg [15:0] sum_q;
-
-    always @(posedge core_clk) begin
-        sum_q <= total;
-    end
-
-    assign sum = sum_q;
+    assign rows = stage2_q;
 
 endmodule

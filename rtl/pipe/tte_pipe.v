@@ -137,7 +137,6 @@ module tte_pipe #(
 
     wire [15:0]                      cfg_vxlan_port;
     wire [15:0]                      cfg_geneve_port;
-    wire [NUM_LANES-1:0]             lane_ready;
     wire [NUM_LANES-1:0]             lane_start;
     wire [1023:0]                    hdr_data;
     wire [7:0]                       hdr_len;
@@ -156,7 +155,6 @@ module tte_pipe #(
         .beat_last      (beat_last),
         .beat_data      (beat_data),
         .beat_count     (beat_count),
-        .lane_ready     (lane_ready),
         .lane_start     (lane_start),
         .hdr_data       (hdr_data),
         .hdr_len        (hdr_len),
@@ -199,7 +197,7 @@ module tte_pipe #(
                 .hdr_data            (hdr_data),
                 .hdr_len             (hdr_len),
                 .hdr_more            (hdr_more),
-                .ready               (lane_ready[lane]),
+                .ready               (),
                 .res_valid           (lane_valid[lane]),
                 .res_code            (res_code),
                 .res_tunnel_type     (res_tunnel_type),
