@@ -879,22 +879,25 @@ their limit. The top's limits hold it at 100 or more.
 11.3 Parse lanes
 ----------------
 
-A lane is busy for ceil(min(L, 128) / 16) cycles a packet, so ``NUM_LANES``
-lanes parse ``NUM_LANES`` / ceil(min(L, 128) / 16) headers a cycle. The rates
-at the planned six lanes and at the smallest setting of three are given below.
+A lane is busy for ceil(min(L, 128) / 16) cycles a packet. Dispatch reserves a
+lane in its last busy cycle, and a reserved lane starts two cycles after the
+packet's first beat, so a lane takes busy + 2 cycles a packet and
+``NUM_LANES`` lanes parse ``NUM_LANES`` / (busy + 2) headers a cycle. Eight key
+slots, each held about 16 cycles from the first beat to the request, allow
+0.5 packets a cycle. The rates at the planned six lanes and at the chosen
+three are given below.
 
 =========  ============  =========  =========  =================
 Frame (B)  Busy cycles   6 lanes    3 lanes    Needed, one port
 =========  ============  =========  =========  =================
-64         4             1.5        0.75       0.404
-70         5             1.2        0.6        0.377
-128        8             0.75       0.375      0.229
+64         4             1.0        0.5        0.404
+70         5             0.86       0.43       0.377
+128        8             0.6        0.3        0.229
 =========  ============  =========  =========  =================
 
-Six lanes give at least 0.75 headers a cycle. Three lanes give 3 / 5 = 0.6
-from 70-byte frames against the 0.377 that line rate needs, and keep at least
-1.47 times the need at every frame size from 64 bytes up. The line-rate run
-also measures one pipe alone at 70-byte frames.
+Three lanes give 3 / 7 = 0.43 headers a cycle from 70-byte frames against the
+0.377 that line rate needs. At 64-byte frames the key slots bind first, at
+0.5 a cycle. The line-rate run also measures one pipe alone at 70-byte frames.
 
 11.4 Buffers and queues
 -----------------------
