@@ -6,18 +6,90 @@ module fakeram7_256x256 (
     input  wire         clk,
     input  wire         ce_in,
     input  wire         we_in,
-    input  wire [7:0] addr_in,
+    input  wire [7:0]   addr_in,
     input  wire [255:0] wd_in,
     output reg  [255:0] rd_out
 );
 
     reg [255:0] mem [0:255];
 
+    // ------------------------------------------------------------------------
+    // Planted faults, off unless a plusarg selects them
+    // ------------------------------------------------------------------------
+
+    // +sram_flip_match=H +sram_flip_mask=H (and +sram_flip2_*): a written word
+    // whose bits 30:0 equal the match is stored with the mask's bits inverted.
+    // +sram_stuck=NAME,... +sram_stuck_bit=N +sram_stuck_value=V
+    // +sram_stuck_from_ns=T: in every instance whose path contains one of the
+    // names, bit N of every word written from time T on is stored as V.
+    // +sram_stuck_all_from_ns=T2 does the same in every instance from T2 on.
+    reg         flip_on;
+    reg [30:0]  flip_match;
+    reg [255:0] flip_mask;
+    reg         flip2_on;
+    reg [30:0]  flip2_match;
+    reg [255:0] flip2_mask;
+    reg         stuck_on;
+    integer     stuck_bit;
+    reg         stuck_value;
+    real        stuck_from_ns;
+    real        stuck_all_from_ns;
+
+    function automatic bit named_here(input string names, input string here);
+        int start = 0;
+        for (int i = 0; i <= names.len(); i++) begin
+            if (i == names.len() || names[i] == ",") begin
+                string name = names.substr(start, i - 1);
+                if (name.len() > 0)
+                    for (int j = 0; j + name.len() <= here.len(); j++)
+                        if (here.substr(j, j + name.len() - 1) == name)
+                            return 1'b1;
+                start = i + 1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    initial begin
+        string names;
+        flip_on  = $value$plusargs("sram_flip_match=%h", flip_match);
+        flip_mask = '0;
+        void'($value$plusargs("sram_flip_mask=%h", flip_mask));
+        flip2_on = $value$plusargs("sram_flip2_match=%h", flip2_match);
+        flip2_mask = '0;
+        void'($value$plusargs("sram_flip2_mask=%h", flip2_mask));
+        stuck_on = 1'b0;
+        stuck_bit = 0;
+        stuck_value = 1'b0;
+        stuck_from_ns = 0.0;
+        stuck_all_from_ns = -1.0;
+        if ($value$plusargs("sram_stuck=%s", names))
+            stuck_on = named_here(names, $sformatf("%m"));
+        void'($value$plusargs("sram_stuck_bit=%d", stuck_bit));
+        void'($value$plusargs("sram_stuck_value=%d", stuck_value));
+        void'($value$plusargs("sram_stuck_from_ns=%f", stuck_from_ns));
+        void'($value$plusargs("sram_stuck_all_from_ns=%f", stuck_all_from_ns));
+    end
+
+    function automatic [255:0] stored(input [255:0] data);
+        stored = data;
+        if (flip_on && data[30:0] == flip_match)
+            stored = stored ^ flip_mask;
+        else if (flip2_on && data[30:0] == flip2_match)
+            stored = stored ^ flip2_mask;
+        if ((stuck_on && $realtime >= stuck_from_ns) || (stuck_all_from_ns >= 0.0 && $realtime >= stuck_all_from_ns))
+            stored[stuck_bit] = stuck_value;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Access
+    // ------------------------------------------------------------------------
+
     // One access a cycle, the read returns the old contents
     always @(posedge clk) begin
         if (ce_in) begin
             if (we_in)
-                mem[addr_in] <= wd_in;
+                mem[addr_in] <= stored(wd_in);
             rd_out <= mem[addr_in];
         end
     end
