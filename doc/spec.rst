@@ -429,6 +429,40 @@ most one a cycle. A packet is never stored whole, so the checks and the frame
 error are known only with its last beat (section 6.2). The four ports are
 independent of one another.
 
+5.8 Cut and unusual headers
+---------------------------
+
+The cases below are settled as follows. Fields not named keep the rules of
+sections 5.2 to 5.6.
+
+==================================================  ==========================================
+Case                                                Result and checks
+==================================================  ==========================================
+Frame ends before the EtherType or inside a tag     ``BYPASS``, all checks ``NONE``
+Frame shorter than the minimum outer IP header      ``MALFORMED``, tunnel type 0, outer IP
+                                                    ``BAD`` (IPv4) or ``NONE`` (IPv6), outer
+                                                    L4 ``BAD``
+EtherType 0x0800 with version other than 4, or      ``MALFORMED``, outer IP ``BAD`` (IPv4) or
+IHL below 5 (0x86DD with version other than 6)      ``NONE`` (IPv6), outer L4 ``NONE``
+Frame cut inside the IPv4 options                   ``MALFORMED``, outer IP ``BAD``, outer L4
+                                                    ``BAD``
+UDP ports lie beyond the frame                      ``BYPASS``
+Frame ends before a tunnel header that would also   ``MALFORMED`` (the frame end is found
+end beyond byte 128                                 first)
+Frame ends before its IP packet                     The L4 check of that packet is ``BAD``,
+                                                    also when its L4 header lies beyond
+                                                    byte 128
+Inner IPv4 header ends beyond byte 128              Inner IP and inner L4 ``NOT_CHECKED``,
+                                                    whatever the protocol
+VXLAN and Geneve ports set equal                    VXLAN is taken
+Tunnel type field                                   Given for ``MALFORMED`` tunnel headers and
+                                                    ``LONG_HEADER``, 0 for ``FRAGMENT`` and
+                                                    for faults found before the tunnel header
+Inner checks of ``LONG_HEADER`` and ``MALFORMED``   ``NONE``
+==================================================  ==========================================
+
+Bytes of ``tdata`` outside ``tkeep`` are undefined on the output stream.
+
 6. Stream user fields
 =====================
 
