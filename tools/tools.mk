@@ -1,0 +1,53 @@
+# =============================================================================
+# tools.mk : commands of the synthesis and layout tools
+# =============================================================================
+
+SYNTH_TOOL  = gatesyn
+LAYOUT_TOOL = /usr/local/bin/laypnr
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+SYNTH_EFFORT = medium
+
+# $(1) level, $(2) RTL files, $(3) macro Liberty, $(4) LEF files,
+# $(5) black boxes, $(6) output folder
+define run_synthesis
+	mkdir -p $(6)
+	SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(6) SYNTH_THREADS=$(NUM_CORES) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LIBS="$(SYNTH_CELL_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_MACRO_LIBS="$(3)" SYNTH_LEFS="$(4)" SYNTH_BLACKBOXES="$(5)" \
+	SYNTH_RTL="$(2)" SYNTH_SDC=$(PROJECT)/constraints/$(1).sdc \
+	$(SYNTH_TOOL) $(PROJECT)/tools/synth.tcl > $(6)/synth.log 2>&1 \
+	  || (tail -20 $(6)/synth.log; false)
+endef
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+# The flow of the open tools runs on the layout tool, which reads their
+# commands and scripts
+ORFS_TOOLS = OPENROAD_EXE=$(LAYOUT_TOOL)
+
+# $(1) script, $(2) log, with the settings in the environment
+define layout_session
+	$(LAYOUT_TOOL) -exit -no_splash -threads $(NUM_CORES) $(1) > $(2) 2>&1 \
+	  || (tail -20 $(2); false)
+endef
+
+# -----------------------------------------------------------------------------
+# Log excerpts
+# -----------------------------------------------------------------------------
+
+# Cells, registers, area and the estimated slack of a synthesis
+define synthesis_summary
+	@grep -E "^(cells|registers|area|worst slack)" $(1)/results.txt
+	@grep -h "FLOW-040" $(1)/synth.log || true
+endef
+
+# The router's final congestion table and its verdict on the tightest area
+define congestion_summary
+	sed -n '/GRT-0096/,/^Total/p;/GRT-9011/p;/GRT-0018/p' $(1) > $(2)
+endef
