@@ -1,0 +1,226 @@
+# =============================================================================
+# Makefile : Zakynthos-TTE build
+# =============================================================================
+
+PROJECT   := $(CURDIR)
+BUILD     := $(PROJECT)/build
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+include flow/common/platform.mk
+include tools/tools.mk
+
+LEVELS = tte_pipe tte_top
+
+.PHONY: all synth floorplan place abstract pictures congestion early check test model clean
+all: place pictures
+
+# =============================================================================
+# Sources and libraries
+# =============================================================================
+
+PIPE_RTL = $(sort $(wildcard $(PROJECT)/rtl/common/*.v $(PROJECT)/rtl/pipe/*.v))
+TOP_RTL  = $(sort $(wildcard $(PROJECT)/rtl/common/*.v $(PROJECT)/rtl/pipe/*.v $(PROJECT)/rtl/top/*.v))
+
+VT_TAG = $(patsubst %VT,%,$(1))
+
+# Flops are synthesized in a view that gives DFFHQN its scan twin's area and
+# timing, because the swap comes after the floorplan
+SCAN_VIEWS = $(foreach vt,$(SYNTH_VT),$(BUILD)/lib/seq_$(vt)_ss_scan.lib)
+
+SYNTH_CELL_LIBS = $(foreach vt,$(SYNTH_VT), \
+    $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(BUILD)/lib/seq_$(vt)_ss_scan.lib)
+
+CELL_LEFS = $(KIT_LEFS)/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(ASAP7_USE_VT),$(KIT_LEFS)/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef)
+SYNTH_LEFS = $(KIT_LEFS)/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(SYNTH_VT),$(KIT_LEFS)/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef)
+
+$(BUILD)/lib/seq_%_ss_scan.lib: $(PROJECT)/flow/scan_view.py
+	mkdir -p $(dir $@)
+	python3 $< $(KIT_LIBS)/asap7sc7p5t_SEQ_$*_SS_nldm_220123.lib $@
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# A stamp is rewritten only when the content of its inputs changes, so a
+# stage runs again only when something that it reads has changed.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# =============================================================================
+# Per-level settings
+# =============================================================================
+
+tte_pipe_RTL        = $(PIPE_RTL)
+tte_pipe_MACRO_LIBS = $(KIT_LIBS)/fakeregfile_128x64.lib $(KIT_LIBS)/fakeregfile_32x46.lib
+tte_pipe_MACRO_LEFS = $(KIT_LEFS)/fakeregfile_128x64.lef $(KIT_LEFS)/fakeregfile_32x46.lef
+tte_pipe_BLACKBOXES =
+tte_pipe_FLOORPLAN  = flow/tte_pipe/outline.tcl flow/tte_pipe/pins.tcl flow/tte_pipe/macros.tcl \
+                      flow/tte_pipe/channels.tcl flow/tte_pipe/pdn.tcl flow/common/scan_swap.tcl
+tte_pipe_PLACE      = flow/common/scan_stitch.tcl flow/common/place_repair.tcl
+tte_pipe_VIEWS      =
+tte_pipe_LAYERS     = M2-M5
+
+tte_top_RTL        = $(TOP_RTL)
+tte_top_MACRO_LIBS = $(KIT_LIBS)/fakeram7_256x256.lib
+tte_top_MACRO_LEFS = $(KIT_LEFS)/fakeram7_256x256.lef
+tte_top_BLACKBOXES = tte_pipe
+tte_top_FLOORPLAN  = flow/tte_top/outline.tcl flow/tte_top/floorplan.tcl flow/tte_top/regions.tcl flow/tte_top/pdn.tcl \
+                     flow/common/scan_swap.tcl
+tte_top_PLACE      = flow/common/scan_stitch.tcl flow/tte_top/port_buffers.tcl flow/common/place_repair.tcl
+tte_top_VIEWS      = $(BUILD)/tte_pipe/abstract/tte_pipe.lef \
+                     $(BUILD)/tte_pipe/abstract/tte_pipe_slow.lib \
+                     $(BUILD)/tte_pipe/abstract/tte_pipe_typical.lib \
+                     $(BUILD)/tte_pipe/abstract/tte_pipe_fast.lib
+tte_top_LAYERS     = M2-M7
+
+COMMON_INPUTS = $(PROJECT)/tools/tools.mk $(PROJECT)/flow/common/platform.mk
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/orfs \
+    NUM_CORES=$(NUM_CORES) $(ORFS_TOOLS) DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+RESULTS = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+REPORTS = $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base
+
+# =============================================================================
+# Stages of one level
+# =============================================================================
+
+define level_rules
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+$(BUILD)/$(1)/stamps/synth.sha: FORCE
+	$$(call stamp,$$($(1)_RTL) $(PROJECT)/constraints/$(1).sdc $(PROJECT)/tools/synth.tcl \
+	    $(PROJECT)/flow/scan_view.py $(COMMON_INPUTS))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth.sha $(SCAN_VIEWS)
+	$$(call run_synthesis,$(1),$$($(1)_RTL),$$($(1)_MACRO_LIBS),$(SYNTH_LEFS) $$($(1)_MACRO_LEFS), \
+	    $$($(1)_BLACKBOXES),$(BUILD)/$(1)/synth)
+	$$(call synthesis_summary,$(BUILD)/$(1)/synth)
+
+# -----------------------------------------------------------------------------
+# Floorplan: outline, pins, macros, scan flops, taps and grid
+# -----------------------------------------------------------------------------
+
+$(BUILD)/$(1)/stamps/floorplan.sha: FORCE $(BUILD)/$(1)/synth/$(1).v $$($(1)_VIEWS)
+	$$(call stamp,$(BUILD)/$(1)/synth/$(1).v $(PROJECT)/flow/$(1)/config.mk \
+	    $(PROJECT)/constraints/$(1).sdc $$(addprefix $(PROJECT)/,$$($(1)_FLOORPLAN)) \
+	    $$($(1)_VIEWS) $(COMMON_INPUTS))
+
+$(BUILD)/$(1)/floorplan.def: $(BUILD)/$(1)/stamps/floorplan.sha
+	mkdir -p $(call RESULTS,$(1))
+	cp $(BUILD)/$(1)/synth/$(1).v $(call RESULTS,$(1))/1_2_yosys.v
+	cp $(PROJECT)/constraints/$(1).sdc $(call RESULTS,$(1))/1_2_yosys.sdc
+	$(call ORFS,$(1)) do-1_synth do-floorplan > $(BUILD)/$(1)/floorplan.log 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)/floorplan.log; false)
+	LAYOUT_ODB=$(call RESULTS,$(1))/2_floorplan.odb LAYOUT_DEF=$$@ \
+	  $$(call layout_session,$(PROJECT)/flow/common/write_def.tcl,$(BUILD)/$(1)/floorplan_def.log)
+
+# -----------------------------------------------------------------------------
+# Placement: global placement, scan stitching, repair and legalization
+# -----------------------------------------------------------------------------
+
+$(BUILD)/$(1)/stamps/place.sha: FORCE
+	$$(call stamp,$$(addprefix $(PROJECT)/,$$($(1)_PLACE)))
+
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/floorplan.def $(BUILD)/$(1)/stamps/place.sha
+	$(call ORFS,$(1)) do-place > $(BUILD)/$(1)/place.log 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)/place.log; false)
+	LAYOUT_ODB=$(call RESULTS,$(1))/3_place.odb LAYOUT_DEF=$$@ \
+	  $$(call layout_session,$(PROJECT)/flow/common/write_def.tcl,$(BUILD)/$(1)/placed_def.log)
+	cp $(call REPORTS,$(1))/scan_chains.txt $(BUILD)/$(1)/scan_chains.txt
+	PLACED_ODB=$(call RESULTS,$(1))/3_place.odb PLACED_SDC=$(call RESULTS,$(1))/3_place.sdc \
+	  PLACED_LIBS="$$(CORNER_LIBS_slow) $$($(1)_MACRO_LIBS) $$(filter %_slow.lib,$$($(1)_VIEWS))" \
+	  PLACED_RC=$(PLATFORM_HOME)/setRC.tcl REPORT_DIR=$(BUILD)/$(1) \
+	  $$(call layout_session,$(PROJECT)/flow/common/report_placed.tcl,$(BUILD)/$(1)/report_placed.log)
+	@cat $(BUILD)/$(1)/placed_timing.txt
+
+# -----------------------------------------------------------------------------
+# Pictures, congestion and the early sign-off run
+# -----------------------------------------------------------------------------
+
+$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def $(PROJECT)/flow/common/picture.tcl
+	PICTURE_LEFS="$(CELL_LEFS) $$($(1)_MACRO_LEFS) $$(filter %.lef,$$($(1)_VIEWS))" \
+	PICTURE_DEF=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash $(PROJECT)/flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/picture.log; false)
+
+$(BUILD)/$(1)/congestion.txt: $(BUILD)/$(1)/placed.def $(PROJECT)/flow/common/congestion.tcl
+	CONGESTION_ODB=$(call RESULTS,$(1))/3_place.odb CONGESTION_REPORT=$$@ \
+	CONGESTION_LAYERS=$$($(1)_LAYERS) \
+	  $$(call layout_session,$(PROJECT)/flow/common/congestion.tcl,$(BUILD)/$(1)/congestion.log)
+	$$(call congestion_summary,$(BUILD)/$(1)/congestion.log,$$@)
+	@cat $$@
+
+$(BUILD)/$(1)/early.done: $(BUILD)/$(1)/placed.def $(PROJECT)/signoff/$(1).toml
+	signoff run signoff/$(1).toml --early build/$(1)/placed.def
+	touch $$@
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# =============================================================================
+# Pipe views for the top
+# =============================================================================
+
+ABSTRACT_SOURCE = $(call RESULTS,tte_pipe)/3_place.odb
+
+CORNER_LIBS_slow = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+    $(filter-out %_250407.lib.gz,$(wildcard $(KIT_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))
+CORNER_LIBS_typical = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+    $(filter-out %_250407.lib.gz,$(wildcard $(KIT_LIBS)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*))))
+CORNER_LIBS_fast = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+    $(filter-out %_250407.lib.gz,$(wildcard $(KIT_LIBS)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2*.lib*))))
+
+$(BUILD)/tte_pipe/abstract/tte_pipe_%.lib: $(BUILD)/tte_pipe/placed.def $(PROJECT)/flow/common/abstract.tcl
+	mkdir -p $(dir $@)
+	ABSTRACT_LIBS="$(CORNER_LIBS_$*) $(tte_pipe_MACRO_LIBS)" ABSTRACT_ODB=$(ABSTRACT_SOURCE) \
+	ABSTRACT_SDC=$(PROJECT)/constraints/tte_pipe.sdc ABSTRACT_DIR=$(dir $@) ABSTRACT_CORNER=$* \
+	ABSTRACT_ROUTED=0 ABSTRACT_SPEF= ABSTRACT_RC=$(PLATFORM_HOME)/setRC.tcl \
+	  $(call layout_session,$(PROJECT)/flow/common/abstract.tcl,$(dir $@)/$*.log)
+
+$(BUILD)/tte_pipe/abstract/tte_pipe.lef: $(BUILD)/tte_pipe/abstract/tte_pipe_slow.lib
+
+# =============================================================================
+# Targets
+# =============================================================================
+
+synth:      $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/$(level).v)
+floorplan:  $(foreach level,$(LEVELS),$(BUILD)/$(level)/floorplan.def)
+place:      $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def)
+abstract:   $(tte_top_VIEWS)
+pictures:   $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.png)
+congestion: $(foreach level,$(LEVELS),$(BUILD)/$(level)/congestion.txt)
+early:      $(foreach level,$(LEVELS),$(BUILD)/$(level)/early.done)
+
+# The placed design and the flow settings against the floorplan and scan plan
+check: place
+	python3 scripts/check_floorplan.py tte_pipe $(BUILD)/tte_pipe
+	python3 scripts/check_floorplan.py tte_top $(BUILD)/tte_top
+	python3 scripts/check_floorplan.py --expect-failure tte_pipe tests/cases/floorplan_bad
+
+test:
+	signoff run signoff/tte_top.toml --only lock,design,bench
+
+model:
+	$(MAKE) -C murphi
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/lib

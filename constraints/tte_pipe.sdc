@@ -1,0 +1,119 @@
+# =============================================================================
+# tte_pipe.sdc : receive pipe timing constraints
+# =============================================================================
+
+# Sign-off names the mode. Synthesis and layout read the file without one and
+# get the functional clocks with the static test inputs free and untimed, so
+# that paths through both arms of every scan and BIST multiplexer are built
+# and repaired, shift paths for hold as well.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode build
+}
+
+source /opt/signoff/sdc.tcl
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+if {$mode eq "shift"} {
+    set core_period 10000.0
+} else {
+    set core_period 678.0
+}
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+
+set_clock_uncertainty -setup 20.0 [all_clocks]
+set_clock_uncertainty -hold  8.0  [all_clocks]
+
+# =============================================================================
+# Variation
+# =============================================================================
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The register files have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_32x46}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_32x46}]
+
+# =============================================================================
+# Test modes
+# =============================================================================
+
+# Static test inputs, held by the tester in each mode
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports mbist_en]
+} elseif {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 0 [get_ports mbist_en]
+} elseif {$mode eq "mbist"} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 1 [get_ports mbist_en]
+}
+
+# =============================================================================
+# Port electrical environment
+# =============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+
+set outside [at_mean_arrival core_clk]
+
+# Streams, the top's budgets plus one port buffer and its channel wire
+set rx_inputs  [get_ports {rx_tdata[*] rx_tkeep[*] rx_tlast rx_tuser[*] rx_tvalid}]
+set tx_outputs [get_ports {tx_tdata[*] tx_tkeep[*] tx_tlast tx_tuser[*] tx_tvalid}]
+
+set_input_delay  {*}$outside -max 330.0 $rx_inputs
+set_input_delay  {*}$outside -min 0.0   $rx_inputs
+set_output_delay {*}$outside -max 330.0 [get_ports rx_tready]
+set_output_delay {*}$outside -min 0.0   [get_ports rx_tready]
+
+set_output_delay {*}$outside -max 295.0 $tx_outputs
+set_output_delay {*}$outside -min 0.0   $tx_outputs
+set_input_delay  {*}$outside -max 295.0 [get_ports tx_tready]
+set_input_delay  {*}$outside -min 0.0   [get_ports tx_tready]
+
+# Lookup, configuration, events and BIST, registered on both sides
+set inner_inputs [get_ports {core_rst_n lk_req_credit lk_rsp_* cfg_*}]
+set inner_outputs [get_ports {lk_req_valid lk_req_key[*] lk_req_hash[*] ev_* mbist_done mbist_fail mbist_result[*]}]
+
+set_input_delay  {*}$outside -max 339.0 $inner_inputs
+set_input_delay  {*}$outside -min 0.0   $inner_inputs
+set_output_delay {*}$outside -max 339.0 $inner_outputs
+set_output_delay {*}$outside -min 0.0   $inner_outputs
+
+# Scan chain ends
+set_input_delay  {*}$outside -max [expr {0.5 * $core_period}] [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max [expr {0.5 * $core_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# =============================================================================
+# Exceptions
+# =============================================================================
+
+# The chain outputs are read by the tester only while shifting. Outside shift
+# mode they carry the last functional flop of each chain, which nothing reads.
+if {$mode in {func mbist}} {
+    set_false_path -to [get_ports {scan_out[*]}]
+}
+
+# While building, the chain ends keep their hold checks. Their setup belongs
+# to shift mode, at fifteen times the functional period.
+if {$mode eq "build"} {
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+    set_false_path -setup -to [get_ports {scan_out[*]}]
+}

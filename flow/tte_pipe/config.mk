@@ -1,0 +1,66 @@
+# =============================================================================
+# config.mk : receive pipe layout settings
+# =============================================================================
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PROJECT)/flow/common/platform.mk
+
+export DESIGN_NAME     = tte_pipe
+export DESIGN_NICKNAME = tte_pipe
+
+# -----------------------------------------------------------------------------
+# Netlist, constraints and macros
+# -----------------------------------------------------------------------------
+
+export VERILOG_FILES       = $(PROJECT)/build/tte_pipe/synth/tte_pipe.v
+export SYNTH_NETLIST_FILES = $(VERILOG_FILES)
+export SDC_FILE            = $(PROJECT)/constraints/tte_pipe.sdc
+
+export MACRO_LIBS      = $(KIT_LIBS)/fakeregfile_128x64.lib $(KIT_LIBS)/fakeregfile_32x46.lib
+export ADDITIONAL_LEFS = $(KIT_LEFS)/fakeregfile_128x64.lef $(KIT_LEFS)/fakeregfile_32x46.lef
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Outline from the netlist at 66%, pins by plan, macros by query, scan swap
+export PRE_FLOORPLAN_TCL   = $(PROJECT)/flow/tte_pipe/outline.tcl
+export FOOTPRINT_TCL       = $(PROJECT)/flow/tte_pipe/pins.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/tte_pipe/macros.tcl
+
+# Rows and cells keep 1 um from macros, and the pin channels get blockages
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO  = 1.08 1.08
+
+export POST_TAPCELL_TCL = $(PROJECT)/flow/tte_pipe/channels.tcl
+export PDN_TCL          = $(PROJECT)/flow/tte_pipe/pdn.tcl
+
+# Signals on M2 to M5, with M6 left to the grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Chains are stitched by location once the cells have rough places
+export SCAN_CHAINS           = 8
+export SCAN_FIRST_PORT       = 0
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/place_repair.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Repair waits for the constraints to be read again behind the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT)/flow/common/cts.tcl
+export LEVEL_SDC              = $(PROJECT)/constraints/tte_pipe.sdc
+export HOLD_SLACK_MARGIN      = 10

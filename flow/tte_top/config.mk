@@ -1,0 +1,71 @@
+# =============================================================================
+# config.mk : top level layout settings
+# =============================================================================
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PROJECT)/flow/common/platform.mk
+
+export DESIGN_NAME     = tte_top
+export DESIGN_NICKNAME = tte_top
+
+# -----------------------------------------------------------------------------
+# Netlist, constraints and macros
+# -----------------------------------------------------------------------------
+
+export VERILOG_FILES       = $(PROJECT)/build/tte_top/synth/tte_top.v
+export SYNTH_NETLIST_FILES = $(VERILOG_FILES)
+export SDC_FILE            = $(PROJECT)/constraints/tte_top.sdc
+
+# The pipes by their own views, one for each corner
+PIPE_VIEWS             = $(PROJECT)/build/tte_pipe/abstract
+export MACRO_LIBS      = $(KIT_LIBS)/fakeram7_256x256.lib
+export SLOW_LIB_FILES += $(PIPE_VIEWS)/tte_pipe_slow.lib
+export FAST_LIB_FILES += $(PIPE_VIEWS)/tte_pipe_fast.lib
+export ADDITIONAL_LEFS = $(KIT_LEFS)/fakeram7_256x256.lef $(PIPE_VIEWS)/tte_pipe.lef
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# Outline from the block sizes, pipes, banks and pins by query, scan swap,
+# then the bank regions
+export PRE_FLOORPLAN_TCL   = $(PROJECT)/flow/tte_top/outline.tcl
+export FOOTPRINT_TCL       = $(PROJECT)/flow/tte_top/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/tte_top/regions.tcl
+
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO  = 1.08 1.08
+
+export PDN_TCL = $(PROJECT)/flow/tte_top/pdn.tcl
+
+# Signals on M2 to M7, with M8 and M9 left to the grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# The top's cells fill a fifth of the free rows. Placed at that density they
+# spread over the die and pull the bank compares apart, so they keep to 60%.
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export SCAN_CHAINS           = 4
+export SCAN_FIRST_PORT       = 32
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/common/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(PROJECT)/flow/tte_top/port_buffers.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/place_repair.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Repair waits for the constraints to be read again behind the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT)/flow/common/cts.tcl
+export LEVEL_SDC              = $(PROJECT)/constraints/tte_top.sdc
+export HOLD_SLACK_MARGIN      = 10

@@ -1,0 +1,49 @@
+# =============================================================================
+# pdn.tcl : top power grid, M1 to M9
+# =============================================================================
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# =============================================================================
+# Core grid
+# =============================================================================
+
+# Rails and M5 straps as in the pipes, sparse M6 and M7 straps to reach the
+# mesh, and an M8/M9 mesh that carries the bump current. The M7 straps cross
+# the pipes' M6 pins. Cut pitches keep the V6 and V8 arrays at the deck's
+# spacing.
+define_pdn_grid -name core -voltage_domains CORE
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4   -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8  -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8  -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4   -pitch 12.5  -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.4   -pitch 12.5  -offset 3.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# =============================================================================
+# Pipes
+# =============================================================================
+
+# Fed through their M6 strap pins from the M7 straps above
+define_pdn_grid -name pipes -voltage_domains CORE -macro -cells tte_pipe -halo {0 0 0 0}
+add_pdn_connect -grid pipes -layers {M6 M7} -cut_pitch 0.078
+
+# =============================================================================
+# Table banks
+# =============================================================================
+
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram7_256x256 -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid banks -layers {M4 M5}

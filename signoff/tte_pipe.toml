@@ -1,0 +1,88 @@
+# =============================================================================
+# tte_pipe.toml : receive pipe sign-off configuration
+# =============================================================================
+
+include = "signoff/tte_pipe.limits.toml"
+design  = "designs/tte_pipe.json"
+
+[files]
+synth = "build/tte_pipe/synth/tte_pipe.v"
+def   = "build/tte_pipe/final.def"
+gds   = "build/tte_pipe/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tte_pipe.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tte_pipe.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/tte_pipe.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+
+# The top's stream budgets plus one port buffer and its channel wire
+[[timing.port]]
+name      = "rx*"
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name      = "tx*"
+input_ns  = [0.0, 0.295]
+output_ns = [0.0, 0.295]
+
+# Registered on both sides of the boundary, half a period each
+[[timing.port]]
+name      = ["core_rst_n", "lk_*", "cfg_*", "ev_*", "mbist_done", "mbist_fail", "mbist_result*"]
+input_ns  = [0.0, 0.339]
+output_ns = [0.0, 0.339]
+
+# Chain ends, half a period in every mode
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.339]
+output_ns = [0.0, 0.339]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/sram/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["sim/sram/fakeregfile_32x46.v"]
+
+# -----------------------------------------------------------------------------
+# Logic added by the layout
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
