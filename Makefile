@@ -12,7 +12,7 @@ include tools/tools.mk
 
 LEVELS = tte_pipe tte_top
 
-.PHONY: all synth floorplan place abstract pictures congestion early check test model clean
+.PHONY: all synth floorplan place abstract pictures congestion early check test model clean ci
 all: place pictures
 
 # =============================================================================
@@ -224,3 +224,19 @@ model:
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/lib
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+# Function checks of both levels, the flow as far as it goes, the floorplan
+# and slack checks, early sign-off of each placed level and equivalence
+ci:
+	signoff run signoff/tte_pipe.toml --only lock,design,bench,mutants --out build/signoff/ci_tte_pipe
+	signoff run signoff/tte_top.toml --only lock,design,bench,mutants --out build/signoff/ci_tte_top
+	$(MAKE) place
+	$(MAKE) check
+	python3 scripts/check_slack.py tte_pipe:$(BUILD)/tte_pipe/placed_timing.txt tte_top:$(BUILD)/tte_top/placed_timing.txt
+	python3 scripts/check_slack.py --expect-failure --pending /dev/null tte_pipe:tests/cases/slack_bad/placed_timing.txt
+	$(MAKE) early
+	$(MAKE) equiv

@@ -1,0 +1,16 @@
+==============================================================================
+Runs
+==============================================================================
+
+Each row is one run of the flow or of synthesis. Setup figures are at the slow
+corner and hold at the fast corner, with ideal clocks before the clock tree.
+A record of each run that decided something is in the file of its number.
+
+=====  ========  ==========  =========  ==========  ========  ===========  ====  ==========  ========
+Run    Level     Stage       WNS (ps)   TNS (ps)    Hold      GR overflow  DRC   Area (um2)  Cells
+=====  ========  ==========  =========  ==========  ========  ===========  ====  ==========  ========
+001    tte_pipe  synthesis   -135       --          --        --           --    14,385      77,169
+002    tte_pipe  synthesis   met        --          --        --           --    14,094      71,506
+003    tte_pipe  placement   +22.1      0           +9.8      2,666        --    14,791      87,429
+003    tte_top   placement   -193.3     -25,274     -9.4      not run      --    9,158       60,533
+=====  ========  ==========  =========  ==========  ========  ===========  ====  ==========  ========
