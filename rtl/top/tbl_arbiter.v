@@ -45,11 +45,18 @@ module tbl_arbiter (
     output wire [331:0]  lane_key_late
 );
 
+    // Local copy of the reset, as in every table unit
+    reg arbiter_rst_n;
+
+    always @(posedge core_clk) begin
+        arbiter_rst_n <= rst_n;
+    end
+
     // A local copy of table_ready keeps its fan-out off the grant paths
     reg ready_q;
 
     always @(posedge core_clk) begin
-        if (!rst_n)
+        if (!arbiter_rst_n)
             ready_q <= 1'b0;
         else
             ready_q <= table_ready;
@@ -59,17 +66,42 @@ module tbl_arbiter (
     // Insert slot
     // ------------------------------------------------------------------------
 
+    // The insert engine's request is registered on arrival, so that the
+    // engine's own registers, which stand away from the grant logic, feed no
+    // grant path. The engine drops its request when it sees the grant, and
+    // the request register still shows it in the next cycle, which the
+    // spacing count covers.
+    reg         ins_req_q;
+    reg         ins_half_q;
+    reg  [31:0] ins_rows_q;
+    reg         ins_write_q;
+    reg  [1:0]  ins_way_q;
+
+    always @(posedge core_clk) begin
+        if (!arbiter_rst_n)
+            ins_req_q <= 1'b0;
+        else
+            ins_req_q <= ins_req;
+    end
+
+    always @(posedge core_clk) begin
+        ins_half_q  <= ins_half;
+        ins_rows_q  <= ins_rows;
+        ins_write_q <= ins_write;
+        ins_way_q   <= ins_way;
+    end
+
     reg  [3:0] spacing_q;
     wire [1:0] insert_lane;
 
-    assign ins_grant      = ins_req & ready_q & (spacing_q == 4'd0);
-    assign insert_lane[0] = ins_grant & ~ins_half;
-    assign insert_lane[1] = ins_grant & ins_half;
+    assign ins_grant      = ins_req_q & ready_q & (spacing_q == 4'd0);
+    assign insert_lane[0] = ins_grant & ~ins_half_q;
+    assign insert_lane[1] = ins_grant & ins_half_q;
 
     // The count starts at 15 in the cycle after a grant, so the next grant
     // comes 16 cycles after this one at the earliest.
     always @(posedge core_clk) begin
-        if (!rst_n)
+        if (!arbiter_rst_n)
             spacing_q <= 4'd0;
         else if (ins_grant)
             spacing_q <= 4'd15;
@@ -115,7 +147,7 @@ module tbl_arbiter (
 
             // Priority goes to the pipes above the one granted
             always @(posedge core_clk) begin
-                if (!rst_n)
+                if (!arbiter_rst_n)
                     priority_q <= 4'b1111;
                 else if (request != 4'd0)
                     priority_q <= {chosen[2] | chosen[1] | chosen[0],
@@ -152,16 +184,16 @@ module tbl_arbiter (
         for (way = 0; way < 4; way = way + 1) begin
             for (lane = 0; lane < 2; lane = lane + 1) begin
                 bank_we_next[2*way+lane] = clear_valid
-                                         | (insert_lane[lane] & ins_write & (ins_way == way[1:0]));
+                                         | (insert_lane[lane] & ins_write_q & (ins_way_q == way[1:0]));
                 bank_ce_next[2*way+lane] = bank_we_next[2*way+lane]
                                          | lookup_grant[lane]
-                                         | (insert_lane[lane] & ~ins_write);
+                                         | (insert_lane[lane] & ~ins_write_q);
             end
         end
     end
 
     always @(posedge core_clk) begin
-        if (!rst_n) begin
+        if (!arbiter_rst_n) begin
             lane_lookup      <= 2'b00;
             lane_pipe        <= 4'd0;
             lane_insert_read <= 2'b00;
@@ -170,7 +202,7 @@ module tbl_arbiter (
         end else begin
             lane_lookup      <= lookup_grant;
             lane_pipe        <= pipe_code;
-            lane_insert_read <= insert_lane & {2{~ins_write}};
+            lane_insert_read <= insert_lane & {2{~ins_write_q}};
             bank_ce          <= bank_ce_next;
             bank_we          <= bank_we_next;
         end
@@ -195,7 +227,7 @@ module tbl_arbiter (
                                | ({32{chosen[3]}} & head_rows[127:96]);
 
             assign rows_next[32*half +: 32] = ({32{clear_valid}} & {4{clear_row}})
-                                            | ({32{insert_lane[half]}} & ins_rows)
+                                            | ({32{insert_lane[half]}} & ins_rows_q)
                                             | lookup_rows;
 
             assign key_next = ({166{chosen[0]}} & head_key[165:0])
@@ -240,18 +272,19 @@ module tbl_arbiter (
     end
 
     always @(posedge core_clk) begin
-        if (!rst_n)
+        if (!arbiter_rst_n)
             lane_lookup_late <= 2'b00;
         else
             lane_lookup_late <= lane_lookup;
     end
 
-    // Write data, zero while the table is cleared
+    // Write data, zero while the table is cleared. It comes straight from the
+    // insert engine's entry register, which holds still until the grant.
     wire write_clk;
 
     tte_clock_gate u_write_gate (
         .clk         (core_clk),
-        .enable      ((ins_grant & ins_write) | clear_valid),
+        .enable      ((ins_grant & ins_write_q) | clear_valid),
         .test_enable (scan_en),
         .gated_clk   (write_clk)
     );

@@ -31,8 +31,17 @@ module tbl_bank (
     output wire [255:0] read_data,
     output reg          hit,
     output reg  [31:0]  action,
-    output wire         parity_error
+    output reg          parity_error
 );
+
+    // The bank takes its own copy of the reset, one cycle behind the
+    // synchronizer like every table unit, so that the reset reaches its flops
+    // from beside them.
+    reg bank_rst_n;
+
+    always @(posedge core_clk) begin
+        bank_rst_n <= rst_n;
+    end
 
     // ------------------------------------------------------------------------
     // BIST input registers
@@ -46,7 +55,7 @@ module tbl_bank (
     reg       bist_expect_q;
 
     always @(posedge core_clk) begin
-        if (!rst_n) begin
+        if (!bank_rst_n) begin
             bist_ce_q     <= 1'b0;
             bist_we_q     <= 1'b0;
             bist_addr_q   <= 8'd0;
@@ -93,7 +102,7 @@ module tbl_bank (
     assign read_issue = mbist_en ? (bist_ce_q & ~bist_we_q) : (ce & ~we);
 
     always @(posedge core_clk) begin
-        if (!rst_n)
+        if (!bank_rst_n)
             read_pending_q <= 1'b0;
         else
             read_pending_q <= read_issue;
@@ -133,36 +142,51 @@ module tbl_bank (
     // Compare and parity
     // ------------------------------------------------------------------------
 
+    // The compare is split over two cycles. The first finds four parts of the
+    // key equal and each word's parity, the second finishes both, so that the
+    // results leave the bank from registers.
     wire [247:0] fields;
-    wire [31:0]  part_parity;
+    wire [7:0]   word_parity;
 
     genvar word;
-    genvar part;
     generate
         for (word = 0; word < 8; word = word + 1) begin : g_word
             assign fields[31*word +: 31] = read_data_q[32*word +: 31];
-            for (part = 0; part < 4; part = part + 1) begin : g_part
-                assign part_parity[8*part + word] = ^read_data_q[32*word + 8*part +: 8];
-            end
+            assign word_parity[word]     = ^read_data_q[32*word +: 32];
         end
     endgenerate
 
-    wire key_equal;
+    wire [167:0] stored_key;
+    wire [167:0] wanted_key;
+    wire [3:0]   part_equal;
 
-    assign key_equal = (fields[165:0] == key_q);
+    assign stored_key = {2'b00, fields[165:0]};
+    assign wanted_key = {2'b00, key_q};
 
-    // Each word's parity is taken over bytes here and finished after the
-    // register, on the way to the merge, because a 32-bit parity tree is too
-    // deep for the read data cycle.
-    reg [31:0] part_parity_q;
+    genvar part;
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : g_part
+            assign part_equal[part] = (stored_key[42*part +: 42] == wanted_key[42*part +: 42]);
+        end
+    endgenerate
+
+    reg        entry_valid_q;
+    reg [3:0]  part_equal_q;
+    reg [31:0] entry_action_q;
+    reg [7:0]  word_parity_q;
 
     always @(posedge core_clk) begin
-        hit           <= fields[198] & key_equal;
-        action        <= fields[197:166];
-        part_parity_q <= part_parity;
+        entry_valid_q  <= fields[198];
+        part_equal_q   <= part_equal;
+        entry_action_q <= fields[197:166];
+        word_parity_q  <= word_parity;
     end
 
-    assign parity_error = |(part_parity_q[31:24] ^ part_parity_q[23:16] ^ part_parity_q[15:8] ^ part_parity_q[7:0]);
+    always @(posedge core_clk) begin
+        hit          <= entry_valid_q & (&part_equal_q);
+        action       <= entry_action_q;
+        parity_error <= |word_parity_q;
+    end
 
     // ------------------------------------------------------------------------
     // BIST compare
@@ -172,35 +196,55 @@ module tbl_bank (
     reg expect_access_q;
     reg check_data_q;
     reg expect_data_q;
+    reg check_part_q;
+    reg expect_part_q;
 
     always @(posedge core_clk) begin
-        if (!rst_n) begin
+        if (!bank_rst_n) begin
             check_access_q  <= 1'b0;
             expect_access_q <= 1'b0;
             check_data_q    <= 1'b0;
             expect_data_q   <= 1'b0;
+            check_part_q    <= 1'b0;
+            expect_part_q   <= 1'b0;
         end else begin
             check_access_q  <= bist_check_q;
             expect_access_q <= bist_expect_q;
             check_data_q    <= check_access_q;
             expect_data_q   <= expect_access_q;
+            check_part_q    <= check_data_q;
+            expect_part_q   <= expect_data_q;
         end
     end
 
-    // Both reductions run from the read data alone, so that the expected
-    // value only selects between them.
-    wire any_one;
-    wire all_ones;
-    wire bist_mismatch;
+    // Both reductions are taken over eight 32-bit parts of the read data and
+    // finished one cycle later, where the expected value only selects
+    // between them.
+    wire [7:0] any_one;
+    wire [7:0] all_ones;
+    reg  [7:0] any_one_q;
+    reg  [7:0] all_ones_q;
 
-    assign any_one       = |read_data_q;
-    assign all_ones      = &read_data_q;
-    assign bist_mismatch = expect_data_q ? ~all_ones : any_one;
+    generate
+        for (word = 0; word < 8; word = word + 1) begin : g_bist_part
+            assign any_one[word]  = |read_data_q[32*word +: 32];
+            assign all_ones[word] = &read_data_q[32*word +: 32];
+        end
+    endgenerate
 
     always @(posedge core_clk) begin
-        if (!rst_n)
+        any_one_q  <= any_one;
+        all_ones_q <= all_ones;
+    end
+
+    wire bist_mismatch;
+
+    assign bist_mismatch = expect_part_q ? ~(&all_ones_q) : (|any_one_q);
+
+    always @(posedge core_clk) begin
+        if (!bank_rst_n)
             bist_fail <= 1'b0;
-        else if (check_data_q & bist_mismatch)
+        else if (check_part_q & bist_mismatch)
             bist_fail <= 1'b1;
     end
 

@@ -10,10 +10,17 @@ module tbl_init (
     output reg        table_ready
 );
 
+    // Local copy of the reset, as in every table unit
+    reg init_rst_n;
+
+    always @(posedge core_clk) begin
+        init_rst_n <= rst_n;
+    end
+
     reg [7:0] row_q;
 
     always @(posedge core_clk) begin
-        if (!rst_n) begin
+        if (!init_rst_n) begin
             row_q       <= 8'd0;
             table_ready <= 1'b0;
         end else if (!table_ready) begin

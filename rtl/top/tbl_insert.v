@@ -77,6 +77,8 @@ module tbl_insert (
     localparam [4:0] S_STASH_WRITE = 5'd18;
     localparam [4:0] S_ENTRY_DONE  = 5'd19;
     localparam [4:0] S_FINISH      = 5'd20;
+    localparam [4:0] S_KEY_ROWS    = 5'd21;
+    localparam [4:0] S_WALK_NEXT   = 5'd22;
 
     // Phase decides where a bank read or write returns to
     localparam [1:0] PH_PROBE = 2'd0;
@@ -149,6 +151,13 @@ module tbl_insert (
     // Registers
     // ------------------------------------------------------------------------
 
+    // Local copy of the reset, as in every table unit
+    reg          insert_rst_n;
+
+    always @(posedge core_clk) begin
+        insert_rst_n <= rst_n;
+    end
+
     reg  [4:0]   state_q;
     reg  [1:0]   phase_q;
 
@@ -196,17 +205,41 @@ module tbl_insert (
         end
     endgenerate
 
-    wire current_parity_error = |word_parity;
+    reg  [7:0] word_parity_q;
+
+    always @(posedge core_clk) begin
+        word_parity_q <= word_parity;
+    end
+
+    wire current_parity_error = |word_parity_q;
 
     wire [247:0] command_fields = {49'd0, 1'b1, command_action_q, command_key_q};
     wire [255:0] command_entry  = entry_encode(command_fields, command_parity_q);
 
-    wire [32:0] current_hash;
+    // The hash is taken over the two halves of the key, registered, and
+    // added in the next cycle, because the whole tree is too deep for one.
+    // The CRC starts at zero and has no final inversion, so the halves add.
+    wire [32:0] low_hash;
+    wire [32:0] high_hash;
+    reg  [32:0] low_hash_q;
+    reg  [32:0] high_hash_q;
 
-    tbl_hash u_hash (
-        .key  (current_key),
-        .hash (current_hash)
+    tbl_hash u_low_hash (
+        .key  ({83'd0, current_key[82:0]}),
+        .hash (low_hash)
     );
+
+    tbl_hash u_high_hash (
+        .key  ({current_key[165:83], 83'd0}),
+        .hash (high_hash)
+    );
+
+    always @(posedge core_clk) begin
+        low_hash_q  <= low_hash;
+        high_hash_q <= high_hash;
+    end
+
+    wire [32:0] current_hash = low_hash_q ^ high_hash_q;
 
     // ------------------------------------------------------------------------
     // Response, stash and path views
@@ -263,6 +296,13 @@ module tbl_insert (
     wire [3:0] free_allowed  = allowed_q & ~valid_q;
     wire [2:0] free_allowed_first = first_from(free_allowed, walk_start);
 
+    // The free way of a walk step is found in one cycle and used in the next
+    reg  [2:0] free_target_q;
+
+    always @(posedge core_clk) begin
+        free_target_q <= free_allowed_first;
+    end
+
     // A step back to a slot already on the path would overwrite an entry
     // that is held nowhere else once the moves are written, so such slots
     // are never chosen.
@@ -285,7 +325,7 @@ module tbl_insert (
     wire [7:0] row_of_probe   = rows_q[8*probe_way_q +: 8];
     wire [7:0] row_of_free    = rows_q[8*free_first[1:0] +: 8];
     wire [7:0] row_of_capture = rows_q[8*capture_way_q +: 8];
-    wire [7:0] row_of_target  = rows_q[8*free_allowed_first[1:0] +: 8];
+    wire [7:0] row_of_target  = rows_q[8*free_target_q[1:0] +: 8];
 
     // ------------------------------------------------------------------------
     // Datapath load enables
@@ -297,7 +337,7 @@ module tbl_insert (
     wire in_read_wait    = (state_q == S_READ_WAIT);
     wire in_write_req    = (state_q == S_WRITE_REQ);
     wire in_decide       = (state_q == S_DECIDE);
-    wire in_walk_eval    = (state_q == S_WALK_EVAL);
+    wire in_walk_next    = (state_q == S_WALK_NEXT);
     wire in_move_next    = (state_q == S_MOVE_NEXT);
     wire in_stash_place  = (state_q == S_STASH_PLACE);
     wire in_entry_done   = (state_q == S_ENTRY_DONE);
@@ -309,7 +349,7 @@ module tbl_insert (
     wire op_read_entry   = (opcode_q == OP_READ_ENTRY);
     wire op_key_command  = op_insert | op_delete | op_search;
 
-    wire walk_push       = in_walk_eval & ~free_allowed_first[2] & (allowed_q != 4'd0) & (depth_q != 4'd8);
+    wire walk_push       = in_walk_next & ~free_target_q[2] & (allowed_q != 4'd0) & (depth_q != 4'd8);
     wire move_pop        = in_write_req & ins_grant & (phase_q == PH_MOVE);
 
     wire load_response   = in_read_wait & ins_rsp_valid;
@@ -322,7 +362,7 @@ module tbl_insert (
     wire current_load    = load_response | load_stash | load_command | load_zero;
 
     wire rows_load       = (in_wait_ready & table_ready & op_read_entry)
-                         | (state_q == S_KEY_HASH)
+                         | (state_q == S_KEY_ROWS)
                          | (state_q == S_WALK_HASH)
                          | (in_move_next & walk_started);
 
@@ -366,21 +406,21 @@ module tbl_insert (
 
     tte_clock_gate u_path_gate (
         .clk         (core_clk),
-        .enable      (path_load | ~rst_n),
+        .enable      (path_load | ~insert_rst_n),
         .test_enable (scan_en),
         .gated_clk   (path_clk)
     );
 
     tte_clock_gate u_result_gate (
         .clk         (core_clk),
-        .enable      (result_load | ~rst_n),
+        .enable      (result_load | ~insert_rst_n),
         .test_enable (scan_en),
         .gated_clk   (result_clk)
     );
 
     tte_clock_gate u_result_key_gate (
         .clk         (core_clk),
-        .enable      (in_entry_done | ~rst_n),
+        .enable      (in_entry_done | ~insert_rst_n),
         .test_enable (scan_en),
         .gated_clk   (result_key_clk)
     );
@@ -429,7 +469,7 @@ module tbl_insert (
             rows_q <= {4{path_row_q[7:0]}};
         end else begin
             rows_q <= current_hash[31:0];
-            if (state_q == S_KEY_HASH)
+            if (state_q == S_KEY_ROWS)
                 half_q <= current_hash[32];
         end
     end
@@ -440,7 +480,7 @@ module tbl_insert (
 
     // Stack of the slots emptied by the moves, newest in slot 0
     always @(posedge path_clk) begin
-        if (!rst_n || start_accept) begin
+        if (!insert_rst_n || start_accept) begin
             path_valid_q <= 8'd0;
         end else if (walk_push) begin
             path_way_q   <= {path_way_q[13:0], capture_way_q};
@@ -458,7 +498,7 @@ module tbl_insert (
     // ------------------------------------------------------------------------
 
     always @(posedge core_clk) begin
-        if (!rst_n) begin
+        if (!insert_rst_n) begin
             state_q       <= S_IDLE;
             phase_q       <= PH_PROBE;
             cmd_busy      <= 1'b0;
@@ -519,6 +559,10 @@ module tbl_insert (
                 end
 
                 S_KEY_HASH: begin
+                    state_q <= S_KEY_ROWS;
+                end
+
+                S_KEY_ROWS: begin
                     state_q       <= S_READ_REQ;
                     phase_q       <= PH_PROBE;
                     ins_req       <= 1'b1;
@@ -668,9 +712,13 @@ module tbl_insert (
                 end
 
                 S_WALK_EVAL: begin
-                    if (free_allowed_first[2]) begin
+                    state_q <= S_WALK_NEXT;
+                end
+
+                S_WALK_NEXT: begin
+                    if (free_target_q[2]) begin
                         state_q      <= S_MOVE_NEXT;
-                        target_way_q <= free_allowed_first[1:0];
+                        target_way_q <= free_target_q[1:0];
                         target_row_q <= row_of_target;
                         cmd_moves    <= depth_q;
                     end else if (walk_push) begin
@@ -735,25 +783,29 @@ module tbl_insert (
     wire        result_none  = ~in_entry_done & (~found_q & ~in_finish | (cmd_outcome == OUTCOME_TABLE_FULL));
 
     always @(posedge result_clk) begin
-        if (!rst_n) begin
+        if (!insert_rst_n) begin
             res_action <= 32'd0;
             res_loc    <= 15'd0;
-            res_flags  <= 2'd0;
+        end else if (result_none) begin
+            res_action <= 32'd0;
+            res_loc    <= 15'd0;
         end else begin
-            if (result_none) begin
-                res_action <= 32'd0;
-                res_loc    <= 15'd0;
-            end else begin
-                res_action <= in_finish ? command_action_q : current_action;
-                res_loc    <= result_where;
-            end
-            if (in_entry_done)
-                res_flags <= {current_parity_error & ~in_stash_q, current_valid};
+            res_action <= in_finish ? command_action_q : current_action;
+            res_loc    <= result_where;
         end
     end
 
+    // A read entry's flags are taken in the finish cycle, one cycle after
+    // the entry, because the parity of the entry is registered first.
+    always @(posedge core_clk) begin
+        if (!insert_rst_n)
+            res_flags <= 2'd0;
+        else if (in_finish & op_read_entry)
+            res_flags <= {current_parity_error & ~in_stash_q, current_valid};
+    end
+
     always @(posedge result_key_clk) begin
-        if (!rst_n)
+        if (!insert_rst_n)
             res_key <= 166'd0;
         else
             res_key <= current_key;

@@ -12,7 +12,7 @@ module tbl_merge (
     input  wire [3:0]    lane_pipe,
     input  wire [1:0]    lane_insert_read,
 
-    // Bank read data two cycles later, compare results three cycles later
+    // Bank read data two cycles later, compare results four cycles later
     input  wire [2047:0] bank_read_data,
     input  wire [7:0]    bank_hit,
     input  wire [255:0]  bank_action,
@@ -31,29 +31,38 @@ module tbl_merge (
     output wire [1:0]    lookup_errors,
 
     // Insert engine reads
-    output wire          ins_rsp_valid,
+    output reg           ins_rsp_valid,
     output wire [1023:0] ins_rsp_data
 );
+
+    // Local copy of the reset, as in every table unit
+    reg merge_rst_n;
+
+    always @(posedge core_clk) begin
+        merge_rst_n <= rst_n;
+    end
 
     // ------------------------------------------------------------------------
     // Lane control delay
     // ------------------------------------------------------------------------
 
-    reg [1:0] lookup_q [0:2];
-    reg [3:0] pipe_q   [0:2];
+    reg [1:0] lookup_q [0:3];
+    reg [3:0] pipe_q   [0:3];
     reg [1:0] insert_read_q [0:1];
 
     always @(posedge core_clk) begin
-        if (!rst_n) begin
+        if (!merge_rst_n) begin
             lookup_q[0]      <= 2'b00;
             lookup_q[1]      <= 2'b00;
             lookup_q[2]      <= 2'b00;
+            lookup_q[3]      <= 2'b00;
             insert_read_q[0] <= 2'b00;
             insert_read_q[1] <= 2'b00;
         end else begin
             lookup_q[0]      <= lane_lookup;
             lookup_q[1]      <= lookup_q[0];
             lookup_q[2]      <= lookup_q[1];
+            lookup_q[3]      <= lookup_q[2];
             insert_read_q[0] <= lane_insert_read;
             insert_read_q[1] <= insert_read_q[0];
         end
@@ -63,21 +72,50 @@ module tbl_merge (
         pipe_q[0] <= lane_pipe;
         pipe_q[1] <= pipe_q[0];
         pipe_q[2] <= pipe_q[1];
+        pipe_q[3] <= pipe_q[2];
     end
 
     // ------------------------------------------------------------------------
     // Insert engine read response
     // ------------------------------------------------------------------------
 
-    // The entries come straight from the banks' read data registers, so the
-    // insert engine registers them on arrival. Outside a response they are 0.
-    assign ins_rsp_valid = |insert_read_q[1];
+    // The four ways' entries are registered here, each way beside its two
+    // banks, before they travel to the insert engine. Every way has its own
+    // copy of the half select, to keep the select's fan-out local.
+    always @(posedge core_clk) begin
+        if (!merge_rst_n)
+            ins_rsp_valid <= 1'b0;
+        else
+            ins_rsp_valid <= |insert_read_q[1];
+    end
 
     genvar way;
     generate
         for (way = 0; way < 4; way = way + 1) begin : g_way
-            assign ins_rsp_data[256*way +: 256] = ({256{insert_read_q[1][0]}} & bank_read_data[256*(2*way) +: 256])
-                                                | ({256{insert_read_q[1][1]}} & bank_read_data[256*(2*way+1) +: 256]);
+            reg  [1:0]   select_q;
+            wire         response_clk;
+            reg  [255:0] entry_q;
+
+            always @(posedge core_clk) begin
+                if (!merge_rst_n)
+                    select_q <= 2'b00;
+                else
+                    select_q <= insert_read_q[0];
+            end
+
+            tte_clock_gate u_response_gate (
+                .clk         (core_clk),
+                .enable      (|select_q),
+                .test_enable (scan_en),
+                .gated_clk   (response_clk)
+            );
+
+            always @(posedge response_clk) begin
+                entry_q <= ({256{select_q[0]}} & bank_read_data[256*(2*way) +: 256])
+                         | ({256{select_q[1]}} & bank_read_data[256*(2*way+1) +: 256]);
+            end
+
+            assign ins_rsp_data[256*way +: 256] = entry_q;
         end
     endgenerate
 
@@ -112,20 +150,20 @@ module tbl_merge (
 
             tte_clock_gate u_input_gate (
                 .clk         (core_clk),
-                .enable      (lookup_q[2][lane]),
+                .enable      (lookup_q[3][lane]),
                 .test_enable (scan_en),
                 .gated_clk   (input_clk)
             );
 
             always @(posedge core_clk) begin
-                if (!rst_n)
+                if (!merge_rst_n)
                     valid_q <= 1'b0;
                 else
-                    valid_q <= lookup_q[2][lane];
+                    valid_q <= lookup_q[3][lane];
             end
 
             always @(posedge input_clk) begin
-                pipe_code_q      <= pipe_q[2][2*lane +: 2];
+                pipe_code_q      <= pipe_q[3][2*lane +: 2];
                 hit_q            <= {stash_hit[lane],
                                      bank_hit[6+lane],
                                      bank_hit[4+lane],
@@ -179,7 +217,7 @@ module tbl_merge (
 
     // Response register
     always @(posedge core_clk) begin
-        if (!rst_n)
+        if (!merge_rst_n)
             response_valid_q <= 2'b00;
         else
             response_valid_q <= valid_next;

@@ -32,6 +32,13 @@ module tbl_port (
     input  wire         rsp_error
 );
 
+    // Local copy of the reset, as in every table unit
+    reg port_rst_n;
+
+    always @(posedge core_clk) begin
+        port_rst_n <= rst_n;
+    end
+
     // ------------------------------------------------------------------------
     // Request queue
     // ------------------------------------------------------------------------
@@ -58,7 +65,7 @@ module tbl_port (
     assign push       = lk_req_valid & ~take_input;
 
     always @(posedge core_clk) begin
-        if (!rst_n) begin
+        if (!port_rst_n) begin
             head_valid_q   <= 1'b0;
             write_select_q <= 3'b001;
             read_select_q  <= 3'b001;
@@ -143,7 +150,7 @@ module tbl_port (
     assign initial_credit = table_ready & (initial_credits_q != 3'd0);
 
     always @(posedge core_clk) begin
-        if (!rst_n) begin
+        if (!port_rst_n) begin
             initial_credits_q <= 3'd4;
             lk_req_credit     <= 1'b0;
         end else begin
@@ -158,7 +165,7 @@ module tbl_port (
     // ------------------------------------------------------------------------
 
     always @(posedge core_clk) begin
-        if (!rst_n) begin
+        if (!port_rst_n) begin
             lk_rsp_valid  <= 1'b0;
             lk_rsp_hit    <= 1'b0;
             lk_rsp_action <= 32'd0;

@@ -54,7 +54,14 @@ module tbl_regs (
 
     localparam [2:0] OUTCOME_REJECTED = 3'd3;
 
-    wire rst_n = core_rst_n;
+    // Local copy of the core reset, as in every table unit. The register
+    // port's core side takes it too, so that a command cannot start while the
+    // insert engine is still held in reset.
+    reg regs_rst_n;
+
+    always @(posedge core_clk) begin
+        regs_rst_n <= core_rst_n;
+    end
 
     // ------------------------------------------------------------------------
     // Register port
@@ -71,7 +78,7 @@ module tbl_regs (
         .reg_clk      (reg_clk),
         .reg_rst_n    (reg_rst_n),
         .core_clk     (core_clk),
-        .core_rst_n   (core_rst_n),
+        .core_rst_n   (regs_rst_n),
         .scan_en      (scan_en),
         .reg_req      (reg_req),
         .reg_write    (reg_write),
@@ -116,7 +123,7 @@ module tbl_regs (
     // Key and action registers
     // ------------------------------------------------------------------------
 
-    wire [31:0]  write_data = access_wdata & {32{rst_n}};
+    wire [31:0]  write_data = access_wdata & {32{regs_rst_n}};
     wire [165:0] key_words;
     wire [31:0]  action_q;
 
@@ -130,7 +137,7 @@ module tbl_regs (
 
             tte_clock_gate u_gate (
                 .clk         (core_clk),
-                .enable      (key_write[word] | ~rst_n),
+                .enable      (key_write[word] | ~regs_rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (word_clk)
             );
@@ -168,7 +175,7 @@ module tbl_regs (
 
     tte_clock_gate u_command_gate (
         .clk         (core_clk),
-        .enable      (command_accept | ~rst_n),
+        .enable      (command_accept | ~regs_rst_n),
         .test_enable (scan_en),
         .gated_clk   (command_clk)
     );
@@ -179,7 +186,7 @@ module tbl_regs (
     end
 
     always @(posedge core_clk) begin
-        if (!rst_n) begin
+        if (!regs_rst_n) begin
             cmd_start  <= 1'b0;
             rejected_q <= 1'b0;
         end else begin
@@ -214,18 +221,18 @@ module tbl_regs (
 
     tte_clock_gate u_config_gate (
         .clk         (core_clk),
-        .enable      (config_write | ~rst_n),
+        .enable      (config_write | ~regs_rst_n),
         .test_enable (scan_en),
         .gated_clk   (config_clk)
     );
 
     always @(posedge config_clk) begin
-        cfg_addr  <= access_addr[7:0] & {8{rst_n}};
+        cfg_addr  <= access_addr[7:0] & {8{regs_rst_n}};
         cfg_wdata <= write_data;
     end
 
     always @(posedge core_clk) begin
-        if (!rst_n)
+        if (!regs_rst_n)
             cfg_valid <= 4'd0;
         else if (config_write)
             cfg_valid <= config_pipes;
@@ -242,7 +249,7 @@ module tbl_regs (
 
     tbl_regs_counters u_counters (
         .core_clk           (core_clk),
-        .rst_n              (rst_n),
+        .rst_n              (regs_rst_n),
         .ev_pkt             (ev_pkt),
         .ev_decap           (ev_decap),
         .ev_miss            (ev_miss),
@@ -302,7 +309,7 @@ module tbl_regs (
     end
 
     always @(posedge core_clk) begin
-        if (!rst_n) begin
+        if (!regs_rst_n) begin
             access_done    <= 1'b0;
             local_pick_q   <= 1'b0;
             counter_pick_q <= 1'b0;

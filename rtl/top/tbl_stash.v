@@ -7,7 +7,7 @@ module tbl_stash (
     input  wire         rst_n,
     input  wire         scan_en,
 
-    // Lane keys the cycle after the grant, results three cycles later
+    // Lane keys the cycle after the grant, results four cycles later
     input  wire [331:0] lane_key,
     output reg  [1:0]   lane_hit,
     output reg  [63:0]  lane_action,
@@ -26,12 +26,19 @@ module tbl_stash (
     output wire [2:0]   stash_count
 );
 
+    // Local copy of the reset, as in every table unit
+    reg stash_rst_n;
+
+    always @(posedge core_clk) begin
+        stash_rst_n <= rst_n;
+    end
+
     // ------------------------------------------------------------------------
     // Entries
     // ------------------------------------------------------------------------
 
     always @(posedge core_clk) begin
-        if (!rst_n)
+        if (!stash_rst_n)
             stash_valid <= 4'd0;
         else if (stash_wr_en)
             stash_valid[stash_wr_index] <= stash_wr_valid;
@@ -70,32 +77,48 @@ module tbl_stash (
     // Key compare
     // ------------------------------------------------------------------------
 
+    // The compare of the entries as they stand in the cycle after the grant,
+    // the cycle in which the banks are read, is registered as four parts of
+    // each key and finished in the next cycle. Entry valid goes with part 0.
     wire [7:0] match;
-    reg  [7:0] match_q;
 
     genvar lane;
+    genvar part;
     generate
         for (lane = 0; lane < 2; lane = lane + 1) begin : g_compare
-            wire [165:0] key;
+            wire [167:0] key;
 
-            assign key = lane_key[166*lane +: 166];
+            assign key = {2'b00, lane_key[166*lane +: 166]};
 
-            assign match[4*lane]     = stash_valid[0] & (stash_key[165:0]   == key);
-            assign match[4*lane + 1] = stash_valid[1] & (stash_key[331:166] == key);
-            assign match[4*lane + 2] = stash_valid[2] & (stash_key[497:332] == key);
-            assign match[4*lane + 3] = stash_valid[3] & (stash_key[663:498] == key);
+            for (entry = 0; entry < 4; entry = entry + 1) begin : g_entry
+                wire [167:0] stored_key;
+                wire [3:0]   part_equal;
+                reg  [3:0]   part_equal_q;
+
+                assign stored_key = {2'b00, stash_key[166*entry +: 166]};
+
+                for (part = 0; part < 4; part = part + 1) begin : g_part
+                    if (part == 0) begin : g_first
+                        assign part_equal[part] = stash_valid[entry] & (stored_key[41:0] == key[41:0]);
+                    end else begin : g_other
+                        assign part_equal[part] = (stored_key[42*part +: 42] == key[42*part +: 42]);
+                    end
+                end
+
+                always @(posedge core_clk) begin
+                    part_equal_q <= part_equal;
+                end
+
+                assign match[4*lane + entry] = &part_equal_q;
+            end
         end
     endgenerate
-
-    always @(posedge core_clk) begin
-        match_q <= match;
-    end
 
     // ------------------------------------------------------------------------
     // Actions of the matches
     // ------------------------------------------------------------------------
 
-    // The actions are selected one cycle after the compare, from a copy that
+    // The actions are selected with the finished compare, from a copy that
     // trails the entries by one cycle, so that a stash write in the compare
     // cycle cannot give a match the action of another entry.
     reg [3:0]   written_q;
@@ -103,7 +126,7 @@ module tbl_stash (
     reg [5:0]   differ_q;
 
     always @(posedge core_clk) begin
-        if (!rst_n)
+        if (!stash_rst_n)
             written_q <= 4'd0;
         else
             written_q <= {4{stash_wr_en}} & (4'b0001 << stash_wr_index);
@@ -144,7 +167,7 @@ module tbl_stash (
         for (lane = 0; lane < 2; lane = lane + 1) begin : g_select
             wire [3:0] found;
 
-            assign found = match_q[4*lane +: 4];
+            assign found = match[4*lane +: 4];
 
             assign hit_next[lane] = |found;
 
@@ -169,14 +192,20 @@ module tbl_stash (
     reg [1:0]  hit_q;
     reg [63:0] action_q;
     reg [1:0]  conflict_q;
+    reg [1:0]  hit_late_q;
+    reg [63:0] action_late_q;
+    reg [1:0]  conflict_late_q;
 
     always @(posedge core_clk) begin
-        hit_q         <= hit_next;
-        action_q      <= action_next;
-        conflict_q    <= conflict_next;
-        lane_hit      <= hit_q;
-        lane_action   <= action_q;
-        lane_conflict <= conflict_q;
+        hit_q           <= hit_next;
+        action_q        <= action_next;
+        conflict_q      <= conflict_next;
+        hit_late_q      <= hit_q;
+        action_late_q   <= action_q;
+        conflict_late_q <= conflict_q;
+        lane_hit        <= hit_late_q;
+        lane_action     <= action_late_q;
+        lane_conflict   <= conflict_late_q;
     end
 
 endmodule

@@ -93,7 +93,7 @@ module top_mbist (
         end
     end
 
-    // The last read reaches the bank fail flags four cycles after it leaves
+    // The last read reaches the bank fail flags five cycles after it leaves
     // here, and the result registers one cycle later.
     always @(posedge core_clk) begin
         if (!rst_n) begin
@@ -101,7 +101,7 @@ module top_mbist (
             banks_done_q <= 1'b0;
         end else if (finished_q & ~banks_done_q) begin
             drain_q      <= drain_q + 3'd1;
-            banks_done_q <= (drain_q == 3'd4);
+            banks_done_q <= (drain_q == 3'd5);
         end
     end
 
