@@ -850,7 +850,7 @@ beat's checks.
 each way, as in the hash), and for a write ``ins_write``, ``ins_way[1:0]`` and
 ``ins_wdata[255:0]`` (an encoded entry). A read returns the four ways' entries
 on ``ins_rsp_data[1023:0]`` (way ``w`` in bits ``256w+255`` to ``256w``) with
-``ins_rsp_valid``, a fixed number of cycles after the grant. The arbiter grants
+``ins_rsp_valid``, four cycles after the grant. The arbiter grants
 at most one bank cycle in any 16 cycles, and during it no lookup uses that
 half. ``tbl_stash`` shows its four entries (``stash_valid[3:0]``,
 ``stash_key[663:0]``, ``stash_action[127:0]``) and is written with
@@ -864,8 +864,10 @@ half. ``tbl_stash`` shows its four entries (``stash_valid[3:0]``,
 -------------------
 
 A lookup returns within 11 cycles of leaving the pipe's port register, without
-contention. The planned pipeline, given below, uses nine and keeps two for wire
-stages that placement may show are needed.
+contention. The pipeline, given below, uses ten. The first placement showed
+that a 166-bit compare and the banks' read data cannot cross the spine in one
+cycle, so the compares take two cycles at the bank pins (run 004). One cycle
+is kept for a wire stage.
 
 =====  ============================================  ==========================
 Cycle  Register stage                                Place
@@ -876,11 +878,12 @@ Cycle  Register stage                                Place
 3      Bank address and key registers (the macro     Bank pins
        samples the address)
 4      Read data register                            Bank pins
-5      Compare, parity and action register           Bank pins
-6      Merge input register, with the stash result   Spine centre
-7      Response register                             Spine centre
-8      ``tbl_port`` response register                Spine, facing the pipe
-9      Pipe response port register                   Pipe, inner edge
+5      Part compares, word parities and action       Bank pins
+6      Hit and parity error                          Bank pins
+7      Merge input register, with the stash result   Spine centre
+8      Response register                             Spine centre
+9      ``tbl_port`` response register                Spine, facing the pipe
+10     Pipe response port register                   Pipe, inner edge
 =====  ============================================  ==========================
 
 11.2 Table capacity
