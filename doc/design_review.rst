@@ -6,8 +6,8 @@ Zakynthos-TTE design review
 ===========
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and its later changes were reviewed in the same way.
-Each finding is a case worked through the plan that failed, and each was fixed
+requirements and the plan, and a second review of the plan followed. Each
+finding is a case worked through the plan that failed, and each was fixed
 in the plan and the specification. Rows R1 to R10 come from the first review,
 and rows S1 to S3 from the second. The findings, their severity, their fix and
 the test or run that covers each are given below.
@@ -23,67 +23,69 @@ R1    The test controls were registered at the  high      ``test_mode``, ``scan_
                                                           chain ends (specification, sections
                                                           2.4 and 4).
 R2    A core reset during a read cleared the    high      Each reset reaches the other domain   Murphi register port model, run and
-      held read data while the acknowledge was            through a synchronizer, and the       passing. Its targets
-      still crossing, so the read completed               register port follows the rules of    fault-reset-hold, fault-read-data,
-      with zeros. A register reset after the              specification section 9.6. The        fault-reack and fault-ack-sync
-      core had started an insert let a held               requester drops ``reg_req`` during    reproduce each fault. Testbench runs
+      held read data while the acknowledge was            through a synchronizer, and the       passing; its targets
+      still crossing, so the read completed               register port follows the rules of    fault-reset-hold, fault-read-data, fault-reack
+      with zeros. A register reset after the              specification section 9.6. The        and fault-ack-sync reproduce each
+      core had started an insert let a held               requester drops ``reg_req`` during    fault. Testbench runs
       ``reg_req`` start it again, leaving two             ``reg_rst_n``, and an insert of a     ``test=resets`` and
       copies of the key.                                  present key updates it.               ``test=handshake`` with 40 ns resets
-                                                                                                in every cycle of an access, from a
-                                                                                                random start state (planned).
+                                                                                                in every cycle of an access, passing
+                                                                                                from a zero start. From a random
+                                                                                                start not yet clean.
 R3    VXLAN over IPv6 with two tags carrying    high      A check whose header or               Testbench runs ``test=formats`` and
       IPv6 puts the inner destination at bytes            pseudo-header fields lie beyond byte  ``test=checksums`` with inner
       116 to 131 and the inner L4 header at               128 reports NOT_CHECKED, and the      headers ending at and beyond byte
-      132, beyond the lane's window, yet the              packet is still decapsulated          128, against the reference model
-      packet was stripped with a good status.             (specification, section 5.5).         (planned).
+      132, beyond the lane's window, yet the              packet is still decapsulated          128, against the reference model,
+      packet was stripped with a good status.             (specification, section 5.5).         run and passing.
 R4    With the transmit data registered in the  high      The streams pass the top through      Testbench run ``test=stalls`` with
       pipe and again in the top, one low cycle            buffers only. The pipe's ingress and  one-cycle and long stalls, and
-      of ``txN_tready`` let two beats leave               egress are register slices with       random stalls in ``test=workload``
-      the pipe while the top held one.                    two-entry skid buffers.               (planned).
+      of ``txN_tready`` let two beats leave               egress are register slices with       random stalls in ``test=random``,
+      the pipe while the top held one.                    two-entry skid buffers.               run and passing.
 R5    The lanes cannot stall. During the        medium    ``pipe_lookup`` holds eight keys,     Testbench run ``test=credits`` with
       256-cycle table clear, and under                    ``rx_tready`` counts key-queue        a burst on all four pipes, and
       contention at 0.234 grants a cycle,                 space, and it stays low until the     traffic from the first cycle after
-      about 27 keys waited for credits with               table clear has finished              reset in ``test=resets`` (planned).
-      nowhere to go.                                      (specification, sections 2.2 and
+      about 27 keys waited for credits with               table clear has finished              reset in ``test=resets``, run and
+      nowhere to go.                                      (specification, sections 2.2 and      passing.
                                                           11.4).
 R6    The strip point followed the tunnel       medium    The inner protocol selects the        Testbench run ``test=formats`` with
       type. NVGRE stripped after the outer                segment (specification, section       NVGRE, and with Geneve and GRE
-      Ethernet kept two Ethernet headers, and             5.3).                                 carrying IPv4 and IPv6 (planned).
-      Geneve carrying IPv4 stripped from byte
+      Ethernet kept two Ethernet headers, and             5.3).                                 carrying IPv4 and IPv6, run and
+      Geneve carrying IPv4 stripped from byte                                                   passing.
       0 kept none.
 R7    The outline was sized before the scan     medium    The outline is sized, and synthesis   Floorplan check script on the placed
       swap. At 12,000 flip-flops a pipe,                  timed, with the scan flop's area and  partition after the swap, and placed
-      swapping ``DFFHQNx1`` for ``SDFHx1``                setup (specification, sections 12.1   timing with scan flops (planned).
-      raised 65.7% to about 71% and added                 and 13.1).
+      swapping ``DFFHQNx1`` for ``SDFHx1``                setup (specification, sections 12.1   timing with scan flops, run 003:
+      raised 65.7% to about 71% and added                 and 13.1).                            66.7% placed, +22.1 ps.
       about 20 ps of setup to every register
       path.
 R8    A lane busy for eight cycles gave three   medium    A lane is released after              Testbench run ``test=line_rate``,
       lanes 3 / 8 x 1.475 G = 553.1 Mpps                  ceil(min(length, 128) / 16) cycles,   which measures one pipe at 70-byte
-      against 555.6 Mpps at 70-byte frames.               five for a 70-byte frame              frames (planned).
+      against 555.6 Mpps at 70-byte frames.               five for a 70-byte frame              frames: 113.76% of line rate.
                                                           (specification, section 11.3).
 R9    A row of eight payload macros across the  medium    Two rows of four, each macro with a   Global route congestion map of the
-      pipe left pin channels of 4.4 um, 212               pin channel of about 12 um and a      placed partition, with no overflow
-      tracks, against 146 to 210 signals a                routing channel between the rows      (flow run, planned).
-      macro escaping from its west edge on M4.            (specification, section 13.1).
-R10   The pipe's test ports carried only done   low       ``mbist_result[9:0]`` added to the    Testbench run ``test=mbist`` on the
-      and fail, so the top could register 12              pipe's ports (specification,          final netlist with a fault injected
-      of the 48 BIST results.                             sections 4 and 12.2).                 in one macro's model, identified by
-                                                                                                its register (planned).
+      pipe left pin channels of 4.4 um, 212               pin channel of about 12 um and a      placed partition, with no overflow.
+      tracks, against 146 to 210 signals a                routing channel between the rows      Run 003 still overflows 2,666 edges
+      macro escaping from its west edge on M4.            (specification, section 13.1).        beside the macros: open.
+R10   The pipe's test ports carried only done   low       ``mbist_result[9:0]`` added to the    Testbench run ``test=mbist`` with a
+      and fail, so the top could register 12              pipe's ports (specification,          fault injected in one macro's model,
+      of the 48 BIST results.                             sections 4 and 12.2).                 identified by its register: passing
+                                                                                                on the RTL, on the final netlist
+                                                                                                planned.
 S1    Outer fragments were decapsulated and     high      An outer fragment gets result         Testbench runs ``test=formats`` and
       checksummed as whole packets. The first             FRAGMENT and is neither looked up     ``test=checksums`` with outer IPv4
       fragment of a VXLAN datagram was                    nor stripped. The L4 check of any     and IPv6 fragments and with inner
-      stripped while the later ones kept their            fragment, outer or inner, is          fragments (planned).
+      stripped while the later ones kept their            fragment, outer or inner, is          fragments, run and passing.
       outer headers, and the UDP check of one             NOT_CHECKED (specification, sections
       fragment read BAD because its checksum              5.2, 5.5 and 5.6).
       covers the whole datagram.
 S2    A cuckoo path that returns to a row       high      The path search rejects any step to   Murphi insert model, run and
       destroys an entry. Keys 1, 3 and 2 fill             a row already on the path             passing, and its target fault-loop,
       the rows of key 0, whose path returns to            (specification, section 7.5).         which finds the lost key in 23
-      way 0 row 0, and writing it back leaves                                                   steps. Testbench case M5 in
-      key 1 in two rows and key 2 in none.                                                      ``test=table`` (planned).
+      way 0 row 0, and writing it back leaves                                                   steps. Testbench run ``test=table``
+      key 1 in two rows and key 2 in none.                                                      with the loop case, run and passing.
 S3    Ethernet padding was counted in the L4    medium    L4 sums cover exactly the bytes of    Testbench run ``test=checksums``
       sum. A 60-byte frame carrying a 40-byte             the IP packet, and the bytes from     with short frames carrying nonzero
-      TCP packet has 6 bytes of padding, and              the IP end to the end of the frame    padding (planned).
+      TCP packet has 6 bytes of padding, and              the IP end to the end of the frame    padding, run and passing.
       nonzero padding made its outer L4 check             are taken out (specification,
       read BAD.                                           sections 5.4 and 10.1).
 ====  ========================================  ========  ====================================  ====================================

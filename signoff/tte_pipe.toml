@@ -77,6 +77,11 @@ model = ["sim/sram/fakeregfile_128x64.v"]
 name  = "fakeregfile_32x46"
 model = ["sim/sram/fakeregfile_32x46.v"]
 
+# The bench builds the whole top around the pipe, banks included
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["sim/sram/fakeram7_256x256.v"]
+
 # -----------------------------------------------------------------------------
 # Logic added by the layout
 # -----------------------------------------------------------------------------
