@@ -13,4 +13,9 @@ Run    Level     Stage       WNS (ps)   TNS (ps)    Hold      GR overflow  DRC  
 002    tte_pipe  synthesis   met        --          --        --           --    14,094      71,506
 003    tte_pipe  placement   +22.1      0           +9.8      2,666        --    14,791      87,429
 003    tte_top   placement   -193.3     -25,274     -9.4      not run      --    9,158       60,533
+004a   tte_top   placement   -268.1     -65,546     -3.4      --           --    --          62,828
+004c   tte_top   placement   -460.4     -203,087    -7.7      --           --    --          62,235
+004d   tte_top   placement   +39.1      0           -7.0      --           --    --          55,782
+004e   tte_top   placement   -73.9      --          --        --           --    --          --
+004f   tte_top   placement   +29.8      0           -7.7      94           --    --          55,529
 =====  ========  ==========  =========  ==========  ========  ===========  ====  ==========  ========

@@ -28,7 +28,7 @@ export ADDITIONAL_LEFS = $(KIT_LEFS)/fakeram7_256x256.lef $(PIPE_VIEWS)/tte_pipe
 # -----------------------------------------------------------------------------
 
 # Outline from the block sizes, pipes, banks and pins by query, scan swap,
-# then the bank regions
+# then the fences of the table units
 export PRE_FLOORPLAN_TCL   = $(PROJECT)/flow/tte_top/outline.tcl
 export FOOTPRINT_TCL       = $(PROJECT)/flow/tte_top/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT)/flow/common/scan_swap.tcl
@@ -48,8 +48,8 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # -----------------------------------------------------------------------------
 
-# The top's cells fill a fifth of the free rows. Placed at that density they
-# spread over the die and pull the bank compares apart, so they keep to 60%.
+# The top's logic stands in fences sized to fill about 55%, and spreads to
+# this density within each, which leaves room for repair.
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

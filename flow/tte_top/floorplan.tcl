@@ -73,8 +73,13 @@ foreach inst [$block getInsts] {
 # Bank 2w+h holds half h of way w. Each half fills one column, ways 0 to 3
 # from north to south, two above and two below the gap on the centre line.
 # The west column is flipped about y, so both face the centre channel.
-set centre_x [expr {$die_width / 2}]
-set centre_y [expr {$die_height / 2}]
+# The pipe stack is taller than the bank stack, so the banks stand flush
+# with the north and south core edges, and all the spare height goes to the
+# gap, which holds the table logic where the four lookup buses meet.
+set centre_x    [expr {$die_width / 2}]
+set core        [$block getCoreArea]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top    [expr {[$core yMax] / double($dbu)}]
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram7_256x256"} {
@@ -94,13 +99,16 @@ foreach inst [$block getInsts] {
         set x [snap_up [expr {$centre_x + $centre_channel / 2}] 0.108]
         set orientation R0
     }
-    set upper_bottom [snap_up [expr {$centre_y + $bank_gap / 2}] 2.16]
-    set lower_top    [snap_down [expr {$centre_y - $bank_gap / 2}] 2.16]
+    set upper_top    [expr {[snap_down [expr {$core_top - $bank_height}] 2.16] + $bank_height}]
+    set lower_bottom [snap_up $core_bottom 2.16]
     switch $way {
-        0 { set y [expr {$upper_bottom + $bank_height}] }
-        1 { set y $upper_bottom }
-        2 { set y [expr {$lower_top - $bank_height}] }
-        3 { set y [expr {$lower_top - 2 * $bank_height}] }
+        0 { set y [expr {$upper_top - $bank_height}] }
+        1 { set y [expr {$upper_top - 2 * $bank_height}] }
+        2 { set y [expr {$lower_bottom + $bank_height}] }
+        3 { set y $lower_bottom }
+    }
+    if {$way == 1 && $y - 2 * $bank_height - $lower_bottom < $bank_gap} {
+        error "gap between the bank pairs below $bank_gap um"
     }
     place_macro -macro_name [$inst getName] -location [list $x [snap_down $y 0.048]] -orientation $orientation -exact
     $inst setPlacementStatus FIRM

@@ -1,0 +1,72 @@
+==============================================================================
+Run 007: pipe clock tree and repair behind it
+==============================================================================
+
+The tree is built by ``flow/common/cts_setup.tcl`` and ``flow/common/cts.tcl``
+at the slow and fast corners, with clock wires estimated on M5, a slew aim of
+50 ps and a skew limit of 30 ps. The constraints are read again behind the
+tree, and setup and hold are repaired with a 10 ps hold margin.
+
+Register files. With their clock pins on the tree the builder would give them
+a tree of their own. They were first hung on the leaf net of their nearest
+ungated register. Repair then stopped at -284 ps of setup into
+``u_mbist.mismatch_q[5]`` and -288 ps of hold at ``wdata_in[48]`` of a payload
+macro, because two clock pins of 25 fF each slowed that leaf by about 300 ps.
+Each register file now gets its own buffer beside its clock pins, on the
+input net of that leaf buffer. A copy of the leaf buffer left 64 ps of slew at
+the macro pins at the typical corner, so the buffer is ``BUFx12f``. The macros
+are then clocked at about 480 ps, against 407 to 431 ps at the registers.
+
+Scan chains. Hold repair behind the first tree added 7,700 buffers, and the
+trial route overflowed 1,422 tracks. Of the buffers, 4,826 drove SI pins
+directly and most of the 1,802 in chains did too, because the chains were
+stitched by location and passed between leaf buffers at almost every link.
+``flow/common/scan_reorder.tcl`` now regroups each chain by clock leaf, which
+left 1,147 links between leaves. The counts below are from the placement of
+run 006 before the top row was lowered.
+
+======================================  ==============  ==============
+After the tree                          Chains by       Regrouped by
+                                        location        clock leaf
+======================================  ==============  ==============
+Hold endpoints before repair            6,007           1,950
+Hold buffers                            7,700           3,563
+Utilization                             70.8%           69.5%
+Setup WNS (placement wires)             +0.03 ps        -0.38 ps
+Hold WNS (fast corner)                  +7.0 ps         +10.1 ps
+Trial global route overflow             1,422           659
+======================================  ==============  ==============
+
+Most remaining hold buffers pad the 595 stream inputs, whose minimum input
+delay is 0 from the mean clock arrival.
+
+Setup margin. A repair behind the tree that aimed 20 ps past zero, to cover
+the 33 ps that global routing cost, ended at -9.7 ps after the tree and
+-49.4 ps after global routing, with 741 tracks of overflow. It was dropped.
+
+Clock slew. At the typical corner no register or macro clock pin is above
+60 ps. Nine inputs of tree buffers are, at 61 to 75 ps, five of them behind
+the clock gate of ``u_readout.u_context_gate``. In one run the 72 clock gates
+with over 32 registers behind them were made ``ICGx3``. Their nets then came
+under 60 ps, but the net that feeds the register files' buffers rose to 67 ps
+and setup behind the tree fell from +2.1 to -16.0 ps, so the gates stay
+``ICGx1``.
+
+The tree of the last run is given below (slow corner unless noted).
+
+======================================  ==============
+Quantity                                Value
+======================================  ==============
+Clock buffers                           923 and 10
+Insertion delay                         363 to 391 ps
+Skew between registers                  28.5 ps
+Largest slew at a register              51.5 ps
+Largest clock pin slew, typical         under 60 ps
+Hold buffers                            3,736
+Setup WNS behind the tree               +2.07 ps
+Hold WNS (fast corner)                  +10.04 ps
+Utilization                             69.5%
+======================================  ==============
+
+Not checked: the tree after detailed routing, and the clock slew at the slow
+and fast corners.
