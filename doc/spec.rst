@@ -1047,20 +1047,26 @@ the lookup pins.
 --------
 
 The spine holds the eight banks in two columns, the west one mirrored so that
-both face a centre channel of 25 um. Each column holds two banks above and two
-below an 8 um gap on the horizontal centre line, 4 x 84 + 8 = 344 um tall. The
-spine is 2 x 33.25 + 25 + 3.5 = 95 um wide. Arbiter, merge, stash and insert
-engine sit in the centre channel at the centre line, and the register port and
-BIST at its south end.
+both face a centre channel of 25 um. The spine is
+2 x 33.25 + 25 + 3.5 = 95 um wide. Each column holds two banks against the
+north core edge and two against the south core edge. The pipe stack is taller
+than the bank stack, so this leaves a centre area of about 102 x 98 um between
+the bank pairs at no cost in die area. The four lookup buses meet there, and
+the ports, arbiter, stash, merge, insert engine, register file and BIST are
+placed in it, each in a region of its own along the data flow. Each bank's
+registers stand in the centre channel at its macro's pins. The first
+placement had the banks around an 8 um gap on the centre line with the
+register file at the south end, which left the table logic no room where the
+buses meet and missed by 268 ps (run 004).
 
 The pipes stand two on each side of the spine: ``u_pipe0`` north-west (MX),
 ``u_pipe1`` south-west (R0), ``u_pipe2`` north-east (R180) and ``u_pipe3``
 south-east (MY), so that every pipe's lookup pins meet near the horizontal
-centre line. With plain channels of 8 um at the die edges, between the pipes of
-a side and beside the spine, the top's core is
-8 + 105.84 + 8 + 95 + 8 + 105.84 + 8 = 338.68 um wide and
-8 + 168.48 + 8 + 168.48 + 8 = 361.44 um tall. Its own logic, about 35,000 cells
-or 4,640 um2 with 6,000 scan flops, fills 54% of the centre channel.
+centre line. The die-edge strips hold one port buffer for each stream pin,
+which makes them wider than the 8 um plain channels between the pipes and
+beside the spine. With the present pipe outline (130.9 x 208.4 um) the die is
+382.32 x 439.56 um. The derivation is in the implementation notes, section
+1.3.
 
 13.3 Pins and layers
 --------------------
