@@ -89,3 +89,30 @@ S3    Ethernet padding was counted in the L4    medium    L4 sums cover exactly 
       nonzero padding made its outer L4 check             are taken out (specification,
       read BAD.                                           sections 5.4 and 10.1).
 ====  ========================================  ========  ====================================  ====================================
+
+2. Review of the changes after placement
+========================================
+
+The lookup pipeline (ten cycles), the top floorplan with the banks at the core
+edges and the table logic in the centre area, and the lane rate counted from
+dispatch were reviewed in the same way after run 004. The review found no
+fault in the pipeline or the lane rate. Its findings on the floorplan are
+given below.
+
+====  ========================================  ========  ====================================  ====================================
+No.   Failing case                              Severity  Fix                                   Covered by
+====  ========================================  ========  ====================================  ====================================
+T1    Run 004 meets setup with ideal clocks.    high      Keep the pipe's clock insertion       Top placed and routed timing with
+      With the pipes on the tree at about                 short and the top's alignment delay   propagated clocks and 5% derates at
+      640 ps of insertion, a 5% derate on the             in one shared trunk, and give the     both corners (planned with the clock
+      unshared clock takes about 32 ps from               stream inputs that land on the        tree). Open.
+      the stream inputs (``tx3_tready`` from              ``tx_tready`` register a single flop
+      +29.8 to -2.3 ps) and about 44 ps from              at the pin.
+      paths between top units.
+T2    ``reg_clk`` registers now stand in the    low       None needed for timing: 2,480 ps      Top placed timing of ``reg_clk``
+      centre area, about 200 um from the                  remain after the 2.5 ns port budget   paths, met in run 004.
+      south pins, while the plan kept                     and 20 ps uncertainty. The tree of
+      ``reg_clk`` at the south end.                       ``reg_clk`` runs from the south pin
+                                                          to the centre area (implementation
+                                                          notes, section 1.4).
+====  ========================================  ========  ====================================  ====================================
