@@ -49,5 +49,10 @@ endef
 
 # The router's final congestion table and its verdict on the tightest area
 define congestion_summary
-	sed -n '/GRT-0096/,/^Total/p;/GRT-9011/p;/GRT-0018/p' $(1) > $(2)
+	sed -n '/GRT-0096/,/^Total/p;/GRT-9010/p;/GRT-9011/p;/GRT-0018/p' $(1) > $(2)
+endef
+
+# The last slack figures that a repair printed
+define repair_summary
+	@grep -E "^(worst slack|tns) (max|min)" $(1) | tail -4
 endef
