@@ -12,7 +12,7 @@ include tools/tools.mk
 
 LEVELS = tte_pipe tte_top
 
-.PHONY: all synth floorplan place abstract pictures congestion early check test model clean ci
+.PHONY: all synth floorplan place cts global_route route abstract pictures congestion early check test model clean ci
 all: place pictures
 
 # =============================================================================
@@ -69,9 +69,11 @@ tte_pipe_MACRO_LEFS = $(KIT_LEFS)/fakeregfile_128x64.lef $(KIT_LEFS)/fakeregfile
 tte_pipe_BLACKBOXES =
 tte_pipe_FLOORPLAN  = flow/tte_pipe/outline.tcl flow/tte_pipe/pins.tcl flow/tte_pipe/macros.tcl \
                       flow/tte_pipe/channels.tcl flow/tte_pipe/pdn.tcl flow/common/scan_swap.tcl
-tte_pipe_PLACE      = flow/common/scan_stitch.tcl flow/common/place_repair.tcl
+tte_pipe_PLACE      = flow/common/scan_stitch.tcl flow/common/place_repair.tcl flow/tte_pipe/padding.tcl
 tte_pipe_VIEWS      =
 tte_pipe_LAYERS     = M2-M5
+tte_pipe_CTS        = flow/common/cts_setup.tcl flow/common/scan_reorder.tcl
+tte_pipe_ROUTE      = flow/tte_pipe/route_layers.tcl
 
 tte_top_RTL        = $(TOP_RTL)
 tte_top_MACRO_LIBS = $(KIT_LIBS)/fakeram7_256x256.lib
@@ -94,6 +96,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 RESULTS = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 REPORTS = $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base
+LOGS    = $(BUILD)/$(1)/orfs/logs/asap7/$(1)/base
 
 # =============================================================================
 # Stages of one level
@@ -152,6 +155,48 @@ $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/floorplan.def $(BUILD)/$(1)/stamps/place
 	@cat $(BUILD)/$(1)/placed_timing.txt
 
 # -----------------------------------------------------------------------------
+# Clock tree: tree, macro clock pins, constraints behind it, repair
+# -----------------------------------------------------------------------------
+
+$(BUILD)/$(1)/stamps/cts.sha: FORCE
+	$$(call stamp,$(PROJECT)/flow/common/cts.tcl $(PROJECT)/flow/common/report_clocks.tcl \
+	    $$(addprefix $(PROJECT)/,$$($(1)_CTS)))
+
+$(BUILD)/$(1)/cts.def: $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/stamps/cts.sha
+	$(call ORFS,$(1)) do-cts > $(BUILD)/$(1)/cts.log 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)/cts.log; false)
+	LAYOUT_ODB=$(call RESULTS,$(1))/4_cts.odb LAYOUT_DEF=$$@ \
+	  $$(call layout_session,$(PROJECT)/flow/common/write_def.tcl,$(BUILD)/$(1)/cts_def.log)
+	if [ -f $(call REPORTS,$(1))/scan_chains_cts.txt ]; then \
+	  cp $(call REPORTS,$(1))/scan_chains_cts.txt $(BUILD)/$(1)/scan_chains.txt; fi
+	$$(call repair_summary,$(call LOGS,$(1))/4_1_cts.log)
+	CLOCK_LIBS="$$(CORNER_LIBS_typical) $$($(1)_MACRO_LIBS) $$(filter %_typical.lib,$$($(1)_VIEWS))" \
+	CLOCK_ODB=$(call RESULTS,$(1))/4_cts.odb CLOCK_SDC=$(PROJECT)/constraints/$(1).sdc \
+	CLOCK_RC=$(PLATFORM_HOME)/setRC.tcl CLOCK_CORNER=typical CLOCK_REPORT=$(BUILD)/$(1)/clocks.txt \
+	  $$(call layout_session,$(PROJECT)/flow/common/report_clocks.tcl,$(BUILD)/$(1)/clocks.log)
+	@cat $(BUILD)/$(1)/clocks.txt
+
+# -----------------------------------------------------------------------------
+# Global and detailed routing
+# -----------------------------------------------------------------------------
+
+$(BUILD)/$(1)/stamps/route.sha: FORCE
+	$$(call stamp,$(PROJECT)/flow/common/platform.mk $$(addprefix $(PROJECT)/,$$($(1)_ROUTE)))
+
+$(BUILD)/$(1)/global_route.txt: $(BUILD)/$(1)/cts.def $(BUILD)/$(1)/stamps/route.sha
+	$(call ORFS,$(1)) do-grt > $(BUILD)/$(1)/global_route.log 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)/global_route.log; false)
+	$$(call congestion_summary,$(call LOGS,$(1))/5_1_grt.log,$$@)
+	$$(call repair_summary,$(call REPORTS,$(1))/5_global_route.rpt) >> $$@
+	@cat $$@
+
+$(BUILD)/$(1)/routed.def: $(BUILD)/$(1)/global_route.txt
+	$(call ORFS,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/$(1)/route.log 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)/route.log; false)
+	LAYOUT_ODB=$(call RESULTS,$(1))/5_route.odb LAYOUT_DEF=$$@ \
+	  $$(call layout_session,$(PROJECT)/flow/common/write_def.tcl,$(BUILD)/$(1)/routed_def.log)
+
+# -----------------------------------------------------------------------------
 # Pictures, congestion and the early sign-off run
 # -----------------------------------------------------------------------------
 
@@ -161,9 +206,10 @@ $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def $(PROJECT)/flow/common/pictur
 	  openroad -exit -no_splash $(PROJECT)/flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/picture.log; false)
 
-$(BUILD)/$(1)/congestion.txt: $(BUILD)/$(1)/placed.def $(PROJECT)/flow/common/congestion.tcl
+$(BUILD)/$(1)/congestion.txt: $(BUILD)/$(1)/placed.def $(PROJECT)/flow/common/congestion.tcl \
+                              $$(addprefix $(PROJECT)/,$$($(1)_ROUTE))
 	CONGESTION_ODB=$(call RESULTS,$(1))/3_place.odb CONGESTION_REPORT=$$@ \
-	CONGESTION_LAYERS=$$($(1)_LAYERS) \
+	CONGESTION_LAYERS=$$($(1)_LAYERS) CONGESTION_SETUP=$$(addprefix $(PROJECT)/,$$($(1)_ROUTE)) \
 	  $$(call layout_session,$(PROJECT)/flow/common/congestion.tcl,$(BUILD)/$(1)/congestion.log)
 	$$(call congestion_summary,$(BUILD)/$(1)/congestion.log,$$@)
 	@cat $$@
@@ -199,6 +245,58 @@ $(BUILD)/tte_pipe/abstract/tte_pipe_%.lib: $(BUILD)/tte_pipe/placed.def $(PROJEC
 $(BUILD)/tte_pipe/abstract/tte_pipe.lef: $(BUILD)/tte_pipe/abstract/tte_pipe_slow.lib
 
 # =============================================================================
+# Equivalence of the layout netlists with the RTL
+# =============================================================================
+
+include tools/equiv.mk
+
+# The netlist of the last stage that CI runs is proved. Scan is held off, and
+# the scan outputs, which stitching drives, are left out on both sides.
+EQUIV_STAGE ?= placed
+SCAN_ENABLE  = scan_en
+SCAN_OUTPUTS = scan_out
+
+tte_pipe_CLOCKS = core_clk
+tte_top_CLOCKS  = core_clk reg_clk
+
+STAGE_ODB_placed = 3_place.odb
+STAGE_ODB_cts    = 4_cts.odb
+STAGE_ODB_routed = 5_route.odb
+
+EQUIV = $(BUILD)/equiv
+
+define netlist_rule
+$(BUILD)/$(1)/$(2).v: $(BUILD)/$(1)/$(2).def $(PROJECT)/flow/common/write_netlist.tcl
+	LAYOUT_ODB=$(call RESULTS,$(1))/$(STAGE_ODB_$(2)) LAYOUT_NETLIST=$$@ \
+	  $$(call layout_session,$(PROJECT)/flow/common/write_netlist.tcl,$(BUILD)/$(1)/$(2)_netlist.log)
+endef
+
+define equiv_rules
+$(EQUIV)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/$(1).v $(PROJECT)/tools/equiv_stages.tcl
+	$$(call run_stage_synthesis,$(1),$$($(1)_RTL),$$($(1)_MACRO_LIBS),$(SYNTH_LEFS) $$($(1)_MACRO_LEFS), \
+	    $$($(1)_BLACKBOXES),$(EQUIV)/$(1))
+
+$(EQUIV)/$(1)/$(EQUIV_STAGE).pass: $(BUILD)/$(1)/$(EQUIV_STAGE).v $(EQUIV)/$(1)/synth/$(1).v $(EQUIV_SCRIPTS)
+	$$(call run_equivalence,$(1),$$($(1)_RTL),$$(CORNER_LIBS_slow) $$($(1)_MACRO_LIBS),$$($(1)_BLACKBOXES), \
+	    $$($(1)_CLOCKS),$$<,$(EQUIV)/$(1),$(EQUIV_STAGE),equivalent)
+	touch $$@
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,placed cts routed,$(eval $(call netlist_rule,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+
+# The gate before the checksum error flag is changed, which the check must find
+$(EQUIV)/tte_pipe/mutant.fail: $(EQUIV)/tte_pipe/$(EQUIV_STAGE).pass $(PROJECT)/tools/equiv_mutant.tcl
+	$(call mutate_netlist,$(BUILD)/tte_pipe/$(EQUIV_STAGE).v,$(EQUIV)/tte_pipe/mutant/$(EQUIV_STAGE).v, \
+	    u_csum.csum_bad_q)
+	$(call run_equivalence,tte_pipe,$(tte_pipe_RTL),$(CORNER_LIBS_slow) $(tte_pipe_MACRO_LIBS),, \
+	    $(tte_pipe_CLOCKS),$(EQUIV)/tte_pipe/mutant/$(EQUIV_STAGE).v,$(EQUIV)/tte_pipe,mutant,different)
+	touch $@
+
+.PHONY: equiv
+equiv: $(foreach level,$(LEVELS),$(EQUIV)/$(level)/$(EQUIV_STAGE).pass) $(EQUIV)/tte_pipe/mutant.fail
+
+# =============================================================================
 # Targets
 # =============================================================================
 
@@ -208,6 +306,11 @@ place:      $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def)
 abstract:   $(tte_top_VIEWS)
 pictures:   $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.png)
 congestion: $(foreach level,$(LEVELS),$(BUILD)/$(level)/congestion.txt)
+
+# The pipe is taken through the clock tree and routing ahead of the top
+cts:          $(BUILD)/tte_pipe/cts.def
+global_route: $(BUILD)/tte_pipe/global_route.txt
+route:        $(BUILD)/tte_pipe/routed.def
 early:      $(foreach level,$(LEVELS),$(BUILD)/$(level)/early.done)
 
 # The placed design and the flow settings against the floorplan and scan plan
