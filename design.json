@@ -65,7 +65,8 @@
   "macros": [
     "fakeram7_256x256",
     "fakeregfile_128x64",
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "tte_pipe"
   ],
   "platform": "asap7",
   "flow": null,
