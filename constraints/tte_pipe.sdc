@@ -95,25 +95,9 @@ set_input_delay  {*}$outside -min 0.0   $inner_inputs
 set_output_delay {*}$outside -max 339.0 $inner_outputs
 set_output_delay {*}$outside -min 0.0   $inner_outputs
 
-# Scan chain ends
+# Scan chain ends, timed in every mode at half the period of the mode. Outside
+# shift mode the last flop of each chain still drives its scan_out.
 set_input_delay  {*}$outside -max [expr {0.5 * $core_period}] [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max [expr {0.5 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
-
-# =============================================================================
-# Exceptions
-# =============================================================================
-
-# The chain outputs are read by the tester only while shifting. Outside shift
-# mode they carry the last functional flop of each chain, which nothing reads.
-if {$mode in {func mbist}} {
-    set_false_path -to [get_ports {scan_out[*]}]
-}
-
-# While building, the chain ends keep their hold checks. Their setup belongs
-# to shift mode, at fifteen times the functional period.
-if {$mode eq "build"} {
-    set_false_path -setup -from [get_ports {scan_in[*]}]
-    set_false_path -setup -to [get_ports {scan_out[*]}]
-}

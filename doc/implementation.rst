@@ -42,14 +42,33 @@ Core                                 126.684 x 204.120 um
 ---------------
 
 The eight payload register files (``fakeregfile_128x64``, 8.36 x 33.6 um) are
-placed in two rows of four in the south of the core, flush with its south and
-east edges, all in R0. Their pins are all on the west edge in M4, so each
-macro has a 12 um pin channel on its west side, and a 9.6 um routing channel
-separates the two rows. The two metadata register files
+placed in two rows of four in the south of the core, flush with its east
+edge, all in R0. Their pins are all on the west edge in M4, so each macro has
+a 12 um pin channel on its west side. The two metadata register files
 (``fakeregfile_32x46``) are stacked in R0 in the north of the core, 14 um in
 from the east edge, beside the lookup pins. Macros are found by their master
 name and placed with their corners on the 0.108 um grid in x and the 2.16 um
 grid in y, where rows and M4 tracks meet.
+
+A macro blocks M1 to M4, and with M6 kept for the grid only M5 crosses it, so
+no horizontal wire passes over a payload macro. The read data of the six
+eastern macros (384 wires) must therefore pass the west column either below
+the bottom row, in the 2.16 um die margin, or between the rows, on M2 and
+M4. After the routing reserve (section 7) these two layers carry about 35
+wires for each micron of height, so the 384 wires need 11 um. The row channel
+is 11.76 um, which with the die margin gives about 490 tracks, a quarter over
+the read data, for the address and enable nets that cross there too. Every
+micron more went to the logic above the macros, which is where the pipe is
+shortest of tracks. The rows are placed as given below.
+
+=====================================  ==============
+Item                                   Height (um)
+=====================================  ==============
+Die margin below the core              2.16
+Bottom row, on the core edge           33.6
+Row channel                            11.76
+Top row (top edge at y = 81.12 um)     33.6
+=====================================  ==============
 
 The keep-outs are listed below.
 
@@ -57,20 +76,25 @@ The keep-outs are listed below.
 Region                                 Rule
 =====================================  =========================================
 1.08 um round every macro              No rows, no cells
-Payload pin channels (12 um wide)      Soft blockage, cut round the tap cells:
-                                       empty in global placement, open to
-                                       buffers and legalization
+Payload pin channels (12 um wide)      Soft blockage 9 um wide, cut round the
+                                       tap cells: empty in global placement,
+                                       open to buffers and legalization
+Row channel, from the west pin         Hard blockage, cut round the tap cells
+channel to the east edge
 =====================================  =========================================
 
 A payload macro has about 210 signal pins, which leave on M4 and turn onto
-M3 and M5 in the channel. The global route of the placed pipe, before the
-clock tree, decided the rule. With the channels at 40% density, 33,755 gcell
-edges overflowed and 29% of the die asked for more than detailed routing can
-fill, at up to 210% beside the payload rows. With the channels kept free of
-cells in global placement, 1,957 edges overflowed and 6.5% of the die was
-over 100%, at up to 136%, and placed timing was no worse. A routing channel
-of 18 um between the rows, at 40% density, made both worse, so the rows keep
-9.6 um.
+M3 and M5 in the channel. The global route of the placed pipe decided these
+rules (runs 005 and 006). With the pin channels at 40% density, 33,755 gcell
+edges overflowed. With them kept free of cells in global placement and the
+rows 9.6 um apart, 2,666 tracks overflowed on M2 and M4 at the west column,
+where cells stood in the row channel. An empty row channel cleared that area,
+and the overflow moved north, where the dispatch and the three lanes share
+the header buses. Every square micron taken from the logic there showed in
+its overflow and its detailed route. Blockages of 6 um in the pin channels,
+or a lane under the bottom row, cost more than they gave, so the pin channels
+keep 9 um, the bottom row stands on the core edge and the row channel is
+11.76 um, which lowers the top row by 8.64 um (runs 006 and 008).
 
 1.3 Top outline
 ---------------
@@ -78,8 +102,8 @@ of 18 um between the rows, at 40% density, made both worse, so the rows keep
 The top outline is derived from the pipe and bank sizes. The spine holds two
 columns of ``fakeram7_256x256`` banks (33.25 x 84 um), the west one flipped
 about y, so that both face a centre channel of 25.056 um. Each column holds
-two banks above and two below a gap of 8.64 um on the horizontal centre line.
-The channels, all within the specification's 8 um, are given below.
+two banks above and two below a gap on the horizontal centre line. The
+channels, all within the specification's 8 um, are given below.
 
 ====================================  ==========
 Channel                               Width (um)
@@ -93,9 +117,16 @@ The strips at the die edge hold one port buffer for each of the 1,222 stream
 pins of a pipe, which repair sizes up, so they are made nearly as wide as the
 limit allows. The die is therefore 2 x (7.968 + pipe width + 6.48) + 91.556 um
 wide, and 15.936 um plus the taller of the pipe stack (two pipe heights and
-6.48 um) and the bank stack (4 x 84 + 8.64 um) high. With the present pipe this gives
-382.536 x 439.560 um, against about 320 x 350 um in the plan, which assumed a
-pipe of 102 x 162 um.
+6.48 um) and the bank stack (4 x 84 um and a gap of at least 8.64 um) high.
+With the present pipe this gives 382.32 x 439.56 um, against about
+320 x 350 um in the plan, which assumed a pipe of 102 x 162 um.
+
+The pipe stack is 423.4 um tall and the bank stack without its gap 336 um, so
+the banks stand flush with the north and south core edges, on the 2.16 um
+grid, and the gap between the two pairs is 100.08 um. The gap costs no die
+area. It is the centre area of section 1.4, where the four lookup buses meet
+and the table logic stands, because the 8.64 um gap of the plan leaves that
+logic no room near the centre line.
 
 The pipes are placed as follows, so that every stream edge faces the die edge
 and every lookup pin lies near the horizontal centre line.
@@ -111,10 +142,57 @@ u_pipe3     south-east     MY
 
 Bank ``2w + h`` holds half ``h`` of way ``w``. Half 0 fills the west column and
 half 1 the east column, with ways 0 to 3 from north to south, so the four
-banks read by one lookup share a column and its key. The registers of each
-bank are held by an inclusive region in the half of the centre channel in
-front of its pins, because the insert engine also reads their data and would
-otherwise draw them away from the compare.
+banks read by one lookup share a column and its key.
+
+1.4 Table logic
+---------------
+
+The top's own logic is placed in fences (exclusive regions), one for each
+unit or group of units, laid out along the data flow. The netlist is flat,
+so the floorplan script takes each flop's unit from its name and gives every
+gate to the unit whose flops or bank inputs it alone feeds. Gates that feed
+several units (about 1,300, mostly buffers of the buses to the banks) stay
+outside the fences, so that they can stand between them. A fence keeps out
+every cell that is not its own, so a gate outside its unit's fence would be
+placed away from its flops, and a shared gate held in one unit's fence would
+draw the wires of the other units through it.
+
+The centre area between the bank pairs is 102.4 x 97.9 um. The ports stand
+in its four corners, each beside its pipe's lookup pins. Arbiter, stash and
+merge take the middle of the column between them, on the centre line, where
+the ports' heads and the banks' results meet. The insert engine lies north of
+them and the register file with the BIST south, towards the register port
+pins. The register file stays in the centre area rather than at the south
+end of the spine, because its configuration outputs reach the pipes' pins
+at the centre line, and its command key the insert engine, within one cycle.
+In the centre channel, each bank's registers and compare stand at the
+bank's pins, and each way's insert read register stands between the two
+banks of the way. The fences of the present netlist are given below.
+
+==============  ===============================  ======================  =========  =========
+Fence           Units                            Place                   Cells      Fill after
+                                                                         (um2)      placement
+==============  ===============================  ======================  =========  =========
+``port_N``      ``g_port[N]``                    Corner of the centre    378 each   56%
+                                                 area, beside pipe N
+``table``       ``u_arbiter``, ``u_stash``,      Middle of the centre    1,602      58%
+                ``u_merge`` lanes, ``u_init``    area
+``insert``      ``u_insert``                     North of ``table``      891        58%
+``registers``   ``u_regs``, ``u_mbist``, reset   South of ``table``      972        59%
+                synchronizers
+``bank_N``      ``g_bank[N]``                    Centre channel, at      312 each   52 to 54%
+                                                 the bank's pins
+``way_W``       ``u_merge.g_way[W]``             Centre channel,         131 each   55 to 58%
+                                                 between the banks
+==============  ===============================  ======================  =========  =========
+
+Each fence is sized by its cells' area, so that all fill alike. Lanes of
+3.24 um in the centre area and 2.7 um in the centre channel are left free
+between the fences for the buffers of the long wires, the clock tree and
+repair, so that legalization need not move them far. Soft blockages keep
+global placement out of the die-edge strips, except beside the stream pins
+where the port buffers stand, and out of the channels round the pipes away
+from the centre area.
 
 2. Pins
 =======
@@ -169,8 +247,10 @@ Ports                           Input     Output    Source
 ``tx_*``                        295 ps    295 ps    270 ps + 25 ps
 Lookup, configuration, events,  339 ps    339 ps    half of 678 ps
 BIST, ``core_rst_n``
-``scan_in``, ``scan_out``       half the period of the mode
-==============================  ========================================
+``scan_in``, ``scan_out``       half      half      half the period of
+                                period    period    the mode, in every
+                                                    mode
+==============================  ========  ========  ===================
 
 The minimum delay is 0 on every port. Every input is driven by ``BUFx4`` and
 every output loaded with 5 fF at both levels.
@@ -234,13 +314,53 @@ The three sign-off modes fix ``test_mode``, ``scan_en`` and ``mbist_en`` by
 case analysis. Synthesis and layout read the same constraints without a mode.
 They then time the functional clocks with the three test inputs free and
 untimed, so that both arms of every scan and BIST multiplexer are built and
-repaired, and the shift paths are repaired for hold as well. In that reading
-only the hold checks of ``scan_in`` and ``scan_out`` are kept, since their
-setup belongs to shift mode.
+repaired, and the shift paths are repaired for hold as well. The pipe's chain
+ends are timed in every reading and mode at half the period, because outside
+shift mode the last flop of each chain still drives ``scan_out``. The top's
+constraints still keep only the hold checks of its chain ends in that reading.
 
 Uncertainty is 20 ps for setup and 8 ps for hold, and derates are 5% early and
 late on cells and nets, with 10% on the macros, whose Liberty has a typical
 view only.
+
+5.1 Pipe clock tree
+-------------------
+
+The pipe's tree is built at the slow corner from the clock pin to every flop
+and clock gate, with its wires estimated on M5, where it is routed. The tree
+aims at 50 ps of slew at the registers, under the sign-off limit of 60 ps at
+the typical corner, and its skew is held within the 30 ps that a port
+register may lie from the mean arrival. The port budgets of section 3 count
+from that mean, so the constraints are read again once the tree stands, and
+setup and hold are repaired behind it at the slow and fast corners, with a
+hold margin of 10 ps.
+
+The register files are taken off the clock net before the tree is built,
+because the tree builder would give them a tree of their own, clocked well
+ahead of the registers. Each is then clocked by a ``BUFx12f`` 2 um from its
+clock pins, on the input net of the leaf buffer of its nearest ungated
+register. Its two clock pins load 50 fF, which on the register's own leaf
+would have delayed that leaf by about 300 ps. The figures of the tree are
+given below.
+
+==========================================  ====================
+Quantity                                    Value
+==========================================  ====================
+Registers and clock gates                   21,754
+Clock buffers                               1,312, and 10 for the
+                                            register files
+Levels                                      up to 8
+Insertion delay (slow corner)               380 to 402 ps
+Skew between registers                      22.0 ps
+Largest slew at a register (slow corner)    50.2 ps
+Largest slew at a clock pin (typical)       under 55.1 ps
+==========================================  ====================
+
+The clock pins of registers and macros stay under 60 ps at the typical
+corner. Six inputs of tree buffers see 61 to 79 ps there, two of them the
+register files' buffers, whose leaf buffers stand up to tens of microns away.
+They are over the limit if sign-off counts the tree's own pins, which was not
+run.
 
 6. Scan
 =======
@@ -259,6 +379,15 @@ The top has four on ``scan_in[35:32]`` and ``scan_out[35:32]``, three on
 ``reg_clk``. ``SDFHx1`` has only an inverting output, so every
 chain inverts. The chain order of each level is written to
 ``build/LEVEL/scan_chains.txt``.
+
+In the pipe the chains are regrouped once the clock tree is built. Each chain
+keeps its flops and its ports, and its flops are reordered so that those on
+one leaf net of the tree follow each other, in the order of their first place
+in the chain. A link between two leaves misses shift hold by their skew, and
+with the chains in location order alone hold repair put 4,826 buffers on SI
+pins. Regrouped, the 21,754 flops have about 1,450 links between leaves, and
+hold repair adds 3,000 to 4,200 buffers in all, most of them in chains on the
+stream inputs, whose minimum delay is 0.
 
 7. Flow settings
 ================
@@ -280,18 +409,45 @@ Floorplan       Macro halo 1.08 um for rows and  Room for the rails' ends and
                 cells                            the pins' vias
 Floorplan       Soft blockages in the pin        Tracks for the macro pins
                 channels
-Placement       Timing- and routability-driven   The default
-                global placement
+Floorplan       Pipe: hard blockage over the     Tracks for the read data that
+                row channel                      passes the west column
+Floorplan       Top fences for the table units   Units at their pins and buses,
+                with free lanes between them     buffers between them
+Placement       Timing- and routability-driven   The lanes' header buses ran
+                global placement, with cells     one track short on the crowded
+                swelled until routes fill 90%    edges at the default of 100%
+                of the tracks
+Placement       Pipe: no area filled beyond      Swelling packed the west of
+                90%                              the die to 99%, where detailed
+                                                 routing failed
+Placement       Pipe: one free site on each      Their pins need more tracks
+                side of the seven- and eight-    than their width holds
+                input cells (``OA33*``,
+                ``AO33*``, ``OA222``,
+                ``AO222``, ``AND5``, ``OR5``)
 Placement       Scan stitch after global         Chains follow the cells
                 placement
 Placement       Setup repair after detailed      Placed timing is judged with
                 placement, with ideal clocks     scan flops, gates and derates
 Placement       LVT, RVT and SLVT for repair     SLVT on late paths only; the
                                                  pipe has under 10%
-Placement       Top density 60%                  The top's cells fill a fifth of
-                                                 its rows and would spread
+Placement       Top density 60%                  The top's fences fill to about
+                                                 55%
+Clock tree      Pipe: wires on M5, 50 ps slew,   Section 5.1
+                30 ps skew, register files on
+                leaf buffer copies, repair
+                after the constraints are read
+                again
+Clock tree      Pipe: chains regrouped by clock  Section 6
+                leaf
 Routing layers  M2 to M5 in the pipe, M2 to M7   The specification's layers
                 at the top
+Global route    Pipe: 25% of M2 and M3 and 15%   M4 and M5 hold no cell pins,
+                of M4 and M5 kept in reserve     and the grid's vias on them
+                                                 are blockages already
+Global route    Pipe: may end with overflow      The last edges are a track
+                                                 over, inside the reserve, and
+                                                 detailed routing judges them
 Corners         Slow and fast                    Setup at the slow corner and
                                                  hold at the fast one
 ==============  ===============================  ================================

@@ -3,15 +3,15 @@ Run 005: pipe congestion beside the payload macros
 ==============================================================================
 
 The placed pipe of run 003 overflowed 2,666 tracks at global route, with the
-worst gcells below and between the payload rows at the west column. The
-congestion report of that run gave the following.
+worst gcells below and between the payload rows at the west column, the
+tightest at (59.3, 1.1) um and 136% full. The congestion report of that run
+gave the following.
 
 ::
 
-   M2    510471  206441  40.44%   4 / 0 / 1275
-   M4    647078  392232  60.62%   3 / 0 / 1295
-   Tightest area (59.3, 1.1) (61.6, 3.4) um: 136% of what detailed routing
-   can fill; 10.3% of the die is above 100%.
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Congestion
+   M2      510471     206441   40.44%      4 / 0 / 1275
+   M4      647078     392232   60.62%      3 / 0 / 1295
 
 Every overflowing edge was horizontal, and all of them lay between x = 50 and
 70 um, in the die margin under the bottom row, in the 9.6 um row channel and

@@ -10,9 +10,10 @@ the middle of the die.
 
 ::
 
-   M2    512008  206829  40.40%   2 / 0 / 559
-   M4    646095  385611  59.68%   2 / 0 / 1312
-   M5    675776  307912  45.56%   0 / 1 / 3
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Congestion
+   M2      512008     206829   40.40%      2 / 0 / 559
+   M4      646095     385611   59.68%      2 / 0 / 1312
+   M5      675776     307912   45.56%      0 / 1 / 3
 
 Three changes followed, each judged by the trial route of the placed design.
 M4 and M5 hold no cell pins, so their routing reserve was cut from 25% to 15%
@@ -26,9 +27,11 @@ The clock tree and hold repair (run 007) added about 4,700 cells, most of
 them in the same area, and the overflow came back. Every square micron taken
 from the logic there showed, so the 4.32 um lane below the bottom payload row
 was removed and the row channel narrowed from 16.08 to 13.92 um. The top row
-now ends 6.48 um lower, and that strip across the macro columns went to the
-cells above them. A channel of 11.76 um was also tried: it placed with less
-crowding but overflowed 527 tracks after repair at global route.
+then ended 6.48 um lower, and that strip across the macro columns went to the
+cells above them. A channel of 11.76 um placed with less crowding but
+overflowed 527 tracks after repair at global route. With the density cap and
+padding of run 008 it routed best of all, and the row channel is now
+11.76 um.
 
 ===============================================  =========  =========  ==========
 Placement (trial route, before the tree)         Overflow   Die >100%  Setup WNS
@@ -56,10 +59,10 @@ No lane, 13.92 um channel, second run            324        +2.2 ps     +10.3 ps
 No lane, 11.76 um channel                        527        +9.6 ps     +10.0 ps
 ===============================================  =========  ==========  ========
 
-The last overflow is one track on each of 100 to 320 edges, all inside the
-reserve, and the router's check of the second run found that the design will
-route (``GRT-9041``, 10,343 violations expected from a first detailed pass,
-0.8 a net where they lie). Zero overflow at global route was not reached. The
+The last overflow is one track on each of 100 to 500 edges, all inside the
+reserve, and the router's routability check of the second run found that
+the design would route, with about 10,000 violations expected from a first
+detailed pass. Zero overflow at global route was not reached. The
 flow now lets global routing end with overflow (``-allow_congestion``) and
 prints what is left in ``build/tte_pipe/global_route.txt``, and detailed
-routing judges the rest.
+routing judges the rest (run 008).

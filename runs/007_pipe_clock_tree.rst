@@ -14,8 +14,12 @@ ungated register. Repair then stopped at -284 ps of setup into
 macro, because two clock pins of 25 fF each slowed that leaf by about 300 ps.
 Each register file now gets its own buffer beside its clock pins, on the
 input net of that leaf buffer. A copy of the leaf buffer left 64 ps of slew at
-the macro pins at the typical corner, so the buffer is ``BUFx12f``. The macros
-are then clocked at about 480 ps, against 407 to 431 ps at the registers.
+the macro pins at the typical corner, so the buffer is ``BUFx12f``. It stands
+2 um from the macro's pins. The leaf buffer can be tens of microns away, and
+with the new buffer beside it, or halfway, the macro pins saw 255 and 123 ps.
+Beside the pins, the buffer's own input sees up to 92 ps, which is inside the
+tree. In the first such tree the macros were clocked about 50 ps after their
+registers.
 
 Scan chains. Hold repair behind the first tree added 7,700 buffers, and the
 trial route overflowed 1,422 tracks. Of the buffers, 4,826 drove SI pins
@@ -45,27 +49,30 @@ the 33 ps that global routing cost, ended at -9.7 ps after the tree and
 -49.4 ps after global routing, with 741 tracks of overflow. It was dropped.
 
 Clock slew. At the typical corner no register or macro clock pin is above
-60 ps. Nine inputs of tree buffers are, at 61 to 75 ps, five of them behind
-the clock gate of ``u_readout.u_context_gate``. In one run the 72 clock gates
-with over 32 registers behind them were made ``ICGx3``. Their nets then came
-under 60 ps, but the net that feeds the register files' buffers rose to 67 ps
-and setup behind the tree fell from +2.1 to -16.0 ps, so the gates stay
-``ICGx1``.
+60 ps. Before the padding of run 008, nine inputs of tree buffers were, at 61
+to 75 ps, five of them behind the clock gate of ``u_readout.u_context_gate``.
+In one run the 72 clock gates with over 32 registers behind them were made
+``ICGx3``. Their nets then came under 60 ps, but setup behind the tree fell
+from +2.1 to -16.0 ps, so the gates stay ``ICGx1``. In the last tree six
+inputs of tree buffers see 61 to 79 ps, two of them the register files'
+buffers, and no register or macro clock pin is over 55.1 ps.
 
-The tree of the last run is given below (slow corner unless noted).
+The tree of the last run (run 008's placement) is given below, at the slow
+corner unless noted.
 
 ======================================  ==============
 Quantity                                Value
 ======================================  ==============
-Clock buffers                           923 and 10
-Insertion delay                         363 to 391 ps
-Skew between registers                  28.5 ps
-Largest slew at a register              51.5 ps
-Largest clock pin slew, typical         under 60 ps
-Hold buffers                            3,736
-Setup WNS behind the tree               +2.07 ps
-Hold WNS (fast corner)                  +10.04 ps
-Utilization                             69.5%
+Clock buffers                           1,312 and 10
+Insertion delay                         380 to 402 ps
+Skew between registers                  22.0 ps
+Largest slew at a register              50.2 ps
+Largest clock pin slew, typical         55.1 ps
+Links between leaves in the chains      1,459
+Hold buffers                            4,229
+Setup WNS behind the tree               +0.29 ps
+Hold WNS (fast corner)                  +9.78 ps
+Utilization                             69.8%
 ======================================  ==============
 
 Not checked: the tree after detailed routing, and the clock slew at the slow

@@ -18,4 +18,9 @@ Run    Level     Stage       WNS (ps)   TNS (ps)    Hold      GR overflow  DRC  
 004d   tte_top   placement   +39.1      0           -7.0      --           --    --          55,782
 004e   tte_top   placement   -73.9      --          --        --           --    --          --
 004f   tte_top   placement   +29.8      0           -7.7      94           --    --          55,529
+005    tte_pipe  placement   +19.9      0           +18.7     1,884        --    14,783      87,604
+006a   tte_pipe  placement   +20.3      0           +22.3     6            --    14,804      87,944
+006b   tte_pipe  global rt.  +0.2       0           +10.0     320          --    --          --
+007    tte_pipe  clock tree  +1.4       0           +9.9      --           --    --          --
+008    tte_pipe  detail rt.  -9.7       -127        +9.8      333          301   15,566      94,547
 =====  ========  ==========  =========  ==========  ========  ===========  ====  ==========  ========

@@ -49,6 +49,17 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# The lanes' header buses left global routes about one track short on each
+# crowded edge, so cells there are swelled until routes fill 90% of the tracks.
+# Swelling alone packed the west of the die to 99% of its rows, where detailed
+# routing then failed, so no part of the die is filled beyond 90%.
+export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.9 -routability_max_density 0.9
+
+# Free sites beside the many-input cells, in every step that places cells
+export PLACEMENT_PADDING_TCL = $(PROJECT)/flow/tte_pipe/padding.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(PLACEMENT_PADDING_TCL)
+export PRE_DETAIL_PLACE_TCL  = $(PLACEMENT_PADDING_TCL)
+
 # Chains are stitched by location once the cells have rough places
 export SCAN_CHAINS           = 8
 export SCAN_FIRST_PORT       = 0
@@ -59,8 +70,28 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/place_repair.tcl
 # Clock tree
 # -----------------------------------------------------------------------------
 
+# Clock wires on M5 and the macro clock pins on the register tree. Slew is
+# aimed under the sign-off limit of 60 ps at the slow corner, and skew is held
+# within the 30 ps that the port registers are allowed from the mean.
+export PRE_CTS_TCL = $(PROJECT)/flow/common/cts_setup.tcl
+export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -max_slew 50 -max_skew 30
+
+# Chains are regrouped by clock leaf behind the tree, before hold repair
+export SCAN_REORDER_TCL = $(PROJECT)/flow/common/scan_reorder.tcl
+
 # Repair waits for the constraints to be read again behind the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT)/flow/common/cts.tcl
 export LEVEL_SDC              = $(PROJECT)/constraints/tte_pipe.sdc
 export HOLD_SLACK_MARGIN      = 10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/tte_pipe/route_layers.tcl
+
+# The last crowded edges are a track over the reserve, with free tracks left
+# in it, and the router's own check finds that the design will route. Global
+# routing goes on with them, and global_route.txt prints what is left.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose -allow_congestion

@@ -38,11 +38,14 @@ proc size_of {block name} {
 # =============================================================================
 
 # Two rows of four in the south, flush with the east and south core edges.
-# Pins face west, each into a 12 um channel, with a routing channel between
-# the rows.
+# Pins face west, each into a 12 um channel. The macros block both
+# horizontal layers (M2 and M4), so the read data of the six eastern macros
+# can pass the west column only below the rows and between them. The row
+# channel is sized for those 384 wires and stays free of cells.
 set payload      [macros_of $block fakeregfile_128x64]
 set pin_channel  12.0
-set row_channel  9.6
+set south_lane   0.0
+set row_channel  12.0
 lassign [size_of $block [lindex $payload 0]] payload_width payload_height
 set column_pitch [expr {$payload_width + $pin_channel}]
 
@@ -51,7 +54,7 @@ foreach name $payload {
     set row    [expr {$index / 4}]
     set column [expr {3 - $index % 4}]
     set x [expr {$core_right - $payload_width - $column * $column_pitch}]
-    set y [expr {$core_bottom + $row * ($payload_height + $row_channel)}]
+    set y [expr {$core_bottom + $south_lane + $row * ($payload_height + $row_channel)}]
     place_macro -macro_name $name -orientation R0 -exact \
         -location [list [snap $x 0.108] [snap $y 2.16]]
     [$block findInst $name] setPlacementStatus FIRM

@@ -1,0 +1,126 @@
+# =============================================================================
+# scan_reorder.tcl : scan chains regrouped by clock leaf
+# =============================================================================
+
+# Chains stitched by location alone pass between leaf buffers at almost every
+# link, and each such link misses shift hold by the skew between two leaves.
+# At the first tree that cost 6,600 hold buffers on SI pins. Each chain keeps
+# its flops and its ports, and its flops are regrouped so that those on one
+# leaf net follow each other, in the order of their first place in the
+# chain. Only the links between groups still need hold buffers.
+
+set block [ord::get_db_block]
+
+# Chains as stitched after global placement
+set source [open $::env(REPORTS_DIR)/scan_chains.txt]
+set chains {}
+while {[gets $source line] >= 0} {
+    if {[regexp {^chain (\d+) (\S+)} $line -> chain clock_port]} {
+        dict set chains $chain {}
+        dict set clock_ports $chain $clock_port
+    } elseif {[string trim $line] ne ""} {
+        dict lappend chains $chain [$block findInst [string trim $line]]
+    }
+}
+close $source
+
+# Whether a buffer leads through buffers alone to the named port
+proc reaches_port {inst port} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set net [[$inst findITerm Y] getNet]
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [reaches_port [$iterm getInst] $port]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Drops a buffer whose output no longer reaches any pin
+proc remove_idle_buffer {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+        set driver [$iterm getInst]
+    }
+    if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+        set input_net [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        remove_idle_buffer $input_net
+    }
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains_cts.txt w]
+set links 0
+dict for {chain members} $chains {
+    set first_net [[[lindex $members 0] findITerm SI] getNet]
+    set last_net  [[[lindex $members end] findITerm QN] getNet]
+
+    # Leaf groups in the order of their first member
+    set rank {}
+    set keyed {}
+    set position 0
+    foreach inst $members {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {![dict exists $rank $leaf]} {
+            dict set rank $leaf [dict size $rank]
+        }
+        lappend keyed [list [dict get $rank $leaf] $position $inst]
+        incr position
+    }
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+
+    # Relink SI pins, first from the chain's own input
+    set old_nets {}
+    set previous $first_net
+    foreach inst $ordered {
+        set scan_input [$inst findITerm SI]
+        lappend old_nets [$scan_input getNet]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set output [$inst findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
+        }
+        set previous [$output getNet]
+    }
+
+    # The buffers towards scan_out now read the new last flop
+    foreach bterm [$last_net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} {
+            $bterm disconnect
+            $bterm connect $previous
+        }
+    }
+    foreach iterm [$last_net getITerms] {
+        if {[$iterm isInputSignal] && [reaches_port [$iterm getInst] "scan_out\[$chain\]"]} {
+            $iterm disconnect
+            $iterm connect $previous
+        }
+    }
+    foreach net [lsort -unique $old_nets] {
+        remove_idle_buffer $net
+    }
+
+    incr links [expr {[dict size $rank] - 1}]
+    puts $report "chain $chain [dict get $clock_ports $chain] [llength $ordered] [[lindex $ordered 0] getName] [[lindex $ordered end] getName]"
+    foreach inst $ordered {
+        puts $report "  [$inst getName]"
+    }
+}
+close $report
+
+puts "Scan reorder: [dict size $chains] chains, $links links between clock leaves"
