@@ -447,11 +447,18 @@ IHL below 5 (0x86DD with version other than 6)      ``NONE`` (IPv6), outer L4 ``
 Frame cut inside the IPv4 options                   ``MALFORMED``, outer IP ``BAD``, outer L4
                                                     ``BAD``
 UDP ports lie beyond the frame                      ``BYPASS``
-Frame ends before a tunnel header that would also   ``MALFORMED`` (the frame end is found
-end beyond byte 128                                 first)
+Frame of 128 bytes or less ends before a tunnel     ``MALFORMED`` (the frame end is found
+header that would also end beyond byte 128          first)
+Frame over 128 bytes ends at or before the end of   ``LONG_HEADER``, as the header's length
+a tunnel header that ends beyond byte 128           alone decides (see below)
 Frame ends before its IP packet                     The L4 check of that packet is ``BAD``,
-                                                    also when its L4 header lies beyond
-                                                    byte 128
+                                                    except in a frame over 128 bytes whose
+                                                    L4 header lies beyond the window
+                                                    (section 5.5), where it is
+                                                    ``NOT_CHECKED``
+IP packet shorter than the first eight bytes of     The L4 check of that packet is ``BAD``,
+its L4 header, with the IP header within the        wherever the L4 header lies, because
+window                                              the lengths alone decide it
 Inner IPv4 header ends beyond byte 128              Inner IP and inner L4 ``NOT_CHECKED``,
                                                     whatever the protocol
 VXLAN and Geneve ports set equal                    VXLAN is taken
@@ -460,6 +467,11 @@ Tunnel type field                                   Given for ``MALFORMED`` tunn
                                                     for faults found before the tunnel header
 Inner checks of ``LONG_HEADER`` and ``MALFORMED``   ``NONE``
 ==================================================  ==========================================
+
+A lane sees only the first 128 bytes of a frame and learns whether the frame
+goes on beyond them, not its length. The result leaves with the packet's first
+beat (section 5.7), before a longer frame has ended, so a frame over 128 bytes
+that is cut beyond the window is judged by its headers alone.
 
 Bytes of ``tdata`` outside ``tkeep`` are undefined on the output stream.
 

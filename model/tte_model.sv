@@ -224,6 +224,9 @@ package tte_model_pkg;
 
         // An L4 check over the IP payload from l4_start to ip_end, with the
         // pseudo-header except for GRE. A UDP checksum of 0 means no checksum.
+        // An IP packet too short for its L4 header fails on its lengths
+        // alone, wherever that header lies. Beyond the window, only a frame
+        // of 128 bytes or less is known to end before its IP packet.
         static function bit [1:0] l4_check(ref frame_t frame, input int l4_start, input int ip_end,
                                            input int protocol, input bit ipv6,
                                            input bit [127:0] source, input bit [127:0] destination,
@@ -233,15 +236,17 @@ package tte_model_pkg;
                 return CHECK_NOT_CHECKED;
             if (protocol != 6 && protocol != 17 && protocol != 47)
                 return CHECK_NONE;
+            if (ip_too_short(frame, l4_start, ip_end, protocol))
+                return CHECK_BAD;
             if (l4_start + 8 > WINDOW)
-                return CHECK_NOT_CHECKED;
+                return frame.size() <= WINDOW ? CHECK_BAD : CHECK_NOT_CHECKED;
             if (frame.size() < l4_start + 8)
                 return CHECK_BAD;
             if (protocol == 17 && be16(frame, l4_start + 6) == 0)
                 return CHECK_NONE;
             if (protocol == 47 && (byte_at(frame, l4_start) & 8'h80) == 0)
                 return CHECK_NONE;
-            if (frame.size() < ip_end || ip_end < l4_start)
+            if (frame.size() < ip_end)
                 return CHECK_BAD;
             sum = sum_range(frame, l4_start, ip_end);
             if (protocol != 47)
@@ -249,11 +254,35 @@ package tte_model_pkg;
             return sum_is_good(sum) ? CHECK_GOOD : CHECK_BAD;
         endfunction
 
-        // A frame that ends before an L4 header that lies beyond the window
-        // may be reported BAD or NOT_CHECKED
-        static function bit l4_open(ref frame_t frame, input int l4_start, input int protocol);
-            return (protocol == 6 || protocol == 17 || protocol == 47)
-                && l4_start + 8 > WINDOW && frame.size() < l4_start + 8;
+        // An IP packet is too short when it holds fewer than the first eight
+        // bytes of its L4 header, the bytes that the window rule reads
+        static function int l4_header_length(ref frame_t frame, input int l4_start, input int protocol);
+            case (protocol)
+                6, 17, 47: return 8;
+                default:   return 0;
+            endcase
+        endfunction
+
+        static function bit ip_too_short(ref frame_t frame, input int l4_start, input int ip_end,
+                                         input int protocol);
+            return ip_end < l4_start + l4_header_length(frame, l4_start, protocol);
+        endfunction
+
+        // A cut or short packet whose header says it carries no checksum (UDP
+        // 0, GRE without C) is NONE by the checksum rule and BAD by the cut or
+        // length rule, so its L4 check is not compared. The same holds for an
+        // inner protocol other than TCP and UDP. A UDP checksum field beyond
+        // the end of a short packet is no part of it.
+        static function bit no_checksum_fault(ref frame_t frame, input int l4_start, input int ip_end,
+                                              input int protocol);
+            bit short_packet = ip_too_short(frame, l4_start, ip_end, protocol);
+            if (l4_start + 8 > WINDOW || (frame.size() >= ip_end && !short_packet))
+                return 1'b0;
+            if (protocol == 17)
+                return !short_packet && frame.size() >= l4_start + 8 && be16(frame, l4_start + 6) == 0;
+            if (protocol == 47)
+                return frame.size() > l4_start && (byte_at(frame, l4_start) & 8'h80) == 0;
+            return 1'b0;
         endfunction
 
         // ---------------------------------------------------------------------
@@ -263,33 +292,44 @@ package tte_model_pkg;
         // Inner IP header at offset, ipv6 as the tunnel or inner EtherType says
         static function void inner_ip_checks(ref frame_t frame, input int offset, input bit ipv6,
                                                 inout lane_view_t view);
-            int        protocol;
-            int        l4_start;
-            int        ip_end;
-            bit        fragment;
+            int         length = frame.size();
+            int         protocol;
+            int         l4_start;
+            int         ip_end;
+            bit         fragment;
             bit [127:0] source;
             bit [127:0] destination;
 
-            // A frame that ends before the inner headers, where they lie
-            // beyond the window, may be reported BAD or NOT_CHECKED
-            if (offset + (ipv6 ? 48 : 28) > WINDOW && frame.size() < offset + (ipv6 ? 48 : 28))
-                view.open_mask |= USER_INNER_IP | USER_INNER_L4;
-
             if (!ipv6) begin
-                int header_length;
-                if (offset >= WINDOW) begin
+                int header_length = 4 * (byte_at(frame, offset) & 15);
+                ip_end = offset + be16(frame, offset + 2);
+
+                // Header beyond the window: neither check, whatever the
+                // protocol. A longer frame is judged by its headers alone. A
+                // frame of 128 bytes or less ends inside this header, which
+                // the cut rule makes BAD, and the two rules do not say which
+                // wins.
+                if (offset + (header_length > 20 ? header_length : 20) > WINDOW) begin
                     view.inner_ip_check = CHECK_NOT_CHECKED;
                     view.inner_l4_check = CHECK_NOT_CHECKED;
+                    if (length <= WINDOW)
+                        view.open_mask |= USER_INNER_IP | USER_INNER_L4;
                     return;
                 end
-                header_length = 4 * (byte_at(frame, offset) & 15);
-                if (offset + header_length <= WINDOW)
+
+                // A frame cut inside the header fails its check. Cut later,
+                // the header can still be checked, and whether the cut makes
+                // it BAD is not settled.
+                if (length < offset + 20 || length < offset + header_length)
+                    view.inner_ip_check = CHECK_BAD;
+                else begin
                     view.inner_ip_check = sum_is_good(sum_range(frame, offset, offset + header_length))
                                           ? CHECK_GOOD : CHECK_BAD;
-                else
-                    view.inner_ip_check = CHECK_NOT_CHECKED;
-                if (offset + 20 > WINDOW) begin
-                    view.inner_l4_check = CHECK_NOT_CHECKED;
+                    if (length < ip_end)
+                        view.open_mask |= USER_INNER_IP;
+                end
+                if (length <= offset + 9) begin
+                    view.open_mask |= USER_INNER_L4;
                     return;
                 end
                 protocol    = byte_at(frame, offset + 9);
@@ -297,31 +337,46 @@ package tte_model_pkg;
                 source      = {96'd0, be32(frame, offset + 12)};
                 destination = {96'd0, be32(frame, offset + 16)};
                 l4_start    = offset + header_length;
-                ip_end      = offset + be16(frame, offset + 2);
             end else begin
                 view.inner_ip_check = CHECK_NONE;
+                protocol = byte_at(frame, offset + 6);
+                fragment = protocol == 44;
+                ip_end   = offset + 40 + be16(frame, offset + 4);
+
+                // Header beyond the window. A frame of 128 bytes or less ends
+                // inside it and fails by the cut rule, where the next header
+                // is seen to be TCP or UDP.
                 if (offset + 40 > WINDOW) begin
                     view.inner_l4_check = CHECK_NOT_CHECKED;
+                    if (length <= WINDOW) begin
+                        if (length > offset + 6 && (protocol == 6 || protocol == 17))
+                            view.inner_l4_check = CHECK_BAD;
+                        else
+                            view.open_mask |= USER_INNER_L4;
+                    end
                     return;
                 end
-                protocol    = byte_at(frame, offset + 6);
-                fragment    = protocol == 44;
+
+                if (length <= offset + 6) begin
+                    view.open_mask |= USER_INNER_L4;
+                    return;
+                end
                 source      = be128(frame, offset + 8);
                 destination = be128(frame, offset + 24);
                 l4_start    = offset + 40;
-                ip_end      = offset + 40 + be16(frame, offset + 4);
             end
-            // A frame that ends inside the inner IP header leaves its checks
-            // open
-            if (frame.size() < ip_end)
-                view.open_mask |= USER_INNER_IP;
-            if (frame.size() < l4_start)
+
+            // A cut or short fragment falls under the fragment rule and the
+            // cut or length rule, which agree only on a long frame cut
+            // beyond the window
+            if (fragment) begin
+                bit agreed = length > WINDOW && l4_start + 8 > WINDOW;
+                if (ip_too_short(frame, l4_start, ip_end, protocol) || (length < ip_end && !agreed))
+                    view.open_mask |= USER_INNER_L4;
+            end
+            if (no_checksum_fault(frame, l4_start, ip_end, protocol))
                 view.open_mask |= USER_INNER_L4;
-            if (l4_open(frame, l4_start, protocol))
-                view.open_mask |= USER_INNER_L4;
-            // Another protocol behind an IPv4 header that ends beyond the
-            // window may be reported NONE or NOT_CHECKED
-            if (protocol != 6 && protocol != 17 && l4_start > WINDOW)
+            if (protocol != 6 && protocol != 17 && !fragment && length < ip_end)
                 view.open_mask |= USER_INNER_L4;
             if (protocol != 6 && protocol != 17 && !fragment)
                 view.inner_l4_check = CHECK_NONE;
@@ -371,14 +426,26 @@ package tte_model_pkg;
             view.outer_ipv6 = ethertype == 16'h86DD;
             ip = l2_length;
 
-            // Outer IP
+            // Outer IPv4. A frame that is too short for its header is
+            // MALFORMED, and so is a bad version or IHL. Where both hold, the
+            // outer L4 check may be BAD or NONE.
             if (!view.outer_ipv6) begin
-                if ((byte_at(frame, ip) >> 4) != 4 || (byte_at(frame, ip) & 15) < 5) begin
+                ip_header_length = 4 * (byte_at(frame, ip) & 15);
+                if (length > ip && ((byte_at(frame, ip) >> 4) != 4 || ip_header_length < 20)) begin
                     view.code = RESULT_MALFORMED;
-                    view.open_mask = USER_CHECKS;
+                    view.outer_ip_check = CHECK_BAD;
+                    if (length < ip + 20)
+                        view.open_mask |= USER_OUTER_L4;
                     return view;
                 end
-                ip_header_length = 4 * (byte_at(frame, ip) & 15);
+                if (length < ip + 20 || length < ip + ip_header_length) begin
+                    view.code = RESULT_MALFORMED;
+                    view.outer_ip_check = CHECK_BAD;
+                    view.outer_l4_check = CHECK_BAD;
+                    if (length >= ip + 8 && (be16(frame, ip + 6) & 16'h3FFF) != 0)
+                        view.open_mask |= USER_RESULT | USER_CHECKS;
+                    return view;
+                end
                 ip_end = ip + be16(frame, ip + 2);
                 fragment = (be16(frame, ip + 6) & 16'h3FFF) != 0;
                 protocol = byte_at(frame, ip + 9);
@@ -390,9 +457,17 @@ package tte_model_pkg;
                 if (length < ip_end)
                     view.open_mask |= USER_OUTER_IP;
             end else begin
-                if ((byte_at(frame, ip) >> 4) != 6) begin
+                if (length > ip && (byte_at(frame, ip) >> 4) != 6) begin
                     view.code = RESULT_MALFORMED;
-                    view.open_mask = USER_CHECKS;
+                    if (length < ip + 40)
+                        view.open_mask |= USER_OUTER_L4;
+                    return view;
+                end
+                if (length < ip + 40) begin
+                    view.code = RESULT_MALFORMED;
+                    view.outer_l4_check = CHECK_BAD;
+                    if (length > ip + 6 && byte_at(frame, ip + 6) == 44)
+                        view.open_mask |= USER_RESULT | USER_CHECKS;
                     return view;
                 end
                 ip_header_length = 40;
@@ -405,29 +480,24 @@ package tte_model_pkg;
             end
             l4 = ip + ip_header_length;
 
-            // A frame that ends inside the outer IP header leaves the tunnel
-            // type and the checks open
-            if (length < l4)
-                view.open_mask |= USER_TUNNEL | USER_CHECKS;
-
             if (fragment) begin
                 view.code = RESULT_FRAGMENT;
                 view.outer_l4_check = CHECK_NOT_CHECKED;
-                // Whether the tunnel type is still reported is left open
-                view.open_mask |= USER_TUNNEL;
                 return view;
             end
 
             view.outer_l4_check = l4_check(frame, l4, ip_end, protocol, view.outer_ipv6,
                                            view.outer_src, view.outer_dst, 1'b0);
-            if (l4_open(frame, l4, protocol))
+            if (no_checksum_fault(frame, l4, ip_end, protocol))
                 view.open_mask |= USER_OUTER_L4;
 
-            // Tunnel header
+            // Tunnel header. Equal VXLAN and Geneve ports select VXLAN.
             case (protocol)
                 17: begin
                     int port = be16(frame, l4 + 2);
                     int header = l4 + 8;
+                    if (length < l4 + 4)
+                        return view;
                     if (port == settings.vxlan_port) begin
                         view.tunnel_type = TUNNEL_VXLAN;
                         tunnel_end = header + 8;
@@ -435,7 +505,6 @@ package tte_model_pkg;
                         view.vni = {8'd0, be32(frame, header + 4) >> 8};
                         if ((byte_at(frame, header) & 8) == 0) begin
                             view.code = RESULT_MALFORMED;
-                            view.open_mask |= USER_INNER_IP | USER_INNER_L4;
                             return view;
                         end
                     end else if (port == settings.geneve_port) begin
@@ -445,7 +514,6 @@ package tte_model_pkg;
                         view.vni = {8'd0, be32(frame, header + 4) >> 8};
                         if ((byte_at(frame, header) >> 6) != 0) begin
                             view.code = RESULT_MALFORMED;
-                            view.open_mask |= USER_INNER_IP | USER_INNER_L4;
                             return view;
                         end
                     end else
@@ -459,7 +527,6 @@ package tte_model_pkg;
                     view.vni = flags[13] ? be32(frame, l4 + 4 + 4 * flags[15]) : 32'd0;
                     if (flags[2:0] != 0 || flags[14]) begin
                         view.code = RESULT_MALFORMED;
-                        view.open_mask |= USER_INNER_IP | USER_INNER_L4;
                         return view;
                     end
                 end
@@ -473,14 +540,11 @@ package tte_model_pkg;
                     return view;
             endcase
 
-            if (tunnel_end > WINDOW) begin
+            // A header that runs past the window decides a frame over 128
+            // bytes, whose end the lane does not see. A shorter frame is
+            // found to end first.
+            if (tunnel_end > WINDOW && length > WINDOW) begin
                 view.code = RESULT_LONG_HEADER;
-                // A frame that also ends before its tunnel header may be
-                // MALFORMED instead
-                if (length <= tunnel_end)
-                    view.open_mask |= USER_RESULT | USER_CHECKS;
-                // NONE or NOT_CHECKED for the inner checks is left open
-                view.open_mask |= USER_INNER_IP | USER_INNER_L4;
                 return view;
             end
             if (length <= tunnel_end) begin
@@ -491,20 +555,38 @@ package tte_model_pkg;
             // Complete tunnel header: a lookup candidate
             view.code = LANE_CANDIDATE;
             case (inner_protocol)
+                // The inner Ethernet header is read as the outer one, with up
+                // to two VLAN tags. A frame of 128 bytes or less that ends
+                // inside it carries no inner IP header. An inner EtherType
+                // beyond the window leaves both inner checks open, also where
+                // a longer frame ends before it.
                 16'h6558: begin
+                    int type_offset = tunnel_end + 12;
                     int inner_type;
+                    int inner_tags = 0;
                     view.strip_mode  = STRIP_ETHERNET;
                     view.strip_start = 0;
                     view.strip_len   = tunnel_end;
-                    if (tunnel_end + 14 > WINDOW) begin
-                        // No inner EtherType in the window
-                        view.inner_ip_check = CHECK_NOT_CHECKED;
-                        view.inner_l4_check = CHECK_NOT_CHECKED;
-                        view.open_mask |= USER_INNER_IP | USER_INNER_L4;
-                    end else begin
-                        inner_type = be16(frame, tunnel_end + 12);
+                    forever begin
+                        if (type_offset + 2 > WINDOW && length > WINDOW) begin
+                            view.inner_ip_check = CHECK_NOT_CHECKED;
+                            view.inner_l4_check = CHECK_NOT_CHECKED;
+                            view.open_mask |= USER_INNER_IP | USER_INNER_L4;
+                            break;
+                        end
+                        if (length < type_offset + 2)
+                            break;
+                        inner_type = be16(frame, type_offset);
+                        if (inner_type == 16'h8100 || inner_type == 16'h88A8) begin
+                            if (inner_tags == 2)
+                                break;
+                            inner_tags++;
+                            type_offset += 4;
+                            continue;
+                        end
                         if (inner_type == 16'h0800 || inner_type == 16'h86DD)
-                            inner_ip_checks(frame, tunnel_end + 14, inner_type == 16'h86DD, view);
+                            inner_ip_checks(frame, type_offset + 2, inner_type == 16'h86DD, view);
+                        break;
                     end
                 end
                 16'h0800, 16'h86DD: begin

@@ -52,11 +52,13 @@ package tte_bench_pkg;
 
     // Endpoints written by configure_endpoints
     localparam bit [127:0] ENDPOINT0 = 128'h0000_0000_0000_0000_0000_0000_0A00_0002;
-    localparam bit [127:0] ENDPOINT1 = 128'h2001_0DB8_0000_0000_0000_0000_0000_0001;
+    localparam bit [127:0] ENDPOINT1 = 128'h2001_0DB8_1111_2222_3333_4444_5555_0001;
     localparam bit [127:0] ENDPOINT2 = 128'h0000_0000_0000_0000_0000_0000_C0A8_0101;
     localparam bit [127:0] ENDPOINT3 = 128'h0000_0000_0000_0000_0000_0000_0A00_0033;
-    localparam bit [127:0] ENDPOINT4 = 128'hFD00_0000_0000_0000_0000_0000_0004_0001;
-    localparam bit [127:0] ENDPOINT6 = 128'hFD00_0000_0000_0000_0000_0000_0006_0001;
+    localparam bit [127:0] ENDPOINT4 = 128'hFD00_0404_4040_0404_0044_4400_0004_0001;
+    localparam bit [127:0] ENDPOINT5 = 128'hFD00_0505_5050_0505_0055_5500_0005_0001;
+    localparam bit [127:0] ENDPOINT6 = 128'hFD00_0606_6060_0606_0066_6600_0006_0001;
+    localparam bit [127:0] ENDPOINT7 = 128'h0000_0000_0000_0000_0000_0000_0A00_0077;
     localparam bit [127:0] STRANGER4 = 128'h0000_0000_0000_0000_0000_0000_0A00_0099;
     localparam bit [127:0] STRANGER6 = 128'h2001_0DB8_0000_0000_0000_0000_0000_0099;
 
@@ -72,6 +74,7 @@ package tte_bench_pkg;
 
         string        test_name = "formats";
         int           error_count = 0;
+        int           error_limit = 40;
         int           open_fields = 0;
         int           open_differences [6];
         longint       cycle = 0;
@@ -160,20 +163,23 @@ package tte_bench_pkg;
                                open_differences[3], open_differences[4], open_differences[5]));
         endfunction
 
+        // A failed run also ends in $fatal, so that both simulators exit
+        // with a nonzero status
         function void finish_bench();
-            if (error_count == 0)
+            if (error_count == 0) begin
                 $display("BENCH PASS");
-            else begin
+                $finish;
+            end else begin
                 $display("%0d errors", error_count);
                 $display("BENCH FAIL");
+                $fatal(1, "%0d errors", error_count);
             end
-            $finish;
         endfunction
 
         function void fail(string message);
             error_count++;
             $display("ERROR %.1f ns cycle %0d test %s: %s", $realtime, cycle, test_name, message);
-            if (error_count >= 40) begin
+            if (error_count >= error_limit) begin
                 $display("too many errors, stopping");
                 finish_bench();
             end
@@ -242,6 +248,7 @@ package tte_bench_pkg;
             item.name        = name;
             item.port        = port;
             item.frame       = recipe.build();
+            item.cut_tail    = recipe.cut_tail;
             item.frame_error = $urandom_range(99) < error_percent;
             item.intended    = intended;
             predict(item);
@@ -346,6 +353,10 @@ package tte_bench_pkg;
                 data[8 * i +: 8] = item.frame[base + i];
                 keep[i] = 1'b1;
             end
+            // The bytes of a cut frame go on beyond tkeep, which the design
+            // must ignore
+            for (int i = count; i < 64 && i - count < item.cut_tail.size(); i++)
+                data[8 * i +: 8] = item.cut_tail[i - count];
             user = {15'($urandom), last & item.frame_error};
         endfunction
 
@@ -373,6 +384,21 @@ package tte_bench_pkg;
         // --------------------------------------------------------------------
         // Output check
         // --------------------------------------------------------------------
+
+        bit show_frames = 1'b0;
+        bit show_open   = 1'b0;
+
+        function void show_frame(packet_item item);
+            string line = "";
+            $display("  frame of %0d bytes on rx%0d:", item.frame.size(), item.port);
+            foreach (item.frame[i]) begin
+                line = {line, $sformatf("%02h", item.frame[i])};
+                if (i % 32 == 31 || i == item.frame.size() - 1) begin
+                    $display("    %3d: %s", i - i % 32, line);
+                    line = "";
+                end
+            end
+        endfunction
 
         function void check_beat(int p, logic [511:0] data, logic [63:0] keep, logic last_seen,
                                  logic [47:0] user);
@@ -422,6 +448,8 @@ package tte_bench_pkg;
                     fail($sformatf("%s: tx_tuser %s, expected %s (spec 6.2)", where,
                                    reference::user_text(user), reference::user_text(item.user)));
                     item.reported = 1'b1;
+                    if (show_frames)
+                        show_frame(item);
                 end
                 if (!item.reported && !last && (user & USER_LAST_ONLY) != 0) begin
                     fail($sformatf("%s: check fields %h before the last beat (spec 6.2)", where, user[44:36]));
@@ -431,7 +459,7 @@ package tte_bench_pkg;
                     open_fields++;
                     for (int f = 0; f < 6; f++)
                         if ((item.open_mask & OPEN_FIELDS[f]) != 0 && ((user ^ item.user) & OPEN_FIELDS[f]) != 0) begin
-                            if (open_differences[f] == 0)
+                            if (open_differences[f] == 0 || show_open)
                                 note($sformatf("open field %0d of '%s': the design gives %s, the model %s", f,
                                                item.name, reference::user_text(user), reference::user_text(item.user)));
                             open_differences[f]++;
@@ -578,6 +606,11 @@ package tte_bench_pkg;
                 default:      inner = $urandom_range(3);
             endcase
             recipe = tunnel_recipe(tunnel, outer_ipv6, $urandom_range(2), inner, $urandom_range(1));
+            recipe.tag_is_8100 = 3'($urandom);
+            if ($urandom_range(3) == 0) begin
+                recipe.inner_vlans = $urandom_range(1, 2);
+                recipe.inner_tag_is_8100 = 3'($urandom);
+            end
             recipe.payload_length = $urandom_range(3) == 0 ? $urandom_range(0, 400) : $urandom_range(0, 40);
             recipe.inner_l4 = $urandom_range(9) == 0 ? L4_ICMP : ($urandom_range(1) ? L4_UDP : L4_TCP);
             recipe.outer_l4_mode = $urandom_range(9) == 0 ? CSUM_BAD : ($urandom_range(9) == 0 ? CSUM_ZERO : CSUM_GOOD);
@@ -612,8 +645,20 @@ package tte_bench_pkg;
             else if (dice < 23) begin
                 recipe.payload_length = 160;
                 recipe.truncate_to = $urandom_range(100, 140);
+            end else if (dice < 25) begin
+                recipe.inner_l4_length = $urandom_range(recipe.inner_l4 == L4_TCP ? 19 : 7);
+                recipe.short_sum_right = $urandom_range(1);
+            end else if (dice < 26) begin
+                recipe.tunnel = TUNNEL_NONE;
+                recipe.plain_l4 = $urandom_range(1) ? L4_UDP : L4_TCP;
+                recipe.outer_l4_length = $urandom_range(recipe.plain_l4 == L4_TCP ? 19 : 7);
+                recipe.short_sum_right = $urandom_range(1);
             end
             name = $sformatf("random type %0d IPv%0d case %0d", recipe.tunnel, outer_ipv6 ? 6 : 4, dice);
+            if (recipe.inner_l4_length >= 0)
+                name = $sformatf("%s, inner protocol %0d with %0d L4 bytes", name, recipe.inner_l4, recipe.inner_l4_length);
+            if (recipe.outer_l4_length >= 0)
+                name = $sformatf("%s, protocol %0d with %0d L4 bytes", name, recipe.plain_l4, recipe.outer_l4_length);
             return recipe;
         endfunction
 
@@ -1161,14 +1206,14 @@ package tte_bench_pkg;
             recipe.udp_port = 16'd4790;
             board.send_everywhere(recipe, "UDP to port 4790", RESULT_BYPASS);
 
-                // Frames that end inside the Ethernet header and its tags
+            // Frames that end inside the Ethernet header and its tags
             for (int length = 1; length < 22; length++) begin
                 recipe = board.tunnel_recipe(TUNNEL_VXLAN, 1'b0, 2);
                 recipe.truncate_to = length;
                 board.send_everywhere(recipe, $sformatf("frame of %0d bytes", length), RESULT_BYPASS);
             end
 
-        // Malformed
+            // Malformed
             recipe = board.tunnel_recipe(TUNNEL_VXLAN, 1'b0);
             recipe.outer_version = 5;
             board.send_everywhere(recipe, "IPv4 EtherType with version 5", RESULT_MALFORMED);
@@ -1259,6 +1304,62 @@ package tte_bench_pkg;
             board.send_everywhere(recipe, "IPv6 ending in an IPv4 endpoint", RESULT_NOT_LOCAL);
         endtask
 
+        // Both TPIDs in every tag position, outer and inner, and inner tags
+        // moved across the window by Geneve options
+        task send_tag_formats();
+            packet_recipe recipe;
+            for (int tags = 1; tags <= 2; tags++)
+                for (int order = 0; order < (1 << tags); order++) begin
+                    recipe = board.tunnel_recipe(TUNNEL_VXLAN, order[0], tags, INNER_ETHERNET, order[1]);
+                    recipe.tag_is_8100 = order;
+                    recipe.inner_vlans = tags;
+                    recipe.inner_tag_is_8100 = ~order;
+                    board.send_everywhere(recipe, $sformatf("VXLAN with %0d tags in order %0d, inside and out", tags, order),
+                                          RESULT_DECAP);
+                end
+            recipe = board.tunnel_recipe(TUNNEL_VXLAN, 1'b0, 3);
+            recipe.tag_is_8100 = 3'b111;
+            board.send_everywhere(recipe, "VXLAN behind three 0x8100 tags", RESULT_BYPASS);
+            recipe = board.tunnel_recipe(TUNNEL_GENEVE, 1'b1, 1, INNER_ETHERNET, 1'b0);
+            recipe.inner_vlans = 3;
+            board.send_everywhere(recipe, "Geneve carrying a frame with three tags", RESULT_DECAP);
+
+            for (int words = 0; words <= 19; words++) begin
+                recipe = board.tunnel_recipe(TUNNEL_GENEVE, 1'b0, 0, INNER_ETHERNET, words[1]);
+                recipe.geneve_words = words;
+                recipe.inner_vlans = 1 + words[0];
+                recipe.inner_tag_is_8100 = 3'(words / 4);
+                recipe.inner_l4 = words[2] ? L4_TCP : L4_UDP;
+                recipe.inner_l4_mode = words % 3 == 0 ? CSUM_BAD : CSUM_GOOD;
+                board.send_everywhere(recipe, $sformatf("Geneve with %0d option words carrying %0d inner tags",
+                                                        words, recipe.inner_vlans), RESULT_DECAP);
+            end
+            for (int words = 0; words <= 14; words += 2) begin
+                recipe = board.tunnel_recipe(TUNNEL_GENEVE, 1'b1, 0, INNER_ETHERNET, words[1]);
+                recipe.geneve_words = words;
+                recipe.inner_vlans = 1 + words[2];
+                board.send_everywhere(recipe, $sformatf("Geneve over IPv6 with %0d option words and inner tags", words),
+                                      RESULT_DECAP);
+            end
+            for (int flags = 0; flags < 4; flags++) begin
+                recipe = board.tunnel_recipe(TUNNEL_GRE, 1'b0, 0, INNER_ETHERNET, flags[0]);
+                recipe.gre_checksum = flags[0];
+                recipe.gre_sequence = flags[1];
+                recipe.inner_vlans = 1 + flags[1];
+                board.send_everywhere(recipe, $sformatf("NVGRE flags %0d with inner tags", flags), RESULT_DECAP);
+            end
+
+            // Frames that end inside the inner tags or at the EtherType after
+            // them
+            for (int cut = 12; cut < 24; cut++) begin
+                recipe = board.tunnel_recipe(TUNNEL_VXLAN, 1'b0, 0, INNER_ETHERNET, 1'b0);
+                recipe.inner_vlans = cut < 18 ? 1 : 2;
+                recipe.truncate_to = 50 + cut;
+                board.send_everywhere(recipe, $sformatf("VXLAN cut %0d bytes into a tagged inner frame", cut),
+                                      RESULT_DECAP);
+            end
+        endtask
+
         // Inner headers moved across byte 128 by Geneve options
         task send_window_sweep();
             packet_recipe recipe;
@@ -1305,8 +1406,225 @@ package tte_bench_pkg;
             end
         endtask
 
+        // Frames cut inside the outer headers and inner packets, and inner
+        // headers that run past byte 128
+        task send_cut_formats();
+            packet_recipe recipe;
+            int           l2;
+            int           l4;
+            int           long_cuts [7] = '{90, 127, 128, 129, 135, 142, 143};
+            int           inner_cuts [6] = '{120, 128, 131, 133, 140, 175};
+            int           header_cuts [6] = '{100, 128, 129, 136, 143, 150};
+
+            // Inside the outer IP header
+            for (int tags = 0; tags <= 2; tags += 2) begin
+                l2 = 14 + 4 * tags;
+                for (int cut = 0; cut < 20; cut += 3) begin
+                    recipe = board.tunnel_recipe(TUNNEL_VXLAN, 1'b0, tags);
+                    recipe.truncate_to = l2 + cut;
+                    board.send_everywhere(recipe, $sformatf("IPv4 header cut after %0d bytes, %0d tags", cut, tags),
+                                          RESULT_MALFORMED);
+                end
+                for (int cut = 0; cut < 40; cut += 7) begin
+                    recipe = board.tunnel_recipe(TUNNEL_GENEVE, 1'b1, tags);
+                    recipe.truncate_to = l2 + cut;
+                    board.send_everywhere(recipe, $sformatf("IPv6 header cut after %0d bytes, %0d tags", cut, tags),
+                                          RESULT_MALFORMED);
+                end
+            end
+            recipe = board.tunnel_recipe(TUNNEL_GRE, 1'b0, 1);
+            recipe.truncate_to = 18 + 19;
+            board.send_everywhere(recipe, "IPv4 header one byte short", RESULT_MALFORMED);
+            recipe = board.tunnel_recipe(TUNNEL_IPIP, 1'b1, 0, INNER_IPV4);
+            recipe.truncate_to = 14 + 39;
+            board.send_everywhere(recipe, "IPv6 header one byte short", RESULT_MALFORMED);
+            for (int cut = 20; cut < 36; cut += 5) begin
+                recipe = board.tunnel_recipe(TUNNEL_VXLAN, 1'b0, 1);
+                recipe.outer_ihl = 9;
+                recipe.truncate_to = 18 + cut;
+                board.send_everywhere(recipe, $sformatf("IPv4 options cut after %0d bytes", cut), RESULT_MALFORMED);
+            end
+            recipe = board.tunnel_recipe(TUNNEL_VXLAN, 1'b0);
+            recipe.outer_version = 5;
+            recipe.truncate_to = 14 + 10;
+            board.send_everywhere(recipe, "IPv4 EtherType with version 5, cut after 10 bytes", RESULT_MALFORMED);
+            recipe = board.tunnel_recipe(TUNNEL_GRE, 1'b0, 1);
+            recipe.outer_ihl = 4;
+            recipe.truncate_to = 18 + 16;
+            board.send_everywhere(recipe, "IPv4 IHL 4, cut after 16 bytes", RESULT_MALFORMED);
+            recipe = board.tunnel_recipe(TUNNEL_GENEVE, 1'b1, 2);
+            recipe.outer_version = 4;
+            recipe.truncate_to = 22 + 20;
+            board.send_everywhere(recipe, "IPv6 EtherType with version 4, cut after 20 bytes", RESULT_MALFORMED);
+
+            // Before and inside the UDP header and the VXLAN header
+            for (int v = 0; v < 2; v++) begin
+                l4 = v ? 18 + 40 : 14 + 20;
+                for (int cut = 0; cut <= 16; cut++) begin
+                    if (cut > 4 && cut < 15 && cut % 3 != 0)
+                        continue;
+                    recipe = board.tunnel_recipe(TUNNEL_VXLAN, v[0], v);
+                    recipe.truncate_to = l4 + cut;
+                    board.send_everywhere(recipe, $sformatf("VXLAN over IPv%0d cut %0d bytes after the IP header",
+                                                            v ? 6 : 4, cut),
+                                          cut < 4 ? RESULT_BYPASS : RESULT_MALFORMED);
+                end
+            end
+            recipe = board.tunnel_recipe(TUNNEL_GRE, 1'b1, 2);
+            recipe.truncate_to = 22 + 40 + 2;
+            board.send_everywhere(recipe, "GRE cut inside its flags", RESULT_MALFORMED);
+
+            // A tunnel header that would end at byte 142
+            foreach (long_cuts[i]) begin
+                recipe = board.tunnel_recipe(TUNNEL_GENEVE, 1'b1, 2, INNER_ETHERNET);
+                recipe.geneve_words = 16;
+                recipe.payload_length = 60;
+                recipe.truncate_to = long_cuts[i];
+                board.send_everywhere(recipe, $sformatf("Geneve header ending at 142, frame cut at %0d", long_cuts[i]),
+                                      long_cuts[i] <= 128 ? RESULT_MALFORMED : RESULT_LONG_HEADER);
+            end
+
+            // Inner L4 header beyond byte 128, frame cut before the inner
+            // packet ends
+            foreach (inner_cuts[i]) begin
+                recipe = board.tunnel_recipe(TUNNEL_VXLAN, 1'b1, 2, INNER_ETHERNET, 1'b1);
+                recipe.inner_l4 = i[0] ? L4_TCP : L4_UDP;
+                recipe.payload_length = 100;
+                recipe.truncate_to = inner_cuts[i];
+                board.send_everywhere(recipe, $sformatf("inner IPv6 with L4 at 132, cut at %0d", inner_cuts[i]),
+                                      RESULT_DECAP);
+                recipe = board.tunnel_recipe(TUNNEL_VXLAN, 1'b1, 2, INNER_ETHERNET, 1'b0);
+                recipe.inner_ihl = 9;
+                recipe.inner_l4 = i[0] ? L4_UDP : L4_TCP;
+                recipe.payload_length = 100;
+                recipe.truncate_to = inner_cuts[i] + 8;
+                board.send_everywhere(recipe, $sformatf("inner IPv4 with L4 at 128, cut at %0d", inner_cuts[i] + 8),
+                                      RESULT_DECAP);
+            end
+            // Inner IPv4 header from byte 92 to 144, frame cut before, inside
+            // and after it
+            foreach (header_cuts[i]) begin
+                recipe = board.tunnel_recipe(TUNNEL_VXLAN, 1'b1, 2, INNER_ETHERNET, 1'b0);
+                recipe.inner_ihl = 13;
+                recipe.inner_l4 = i[0] ? L4_TCP : L4_UDP;
+                recipe.payload_length = 60;
+                recipe.truncate_to = header_cuts[i];
+                board.send_everywhere(recipe, $sformatf("inner IPv4 header from 92 to 144, cut at %0d", header_cuts[i]),
+                                      RESULT_DECAP);
+            end
+            // Inner EtherType at byte 134, frame cut before and after it
+            for (int cut = 126; cut <= 138; cut += 4) begin
+                recipe = board.tunnel_recipe(TUNNEL_GENEVE, 1'b0, 0, INNER_ETHERNET, 1'b0);
+                recipe.geneve_words = 18;
+                recipe.payload_length = 60;
+                recipe.truncate_to = cut;
+                board.send_everywhere(recipe, $sformatf("Geneve with the inner EtherType at 134, cut at %0d", cut),
+                                      RESULT_DECAP);
+            end
+            recipe = board.tunnel_recipe(TUNNEL_GENEVE, 1'b1, 2, INNER_IPV6);
+            recipe.geneve_words = 6;
+            recipe.inner_l4 = L4_UDP;
+            recipe.inner_l4_mode = CSUM_ZERO;
+            recipe.payload_length = 60;
+            recipe.truncate_to = 150;
+            board.send_everywhere(recipe, "inner UDP beyond byte 128 without a checksum, cut", RESULT_DECAP);
+
+            // Inner IPv4 header ending beyond byte 128 with another protocol
+            for (int ihl = 9; ihl <= 15; ihl += 2) begin
+                recipe = board.tunnel_recipe(TUNNEL_VXLAN, 1'b1, 2, INNER_ETHERNET, 1'b0);
+                recipe.inner_ihl = ihl;
+                recipe.inner_l4 = ihl == 13 ? 50 : L4_ICMP;
+                recipe.payload_length = 40;
+                board.send_everywhere(recipe, $sformatf("inner IPv4 IHL %0d at byte 92, protocol %0d", ihl, recipe.inner_l4),
+                                      RESULT_DECAP);
+            end
+            recipe = board.tunnel_recipe(TUNNEL_GENEVE, 1'b0, 0, INNER_IPV4);
+            recipe.geneve_words = 19;
+            recipe.inner_l4 = L4_ICMP;
+            board.send_everywhere(recipe, "Geneve carrying IPv4 from byte 126, ICMP", RESULT_DECAP);
+            recipe = board.tunnel_recipe(TUNNEL_GRE, 1'b1, 2, INNER_IPV4);
+            recipe.gre_checksum = 1'b1;
+            recipe.gre_sequence = 1'b1;
+            recipe.inner_ihl = 15;
+            recipe.inner_l4 = L4_ICMP;
+            board.send_everywhere(recipe, "GRE carrying IPv4 with 40 bytes of options, ICMP", RESULT_DECAP);
+
+            // Inside the inner IPv4 header
+            for (int cut = 1; cut < 32; cut += 6) begin
+                recipe = board.tunnel_recipe(TUNNEL_VXLAN, 1'b0, 0, INNER_ETHERNET, 1'b0);
+                recipe.inner_ihl = 8;
+                recipe.truncate_to = 64 + cut;
+                board.send_everywhere(recipe, $sformatf("inner IPv4 header cut after %0d bytes", cut), RESULT_DECAP);
+                recipe = board.tunnel_recipe(TUNNEL_IPIP, 1'b0, 2, INNER_IPV4);
+                recipe.truncate_to = 42 + cut;
+                recipe.inner_l4 = L4_TCP;
+                board.send_everywhere(recipe, $sformatf("IPv4 in IP cut %0d bytes into the inner header", cut),
+                                      RESULT_DECAP);
+            end
+
+            // Cut packets that carry no L4 checksum
+            recipe = board.tunnel_recipe(TUNNEL_VXLAN, 1'b0, 0, INNER_ETHERNET, 1'b0);
+            recipe.outer_l4_mode = CSUM_ZERO;
+            recipe.inner_l4 = L4_ICMP;
+            recipe.payload_length = 80;
+            recipe.truncate_to = 100;
+            board.send_everywhere(recipe, "cut VXLAN without a UDP checksum, inner ICMP", RESULT_DECAP);
+        endtask
+
+        // IP packets too short for their L4 header, with the inner L4 header
+        // within, across and beyond byte 128. The covered bytes sum right, so
+        // only the length can fail them. The full TCP and UDP headers are
+        // the controls.
+        task send_short_formats();
+            packet_recipe recipe;
+            int           protocols     [6]  = '{L4_UDP, L4_UDP, L4_UDP, L4_TCP, L4_TCP, L4_TCP};
+            int           covered_even  [6]  = '{7, 8, 0, 8, 20, 5};
+            int           covered_odd   [6]  = '{7, 8, 3, 19, 20, 5};
+            int           covered_outer [6]  = '{7, 8, 4, 12, 20, 5};
+            int           tunnels       [11] = '{TUNNEL_VXLAN, TUNNEL_IPIP, TUNNEL_VXLAN, TUNNEL_GENEVE, TUNNEL_VXLAN,
+                                                 TUNNEL_VXLAN, TUNNEL_VXLAN, TUNNEL_GRE, TUNNEL_VXLAN, TUNNEL_GENEVE,
+                                                 TUNNEL_VXLAN};
+            bit           outer_ipv6    [11] = '{0, 1, 0, 0, 1, 1, 0, 0, 1, 0, 1};
+            int           vlans         [11] = '{0, 0, 0, 0, 2, 0, 0, 0, 0, 0, 1};
+            bit           inner_ipv6    [11] = '{0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1};
+            int           inner_ihl     [11] = '{5, 5, 15, 5, 9, 11, 5, 5, 5, 5, 5};
+            int           geneve_words  [11] = '{0, 0, 0, 14, 0, 0, 0, 0, 0, 8, 0};
+            int           l4_offset     [11] = '{84, 74, 124, 126, 128, 128, 104, 82, 124, 122, 128};
+
+            foreach (tunnels[t])
+                foreach (protocols[c]) begin
+                    int inner = tunnels[t] == TUNNEL_VXLAN ? INNER_ETHERNET : (inner_ipv6[t] ? INNER_IPV6 : INNER_IPV4);
+                    recipe = board.tunnel_recipe(tunnels[t], outer_ipv6[t], vlans[t], inner, inner_ipv6[t]);
+                    recipe.geneve_words    = geneve_words[t];
+                    recipe.inner_ihl       = inner_ihl[t];
+                    recipe.inner_l4        = protocols[c];
+                    recipe.inner_l4_length = t[0] ? covered_odd[c] : covered_even[c];
+                    recipe.short_sum_right = 1'b1;
+                    recipe.payload_length  = 24 + 8 * c;
+                    board.send_everywhere(recipe, $sformatf("inner IPv%0d with %0d of its %s bytes, L4 at %0d",
+                                                            inner_ipv6[t] ? 6 : 4, recipe.inner_l4_length,
+                                                            protocols[c] == L4_TCP ? "TCP" : "UDP", l4_offset[t]),
+                                          RESULT_DECAP);
+                end
+
+            // The same on packets that are not tunneled
+            foreach (protocols[c]) begin
+                recipe = board.tunnel_recipe(TUNNEL_NONE, c[0], c % 3);
+                recipe.plain_l4        = protocols[c];
+                recipe.outer_l4_length = covered_outer[c];
+                recipe.short_sum_right = 1'b1;
+                recipe.payload_length  = 30;
+                board.send_everywhere(recipe, $sformatf("IPv%0d with %0d of its %s bytes", c[0] ? 6 : 4,
+                                                        recipe.outer_l4_length,
+                                                        protocols[c] == L4_TCP ? "TCP" : "UDP"),
+                                      RESULT_BYPASS);
+            end
+        endtask
+
+        // Six copies in a row give every lane two packets, which take its
+        // two records in turn
         task test_formats();
-            board.copies = 3;
+            board.copies = 6;
             bring_up();
             configure_endpoints();
             insert_basic_keys();
@@ -1314,6 +1632,9 @@ package tte_bench_pkg;
                 for (int vlans = 0; vlans <= 2; vlans++)
                     send_tunnel_set(v[0], vlans);
             send_special_formats();
+            send_cut_formats();
+            send_short_formats();
+            send_tag_formats();
             send_window_sweep();
             send_length_sweep();
             drain();
@@ -1326,7 +1647,10 @@ package tte_bench_pkg;
 
         task test_checksums();
             packet_recipe recipe;
-            board.copies = 3;
+            bit [15:0]    deltas [20] = '{16'h0001, 16'h0002, 16'h0004, 16'h0008, 16'h0010, 16'h0020, 16'h0040,
+                                          16'h0080, 16'h0100, 16'h0200, 16'h0400, 16'h0800, 16'h1000, 16'h2000,
+                                          16'h4000, 16'h8000, 16'h0003, 16'h0005, 16'hFFFB, 16'hFFFE};
+            board.copies = 6;
             bring_up();
             configure_endpoints();
             insert_basic_keys();
@@ -1468,6 +1792,49 @@ package tte_bench_pkg;
                 end
             end
 
+            // Checksums that miss by a small amount, so that each place sums
+            // to exactly the delta. The deltas rotate over the four places.
+            foreach (deltas[d]) begin
+                bit [15:0] outer_ip = deltas[d];
+                bit [15:0] outer_l4 = deltas[(d + 1) % 20];
+                bit [15:0] inner_ip = deltas[(d + 2) % 20];
+                bit [15:0] inner_l4 = deltas[(d + 3) % 20];
+
+                recipe = board.tunnel_recipe(TUNNEL_VXLAN, 1'b0, d % 3, INNER_ETHERNET, 1'b0);
+                recipe.outer_ip_bad = 1'b1;
+                recipe.outer_ip_delta = outer_ip;
+                recipe.outer_l4_mode = CSUM_BAD;
+                recipe.outer_l4_delta = outer_l4;
+                recipe.inner_ip_bad = 1'b1;
+                recipe.inner_ip_delta = inner_ip;
+                recipe.inner_l4 = d[0] ? L4_TCP : L4_UDP;
+                recipe.inner_l4_mode = CSUM_BAD;
+                recipe.inner_l4_delta = inner_l4;
+                board.send_everywhere(recipe, $sformatf("VXLAN checksums off by %h, %h, %h, %h",
+                                                        outer_ip, outer_l4, inner_ip, inner_l4), RESULT_DECAP);
+
+                recipe = board.tunnel_recipe(TUNNEL_GRE, 1'b0, 0, INNER_IPV4);
+                recipe.gre_checksum = 1'b1;
+                recipe.outer_l4_mode = CSUM_BAD;
+                recipe.outer_l4_delta = inner_l4;
+                recipe.inner_ip_bad = 1'b1;
+                recipe.inner_ip_delta = outer_ip;
+                recipe.inner_l4 = d[0] ? L4_UDP : L4_TCP;
+                recipe.inner_l4_mode = CSUM_BAD;
+                recipe.inner_l4_delta = outer_l4;
+                recipe.payload_length = $urandom_range(1, 100);
+                board.send_everywhere(recipe, $sformatf("GRE checksums off by %h, %h, %h",
+                                                        inner_l4, outer_ip, outer_l4), RESULT_DECAP);
+
+                recipe = board.tunnel_recipe(TUNNEL_IPIP, 1'b1, 1, INNER_IPV6);
+                recipe.inner_l4 = L4_UDP;
+                recipe.inner_l4_mode = CSUM_BAD;
+                recipe.inner_l4_delta = inner_ip;
+                recipe.payload_length = $urandom_range(1, 200);
+                board.send_everywhere(recipe, $sformatf("IPv6 in IP with a UDP checksum off by %h", inner_ip),
+                                      RESULT_DECAP);
+            end
+
             // Misses still carry their checks
             recipe = board.tunnel_recipe(TUNNEL_VXLAN, 1'b0);
             recipe.vni = 24'h00_0778;
@@ -1577,6 +1944,16 @@ package tte_bench_pkg;
 
             bring_up();
 
+            // A read entry written during the table clear shows the reset
+            // flags until it has run, although the last command before the
+            // reset wrote a valid entry
+            insert(166'h0C1D, 32'h0000_0C1D);
+            pulse_core_reset();
+            write_register(REG_COMMAND, {15'd0, 3'b000, 1'b0, 2'd0, 8'h01, 3'(OPCODE_READ)});
+            reg_expect(REG_RESULT_FLAGS, 32'd0, '1, "RESULT_FLAGS while a read entry waits for the table clear (interface 4.3)");
+            wait_command(status);
+            reg_expect(REG_RESULT_FLAGS, 32'd0, '1, "RESULT_FLAGS of an empty row read after the table clear");
+
             // Commands during the table clear after a core reset: the first
             // is accepted and waits, the second is rejected, and a KEY0 write
             // while the first waits changes only the next command
@@ -1637,6 +2014,34 @@ package tte_bench_pkg;
                 search_key(crowded[$], location);
             end
             scan_rows(crowded, holder);
+
+            // An occupied row of each way: the rows one address bit away, and
+            // the same row of the other half, read empty where no crowded
+            // key can be placed
+            for (int w = 0; w < 4; w++) begin
+                int        slot = -1;
+                bit        used [int];
+                bit [32:0] hash;
+                foreach (crowded[i]) begin
+                    hash = reference::table_hash(crowded[i]);
+                    for (int v = 0; v < 4; v++)
+                        used[512 * v + 256 * hash[32] + reference::hash_row(hash, v)] = 1'b1;
+                end
+                foreach (holder[s])
+                    if (slot < 0 && s / 512 == w)
+                        slot = s;
+                if (slot < 0)
+                    continue;
+                for (int b = 0; b <= 8; b++) begin
+                    int neighbour = b < 8 ? slot ^ (1 << b) : slot ^ 256;
+                    if (used.exists(neighbour))
+                        continue;
+                    read_entry(1'b0, w, neighbour[8], neighbour[7:0], valid, parity_error, read_key, read_action);
+                    if (valid || parity_error)
+                        board.fail($sformatf("way %0d half %0d row %h reads valid %0d parity error %0d, expected empty (spec 7.4)",
+                                             w, neighbour[8], neighbour[7:0], valid, parity_error));
+                end
+            end
 
             // Free one row, then insert a key whose own rows are all taken and
             // whose only way in is to move the entry of one of its rows into
@@ -1854,6 +2259,34 @@ package tte_bench_pkg;
             drain();
             if (board.rx_stalled_cycles[1] == 0)
                 board.fail("long tx_tready stalls never held back rx1");
+
+            // One-beat packets with their own checks behind long stalls, so
+            // that every store between the buffer and tx fills
+            board.traffic_pool.delete();
+            board.traffic_names.delete();
+            for (int i = 0; i < 6; i++) begin
+                packet_recipe recipe = board.tunnel_recipe(TUNNEL_IPIP, 1'b0, 0, INNER_IPV4);
+                recipe.inner_l4 = L4_UDP;
+                recipe.payload_length = i % 3;
+                recipe.inner_l4_mode = i[0] ? CSUM_BAD : CSUM_GOOD;
+                recipe.inner_ip_bad = i[1];
+                recipe.outer_ip_bad = i == 4;
+                board.add_traffic(recipe, $sformatf("one-beat IP in IP %0d", i));
+            end
+            for (int i = 0; i < 2; i++) begin
+                packet_recipe recipe = board.tunnel_recipe(TUNNEL_VXLAN, 1'b0);
+                recipe.inner_ethertype = 16'h88B5;
+                recipe.payload_length = 0;
+                recipe.vni = i ? 24'h00_0777 : recipe.vni;
+                board.add_traffic(recipe, i ? "one-beat miss" : "one-beat hit");
+            end
+            for (int p = 0; p < 4; p++) begin
+                board.set_ready(p, READY_BURSTS, 100, 250, 180 + 10 * p);
+                board.rx_gap_percent[p] = 0;
+                board.auto_traffic[p] = 1'b1;
+            end
+            repeat (1000) @(posedge control.core_clk);
+            drain();
             for (int p = 0; p < 4; p++)
                 board.set_ready(p, READY_ALWAYS);
             check_counters();
@@ -2028,6 +2461,32 @@ package tte_bench_pkg;
             drain();
             check_counters();
 
+            // Geneve port set equal to the VXLAN port: VXLAN is taken. A
+            // Geneve header with eight option words has the I flag set.
+            for (int p = 0; p < 4; p++) begin
+                config_write(p, 8'h41, board.config_of[p].vxlan_port);
+                recipe = board.tunnel_recipe(TUNNEL_VXLAN, 1'b0);
+                recipe.vni = 24'h01_1002;
+                recipe.vxlan_port = board.config_of[p].vxlan_port;
+                if (p == 0)
+                    insert(board.key_for(recipe, p), 32'hF000_0007);
+            end
+            for (int p = 0; p < 4; p++)
+                for (int copy = 0; copy < 3; copy++) begin
+                    recipe = board.tunnel_recipe(TUNNEL_VXLAN, 1'b0, copy);
+                    recipe.vxlan_port = board.config_of[p].vxlan_port;
+                    board.send(p, recipe, "VXLAN on the shared port", RESULT_DECAP);
+                    recipe = board.tunnel_recipe(TUNNEL_GENEVE, 1'b0, copy, INNER_IPV4);
+                    recipe.geneve_port = board.config_of[p].vxlan_port;
+                    board.send(p, recipe, "Geneve on the shared port", RESULT_MALFORMED);
+                    recipe.geneve_words = 8;
+                    board.send(p, recipe, "Geneve with eight option words on the shared port", RESULT_DECAP);
+                end
+            drain();
+            for (int p = 0; p < 4; p++)
+                config_write(p, 8'h41, 32'd6081);
+            check_counters();
+
             // Command results
             key = board.key_for(board.tunnel_recipe(TUNNEL_GRE, 1'b1));
             search_key(key, location);
@@ -2043,6 +2502,32 @@ package tte_bench_pkg;
             insert(key, 32'hF000_0006);
             reg_expect(REG_CMD_STATUS, 32'h200, 32'h0000_030F, "CMD_STATUS after an update");
             check_status_register("end of register test");
+
+            // All eight endpoints on every pipe, first as IPv6 and then as
+            // IPv4, each address word its own value, and traffic to each
+            // after later configuration writes
+            for (int round = 0; round < 2; round++) begin
+                for (int e = 0; e < 8; e++)
+                    configure_endpoint(-1, e, round == 0,
+                                       round == 0 ? {16'hFD00, 8'(e), 8'h11, 8'(e), 8'h22, 8'(e), 8'h33, 8'(e), 8'h44,
+                                                     8'(e), 8'h55, 8'(e), 8'h66, 16'h0001 + 16'(e)}
+                                                  : {96'd0, 8'h0A, 8'(e), 8'h77, 8'h01 + 8'(e)});
+                for (int p = 0; p < 4; p++)
+                    config_write(p, 8'h40, board.config_of[p].vxlan_port);
+                for (int p = 0; p < 4; p++)
+                    for (int e = 0; e < 8; e++) begin
+                        bit [127:0] address = board.config_of[p].endpoint_address[e];
+                        recipe = board.tunnel_recipe(TUNNEL_VXLAN, round == 0, e % 3);
+                        recipe.outer_dst = round == 0 ? address : {96'd0, address[31:0]};
+                        recipe.vni = 24'h05_0000 + e;
+                        recipe.vxlan_port = board.config_of[p].vxlan_port;
+                        for (int copy = 0; copy < 3; copy++)
+                            board.send(p, recipe, $sformatf("VXLAN to endpoint %0d", e), RESULT_MISS);
+                    end
+                drain();
+            end
+            drain();
+            check_counters();
         endtask
 
         // ---------------------------------------------------------------------
@@ -2484,6 +2969,9 @@ package tte_bench_pkg;
                                  board.tx_window_frames[0], board.tx_window_frames[1], board.tx_window_frames[2],
                                  board.tx_window_frames[3], inserts_made));
             $display("FIGURE line_rate_pct %.2f", percent);
+            if (percent < 100.0)
+                board.fail($sformatf("128-byte tunneled frames carried at %.2f%% of line rate on the slowest port (spec 11.2)",
+                                     percent));
             wait (!reg_port_taken);
             drain();
 
@@ -2497,6 +2985,9 @@ package tte_bench_pkg;
             measure(1, 300, 2000, 400.0e9 / ((single_bytes + 20) * 8), percent);
             board.note($sformatf("%0d-byte frames on pipe 0: %0d in 2000 cycles", single_bytes, board.tx_window_frames[0]));
             $display("FIGURE line_rate_%0d_pct %.2f", single_bytes, percent);
+            if (percent < 100.0)
+                board.fail($sformatf("%0d-byte tunneled frames carried at %.2f%% of line rate on one port (spec 11.3)",
+                                     single_bytes, percent));
             drain();
             check_counters();
         endtask

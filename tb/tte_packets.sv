@@ -65,6 +65,12 @@ package tte_packet_pkg;
         return ~sum;
     endfunction
 
+    // A wrong checksum field. A nonzero delta is added to the right field,
+    // so that the region sums to exactly the delta.
+    function automatic bit [15:0] spoil(bit [15:0] field, bit [15:0] pattern, bit [15:0] delta);
+        return delta != 0 ? reference::ones_add(field, delta) : field ^ pattern;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Recipe
     // ------------------------------------------------------------------------
@@ -73,6 +79,7 @@ package tte_packet_pkg;
 
         // Outer Ethernet
         int          vlans           = 0;
+        bit [2:0]    tag_is_8100     = 3'b010;
         bit [15:0]   outer_ethertype = 16'h0000;
 
         // Outer IP
@@ -86,14 +93,24 @@ package tte_packet_pkg;
         bit          outer_v6_fragment = 1'b0;
         int          outer_protocol   = -1;
         bit          outer_ip_bad     = 1'b0;
+        bit [15:0]   outer_ip_delta   = 16'd0;
         int          outer_padding    = 0;
         int          truncate_to      = 0;
+
+        // Short IP packets: the L4 bytes that the IP length covers, or -1
+        // for the whole segment, which stays in the frame either way. The
+        // outer length applies to packets that are not tunneled. With
+        // short_sum_right, the covered bytes and the pseudo-header sum right.
+        int          outer_l4_length  = -1;
+        int          inner_l4_length  = -1;
+        bit          short_sum_right  = 1'b0;
 
         // Outer L4 and tunnel
         int          tunnel           = TUNNEL_VXLAN;
         int          plain_l4         = L4_UDP;
         bit [15:0]   udp_port         = 16'd0;
         int          outer_l4_mode    = CSUM_GOOD;
+        bit [15:0]   outer_l4_delta   = 16'd0;
         bit [7:0]    vxlan_flags      = 8'h08;
         bit [23:0]   vni              = 24'h000001;
         int          geneve_version   = 0;
@@ -109,22 +126,30 @@ package tte_packet_pkg;
         int          inner            = INNER_ETHERNET;
         bit [15:0]   inner_protocol   = 16'h0;
         bit [15:0]   inner_ethertype  = 16'h0800;
+        int          inner_vlans      = 0;
+        bit [2:0]    inner_tag_is_8100 = 3'b001;
         bit          inner_ipv6       = 1'b0;
         int          inner_ihl        = 5;
         bit          inner_ip_bad     = 1'b0;
+        bit [15:0]   inner_ip_delta   = 16'd0;
         bit          inner_more       = 1'b0;
         bit          inner_v6_fragment = 1'b0;
         int          inner_l4         = L4_UDP;
         int          inner_l4_mode    = CSUM_GOOD;
+        bit [15:0]   inner_l4_delta   = 16'd0;
         int          payload_length   = 32;
         int          inner_padding    = 0;
 
         bit [15:0]   vxlan_port       = 16'd4789;
         bit [15:0]   geneve_port      = 16'd6081;
 
+        // Bytes cut off by the last build, in order
+        frame_t      cut_tail;
+
         function packet_recipe copy();
             packet_recipe other = new;
             other.vlans = vlans;
+            other.tag_is_8100 = tag_is_8100;
             other.outer_ethertype = outer_ethertype;
             other.outer_ipv6 = outer_ipv6;
             other.outer_src = outer_src;
@@ -136,12 +161,17 @@ package tte_packet_pkg;
             other.outer_v6_fragment = outer_v6_fragment;
             other.outer_protocol = outer_protocol;
             other.outer_ip_bad = outer_ip_bad;
+            other.outer_ip_delta = outer_ip_delta;
             other.outer_padding = outer_padding;
             other.truncate_to = truncate_to;
+            other.outer_l4_length = outer_l4_length;
+            other.inner_l4_length = inner_l4_length;
+            other.short_sum_right = short_sum_right;
             other.tunnel = tunnel;
             other.plain_l4 = plain_l4;
             other.udp_port = udp_port;
             other.outer_l4_mode = outer_l4_mode;
+            other.outer_l4_delta = outer_l4_delta;
             other.vxlan_flags = vxlan_flags;
             other.vni = vni;
             other.geneve_version = geneve_version;
@@ -155,13 +185,17 @@ package tte_packet_pkg;
             other.inner = inner;
             other.inner_protocol = inner_protocol;
             other.inner_ethertype = inner_ethertype;
+            other.inner_vlans = inner_vlans;
+            other.inner_tag_is_8100 = inner_tag_is_8100;
             other.inner_ipv6 = inner_ipv6;
             other.inner_ihl = inner_ihl;
             other.inner_ip_bad = inner_ip_bad;
+            other.inner_ip_delta = inner_ip_delta;
             other.inner_more = inner_more;
             other.inner_v6_fragment = inner_v6_fragment;
             other.inner_l4 = inner_l4;
             other.inner_l4_mode = inner_l4_mode;
+            other.inner_l4_delta = inner_l4_delta;
             other.payload_length = payload_length;
             other.inner_padding = inner_padding;
             other.vxlan_port = vxlan_port;
@@ -215,7 +249,7 @@ package tte_packet_pkg;
         // --------------------------------------------------------------------
 
         function frame_t l4_segment(bit ipv6, bit [127:0] source, bit [127:0] destination,
-                                    int protocol, int mode, int length);
+                                    int protocol, int mode, bit [15:0] delta, int length);
             frame_t segment;
             bit [15:0] sum;
             int header = protocol == L4_TCP ? 20 : 8;
@@ -236,7 +270,7 @@ package tte_packet_pkg;
             sum = reference::ones_add(reference::sum_range(segment, 0, segment.size()),
                            reference::sum_pseudo(ipv6, source, destination, protocol, segment.size()));
             if (protocol == L4_TCP)
-                set16(segment, 16, mode == CSUM_BAD ? checksum_of(sum) ^ 16'h0101 : checksum_of(sum));
+                set16(segment, 16, mode == CSUM_BAD ? spoil(checksum_of(sum), 16'h0101, delta) : checksum_of(sum));
             else if (protocol == L4_UDP) begin
                 bit [15:0] field = checksum_of(sum);
                 if (field == 0)
@@ -244,10 +278,23 @@ package tte_packet_pkg;
                 if (mode == CSUM_ZERO)
                     field = 0;
                 else if (mode == CSUM_BAD)
-                    field = field ^ 16'h0101;
+                    field = spoil(field, 16'h0101, delta);
                 set16(segment, 6, field);
             end
             return segment;
+        endfunction
+
+        // Source port chosen so that the first covered bytes of a segment and
+        // its pseudo-header sum to 0xFFFF
+        function void fit_short_sum(ref frame_t segment, input bit ipv6, input bit [127:0] source,
+                                    input bit [127:0] destination, input int protocol, input int covered);
+            bit [15:0] sum;
+            if (covered < 2)
+                return;
+            set16(segment, 0, 16'h0000);
+            sum = reference::ones_add(reference::sum_range(segment, 0, covered),
+                                      reference::sum_pseudo(ipv6, source, destination, protocol, covered));
+            set16(segment, 0, checksum_of(sum));
         endfunction
 
         function frame_t inner_ip_packet();
@@ -257,12 +304,17 @@ package tte_packet_pkg;
                                             : {96'd0, $urandom};
             bit [127:0] destination = inner_ipv6 ? {$urandom, $urandom, $urandom, $urandom}
                                                  : {96'd0, $urandom};
-            segment = l4_segment(inner_ipv6, source, destination, inner_l4, inner_l4_mode, payload_length);
+            int covered;
+            segment = l4_segment(inner_ipv6, source, destination, inner_l4, inner_l4_mode, inner_l4_delta,
+                                 payload_length);
+            covered = inner_l4_length >= 0 ? inner_l4_length : segment.size();
+            if (inner_l4_length >= 0 && short_sum_right)
+                fit_short_sum(segment, inner_ipv6, source, destination, inner_l4, covered);
             if (!inner_ipv6) begin
                 int header = 4 * inner_ihl;
                 packet.push_back(8'h40 | inner_ihl[3:0]);
                 packet.push_back(8'h00);
-                put16(packet, 16'(header + segment.size()));
+                put16(packet, 16'(header + covered));
                 put16(packet, 16'($urandom));
                 put16(packet, inner_more ? 16'h2000 : 16'h4000);
                 packet.push_back(8'd64);
@@ -272,11 +324,12 @@ package tte_packet_pkg;
                 put_address(packet, 1'b0, destination);
                 for (int i = 20; i < header; i++)
                     packet.push_back(8'h01);
-                set16(packet, 10, checksum_of(reference::sum_range(packet, 0, header)) ^ (inner_ip_bad ? 16'h0040 : 16'h0));
+                set16(packet, 10, inner_ip_bad ? spoil(checksum_of(reference::sum_range(packet, 0, header)), 16'h0040, inner_ip_delta)
+                                               : checksum_of(reference::sum_range(packet, 0, header)));
             end else begin
                 int extra = inner_v6_fragment ? 8 : 0;
                 put32(packet, 32'h6000_0000 | ($urandom & 32'h000F_FFFF));
-                put16(packet, 16'(segment.size() + extra));
+                put16(packet, 16'(covered + extra));
                 packet.push_back(inner_v6_fragment ? 8'd44 : inner_l4[7:0]);
                 packet.push_back(8'd64);
                 put_address(packet, 1'b1, source);
@@ -301,6 +354,10 @@ package tte_packet_pkg;
                     put16(packet, 16'($urandom));
                     put32(packet, $urandom);
                     put16(packet, 16'($urandom));
+                    for (int t = 0; t < inner_vlans; t++) begin
+                        put16(packet, inner_tag_is_8100[t] ? 16'h8100 : 16'h88A8);
+                        put16(packet, 16'($urandom) & 16'h0FFF);
+                    end
                     put16(packet, inner_ethertype);
                     if (inner_ethertype == 16'h0800 || inner_ethertype == 16'h86DD)
                         append(packet, inner_ip_packet());
@@ -378,7 +435,7 @@ package tte_packet_pkg;
                     append(payload, inner_frame());
                     if (gre_checksum) begin
                         sum = reference::sum_range(payload, 0, payload.size());
-                        set16(payload, 4, outer_l4_mode == CSUM_BAD ? checksum_of(sum) ^ 16'h0202
+                        set16(payload, 4, outer_l4_mode == CSUM_BAD ? spoil(checksum_of(sum), 16'h0202, outer_l4_delta)
                                                                     : checksum_of(sum));
                     end
                 end
@@ -389,8 +446,10 @@ package tte_packet_pkg;
                         random_bytes(body, payload_length);
                         payload = udp_datagram(udp_port != 0 ? udp_port : 16'd53, body);
                     end else
-                        payload = l4_segment(outer_ipv6, outer_src, outer_dst, plain_l4, outer_l4_mode,
+                        payload = l4_segment(outer_ipv6, outer_src, outer_dst, plain_l4, outer_l4_mode, outer_l4_delta,
                                              payload_length);
+                    if (outer_l4_length >= 0 && short_sum_right)
+                        fit_short_sum(payload, outer_ipv6, outer_src, outer_dst, plain_l4, outer_l4_length);
                 end
             endcase
             return payload;
@@ -413,7 +472,7 @@ package tte_packet_pkg;
             if (outer_l4_mode == CSUM_ZERO)
                 field = 0;
             else if (outer_l4_mode == CSUM_BAD)
-                field ^= 16'h0303;
+                field = spoil(field, 16'h0303, outer_l4_delta);
             set16(datagram, 6, field);
             return datagram;
         endfunction
@@ -426,6 +485,7 @@ package tte_packet_pkg;
             frame_t frame;
             frame_t payload = outer_payload();
             int     protocol = ip_protocol();
+            int     covered = tunnel == TUNNEL_NONE && outer_l4_length >= 0 ? outer_l4_length : payload.size();
             int     ip;
 
             put32(frame, 32'h02AA_BB00 | ($urandom & 8'hFF));
@@ -433,7 +493,7 @@ package tte_packet_pkg;
             put32(frame, 32'h02CC_DD00 | ($urandom & 8'hFF));
             put16(frame, 16'h0002);
             for (int t = 0; t < vlans; t++) begin
-                put16(frame, t[0] ? 16'h8100 : 16'h88A8);
+                put16(frame, tag_is_8100[t] ? 16'h8100 : 16'h88A8);
                 put16(frame, 16'($urandom) & 16'h0FFF);
             end
             if (outer_ethertype != 0)
@@ -447,7 +507,7 @@ package tte_packet_pkg;
                 int version = outer_version >= 0 ? outer_version : 4;
                 frame.push_back({version[3:0], outer_ihl[3:0]});
                 frame.push_back(8'h00);
-                put16(frame, 16'(header + payload.size()));
+                put16(frame, 16'(header + covered));
                 put16(frame, 16'($urandom));
                 put16(frame, {2'b00, outer_more, 13'(outer_offset)});
                 frame.push_back(8'd64);
@@ -457,12 +517,13 @@ package tte_packet_pkg;
                 put_address(frame, 1'b0, outer_dst);
                 for (int i = 20; i < header; i++)
                     frame.push_back(8'h01);
-                set16(frame, ip + 10, checksum_of(reference::sum_range(frame, ip, ip + header))
-                                      ^ (outer_ip_bad ? 16'h0800 : 16'h0));
+                set16(frame, ip + 10, outer_ip_bad ? spoil(checksum_of(reference::sum_range(frame, ip, ip + header)),
+                                                           16'h0800, outer_ip_delta)
+                                                   : checksum_of(reference::sum_range(frame, ip, ip + header)));
             end else begin
                 int version = outer_version >= 0 ? outer_version : 6;
                 put32(frame, {version[3:0], 28'h000_0000} | ($urandom & 32'h000F_FFFF));
-                put16(frame, 16'(payload.size() + (outer_v6_fragment ? 8 : 0)));
+                put16(frame, 16'(covered + (outer_v6_fragment ? 8 : 0)));
                 frame.push_back(outer_v6_fragment ? 8'd44 : protocol[7:0]);
                 frame.push_back(8'd64);
                 put_address(frame, 1'b1, outer_src);
@@ -476,9 +537,10 @@ package tte_packet_pkg;
             end
             append(frame, payload);
             random_bytes(frame, outer_padding, 1'b1);
+            cut_tail.delete();
             if (truncate_to > 0)
                 while (frame.size() > truncate_to)
-                    void'(frame.pop_back());
+                    cut_tail.push_front(frame.pop_back());
             return frame;
         endfunction
 
@@ -493,6 +555,7 @@ package tte_packet_pkg;
         string       name;
         int          port;
         frame_t      frame;
+        frame_t      cut_tail;
         bit          frame_error;
         frame_t      expected;
         bit [47:0]   user;
