@@ -12,7 +12,7 @@ include tools/tools.mk
 
 LEVELS = tte_pipe tte_top
 
-.PHONY: all synth floorplan place cts global_route route abstract pictures congestion early check test model clean ci
+.PHONY: all synth floorplan place cts global_route route final abstract pictures congestion early check test model clean ci
 all: place pictures
 
 # =============================================================================
@@ -40,6 +40,10 @@ CELL_LEFS = $(KIT_LEFS)/asap7_tech_1x_201209.lef \
 SYNTH_LEFS = $(KIT_LEFS)/asap7_tech_1x_201209.lef \
     $(foreach vt,$(SYNTH_VT),$(KIT_LEFS)/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef)
 
+$(BUILD)/lib/fakeregfile_128x64.lef: $(PROJECT)/flow/macro_view.py
+	mkdir -p $(dir $@)
+	python3 $< $(KIT_LEFS)/fakeregfile_128x64.lef $@
+
 $(BUILD)/lib/seq_%_ss_scan.lib: $(PROJECT)/flow/scan_view.py
 	mkdir -p $(dir $@)
 	python3 $< $(KIT_LIBS)/asap7sc7p5t_SEQ_$*_SS_nldm_220123.lib $@
@@ -65,15 +69,16 @@ FORCE:
 
 tte_pipe_RTL        = $(PIPE_RTL)
 tte_pipe_MACRO_LIBS = $(KIT_LIBS)/fakeregfile_128x64.lib $(KIT_LIBS)/fakeregfile_32x46.lib
-tte_pipe_MACRO_LEFS = $(KIT_LEFS)/fakeregfile_128x64.lef $(KIT_LEFS)/fakeregfile_32x46.lef
+tte_pipe_MACRO_LEFS = $(BUILD)/lib/fakeregfile_128x64.lef $(KIT_LEFS)/fakeregfile_32x46.lef
 tte_pipe_BLACKBOXES =
 tte_pipe_FLOORPLAN  = flow/tte_pipe/outline.tcl flow/tte_pipe/pins.tcl flow/tte_pipe/macros.tcl \
                       flow/tte_pipe/channels.tcl flow/tte_pipe/pdn.tcl flow/common/scan_swap.tcl
-tte_pipe_PLACE      = flow/common/scan_stitch.tcl flow/common/place_repair.tcl flow/tte_pipe/padding.tcl
-tte_pipe_VIEWS      =
+tte_pipe_PLACE      = flow/common/scan_stitch.tcl flow/common/place_repair.tcl flow/common/input_buffers.tcl \
+                      flow/tte_pipe/padding.tcl
+tte_pipe_VIEWS      = $(BUILD)/lib/fakeregfile_128x64.lef
 tte_pipe_LAYERS     = M2-M5
 tte_pipe_CTS        = flow/common/cts_setup.tcl flow/common/scan_reorder.tcl
-tte_pipe_ROUTE      = flow/tte_pipe/route_layers.tcl
+tte_pipe_ROUTE      = flow/tte_pipe/route_layers.tcl flow/common/fill_setup.tcl
 
 tte_top_RTL        = $(TOP_RTL)
 tte_top_MACRO_LIBS = $(KIT_LIBS)/fakeram7_256x256.lib
@@ -81,12 +86,15 @@ tte_top_MACRO_LEFS = $(KIT_LEFS)/fakeram7_256x256.lef
 tte_top_BLACKBOXES = tte_pipe
 tte_top_FLOORPLAN  = flow/tte_top/outline.tcl flow/tte_top/floorplan.tcl flow/tte_top/regions.tcl flow/tte_top/pdn.tcl \
                      flow/common/scan_swap.tcl
-tte_top_PLACE      = flow/common/scan_stitch.tcl flow/tte_top/port_buffers.tcl flow/common/place_repair.tcl
+tte_top_PLACE      = flow/common/scan_stitch.tcl flow/tte_top/port_buffers.tcl flow/common/place_repair.tcl \
+                     flow/common/input_buffers.tcl
 tte_top_VIEWS      = $(BUILD)/tte_pipe/abstract/tte_pipe.lef \
                      $(BUILD)/tte_pipe/abstract/tte_pipe_slow.lib \
                      $(BUILD)/tte_pipe/abstract/tte_pipe_typical.lib \
                      $(BUILD)/tte_pipe/abstract/tte_pipe_fast.lib
 tte_top_LAYERS     = M2-M7
+tte_top_CTS        = flow/common/cts_setup.tcl
+tte_top_ROUTE      = flow/tte_top/route_layers.tcl flow/common/fill_setup.tcl
 
 COMMON_INPUTS = $(PROJECT)/tools/tools.mk $(PROJECT)/flow/common/platform.mk
 
@@ -112,7 +120,7 @@ $(BUILD)/$(1)/stamps/synth.sha: FORCE
 	$$(call stamp,$$($(1)_RTL) $(PROJECT)/constraints/$(1).sdc $(PROJECT)/tools/synth.tcl \
 	    $(PROJECT)/flow/scan_view.py $(COMMON_INPUTS))
 
-$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth.sha $(SCAN_VIEWS)
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth.sha $(SCAN_VIEWS) $$(filter $(BUILD)/%,$$($(1)_MACRO_LEFS))
 	$$(call run_synthesis,$(1),$$($(1)_RTL),$$($(1)_MACRO_LIBS),$(SYNTH_LEFS) $$($(1)_MACRO_LEFS), \
 	    $$($(1)_BLACKBOXES),$(BUILD)/$(1)/synth)
 	$$(call synthesis_summary,$(BUILD)/$(1)/synth)
@@ -197,11 +205,31 @@ $(BUILD)/$(1)/routed.def: $(BUILD)/$(1)/global_route.txt
 	  $$(call layout_session,$(PROJECT)/flow/common/write_def.tcl,$(BUILD)/$(1)/routed_def.log)
 
 # -----------------------------------------------------------------------------
+# Final layout: metal fill, final report, GDS and the sign-off files
+# -----------------------------------------------------------------------------
+
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/routed.def
+	$(call ORFS,$(1)) do-finish do-gds > $(BUILD)/$(1)/final.log 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)/final.log; false)
+	cp $(call RESULTS,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+	cp $(call RESULTS,$(1))/6_final.v $(BUILD)/$(1)/final.v
+	cp $(call RESULTS,$(1))/6_final.spef $(BUILD)/$(1)/final.spef
+	cp $(call RESULTS,$(1))/6_final.def $$@
+
+$(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.def ;
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def $(PROJECT)/flow/common/picture.tcl
+	PICTURE_LEFS="$(CELL_LEFS) $$($(1)_MACRO_LEFS) $$(filter-out $$($(1)_MACRO_LEFS),$$(filter %.lef,$$($(1)_VIEWS)))" \
+	PICTURE_DEF=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash $(PROJECT)/flow/common/picture.tcl > $(BUILD)/$(1)/final_picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/final_picture.log; false)
+
+# -----------------------------------------------------------------------------
 # Pictures, congestion and the early sign-off run
 # -----------------------------------------------------------------------------
 
 $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def $(PROJECT)/flow/common/picture.tcl
-	PICTURE_LEFS="$(CELL_LEFS) $$($(1)_MACRO_LEFS) $$(filter %.lef,$$($(1)_VIEWS))" \
+	PICTURE_LEFS="$(CELL_LEFS) $$($(1)_MACRO_LEFS) $$(filter-out $$($(1)_MACRO_LEFS),$$(filter %.lef,$$($(1)_VIEWS)))" \
 	PICTURE_DEF=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash $(PROJECT)/flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/picture.log; false)
@@ -226,7 +254,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Pipe views for the top
 # =============================================================================
 
-ABSTRACT_SOURCE = $(call RESULTS,tte_pipe)/3_place.odb
+# The views come from the final layout, with its extracted wires and clock tree
+ABSTRACT_SOURCE = $(call RESULTS,tte_pipe)/6_final.odb
 
 CORNER_LIBS_slow = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO INVBUF OA SIMPLE SEQ, \
     $(filter-out %_250407.lib.gz,$(wildcard $(KIT_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))
@@ -235,11 +264,11 @@ CORNER_LIBS_typical = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO INVBUF OA 
 CORNER_LIBS_fast = $(foreach vt,$(ASAP7_USE_VT),$(foreach group,AO INVBUF OA SIMPLE SEQ, \
     $(filter-out %_250407.lib.gz,$(wildcard $(KIT_LIBS)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2*.lib*))))
 
-$(BUILD)/tte_pipe/abstract/tte_pipe_%.lib: $(BUILD)/tte_pipe/placed.def $(PROJECT)/flow/common/abstract.tcl
+$(BUILD)/tte_pipe/abstract/tte_pipe_%.lib: $(BUILD)/tte_pipe/final.def $(PROJECT)/flow/common/abstract.tcl
 	mkdir -p $(dir $@)
 	ABSTRACT_LIBS="$(CORNER_LIBS_$*) $(tte_pipe_MACRO_LIBS)" ABSTRACT_ODB=$(ABSTRACT_SOURCE) \
 	ABSTRACT_SDC=$(PROJECT)/constraints/tte_pipe.sdc ABSTRACT_DIR=$(dir $@) ABSTRACT_CORNER=$* \
-	ABSTRACT_ROUTED=0 ABSTRACT_SPEF= ABSTRACT_RC=$(PLATFORM_HOME)/setRC.tcl \
+	ABSTRACT_ROUTED=1 ABSTRACT_SPEF=$(BUILD)/tte_pipe/final.spef ABSTRACT_RC=$(PLATFORM_HOME)/setRC.tcl \
 	  $(call layout_session,$(PROJECT)/flow/common/abstract.tcl,$(dir $@)/$*.log)
 
 $(BUILD)/tte_pipe/abstract/tte_pipe.lef: $(BUILD)/tte_pipe/abstract/tte_pipe_slow.lib
@@ -297,6 +326,13 @@ $(EQUIV)/tte_pipe/mutant.fail: $(EQUIV)/tte_pipe/$(EQUIV_STAGE).pass $(PROJECT)/
 equiv: $(foreach level,$(LEVELS),$(EQUIV)/$(level)/$(EQUIV_STAGE).pass) $(EQUIV)/tte_pipe/mutant.fail
 
 # =============================================================================
+# Own checks: netlist simulations and layout checks
+# =============================================================================
+
+include sim/netlist.mk
+include scripts/checks.mk
+
+# =============================================================================
 # Targets
 # =============================================================================
 
@@ -307,10 +343,11 @@ abstract:   $(tte_top_VIEWS)
 pictures:   $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.png)
 congestion: $(foreach level,$(LEVELS),$(BUILD)/$(level)/congestion.txt)
 
-# The pipe is taken through the clock tree and routing ahead of the top
-cts:          $(BUILD)/tte_pipe/cts.def
-global_route: $(BUILD)/tte_pipe/global_route.txt
-route:        $(BUILD)/tte_pipe/routed.def
+# The pipe is finished first, because the top reads its final views
+cts:          $(foreach level,$(LEVELS),$(BUILD)/$(level)/cts.def)
+global_route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/global_route.txt)
+route:        $(foreach level,$(LEVELS),$(BUILD)/$(level)/routed.def)
+final:        $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
 early:      $(foreach level,$(LEVELS),$(BUILD)/$(level)/early.done)
 
 # The placed design and the flow settings against the floorplan and scan plan
@@ -321,6 +358,18 @@ check: place
 
 test:
 	signoff run signoff/tte_top.toml --only lock,design,bench
+
+# Both levels from the sources to GDS, a whole sign-off run of each, the pipe
+# first, and the project's own checks of the final layouts
+.PHONY: signoff own_checks
+signoff: final abstract
+	signoff run signoff/tte_pipe.toml
+	signoff run signoff/tte_top.toml
+	$(MAKE) own_checks
+
+own_checks:
+	$(MAKE) -k netlist_sims check_layout check_layout_bad clock_slew clock_slew_bad \
+	    flat_timing flat_timing_bad ir_drop ir_drop_bad
 
 model:
 	$(MAKE) -C murphi

@@ -23,4 +23,8 @@ Run    Level     Stage       WNS (ps)   TNS (ps)    Hold      GR overflow  DRC  
 006b   tte_pipe  global rt.  +0.2       0           +10.0     320          --    --          --
 007    tte_pipe  clock tree  +1.4       0           +9.9      --           --    --          --
 008    tte_pipe  detail rt.  -9.7       -127        +9.8      333          301   15,566      94,547
+009    tte_pipe  detail rt.  +1.7       0           +10.0     491          726   --          --
+010    tte_pipe  detail rt.  +6.3       0           +10.0     236          82    --          --
+011    tte_pipe  final       -5.6       -25.2       --        1,473        0     18,339      --
+016    tte_pipe  final       +10.3      0           +10.0     --           0     18,157      94,796
 =====  ========  ==========  =========  ==========  ========  ===========  ====  ==========  ========

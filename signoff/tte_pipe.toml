@@ -69,9 +69,11 @@ load_ff = 5.0
 # Macros
 # -----------------------------------------------------------------------------
 
+# The layout's view of the register file (flow/macro_view.py)
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/sram/fakeregfile_128x64.v"]
+lef   = "build/lib/fakeregfile_128x64.lef"
 
 [[macro]]
 name  = "fakeregfile_32x46"
@@ -91,3 +93,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Supply
+# -----------------------------------------------------------------------------
+
+# SRAM power of the specification's figures, at one access a cycle
+[power]
+macro_mw.fakeregfile_128x64 = 2.5
+macro_mw.fakeregfile_32x46  = 1.0

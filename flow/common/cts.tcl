@@ -109,6 +109,14 @@ if {[info exists ::macro_clock_pins] && [llength $::macro_clock_pins]} {
         }
     }
     puts "Clock tree: $built of [dict size $macro_pins] macros on buffers of their own"
+
+    # The new buffers join the supply nets
+    global_connect
+}
+
+# A level may set back the clock pins of its hardened blocks
+if {[info exists ::env(BLOCK_CLOCK_DELAY_TCL)] && $::env(BLOCK_CLOCK_DELAY_TCL) ne ""} {
+    source $::env(BLOCK_CLOCK_DELAY_TCL)
 }
 
 # =============================================================================

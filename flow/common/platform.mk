@@ -30,5 +30,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # from the wrapper only. The kit's smallest cells are left out, as stock, and
 # so is FAx1, the only full adder, whose weak outputs set the checksum paths.
 DONT_USE_COMMON = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL* FAx1_ASAP7*
+
+# The router's last violations sat under clusters of seven- and eight-input
+# cells in the lanes' header multiplexers, whose pins it could not all reach
+WIDE_INPUT_CELLS = AO33[123]x* OA33[123]x* AO322x* OA222x* AO222x* AND5x* OR5x*
+DONT_USE_COMMON += $(addsuffix _ASAP7*,$(WIDE_INPUT_CELLS))
 SYNTH_DONT_USE  = $(DONT_USE_COMMON) SDF*
 LAYOUT_DONT_USE = $(DONT_USE_COMMON) SDFL*
+
+# Clock trees are built of SLVT buffers. With the platform's RVT buffers the
+# pipe's tree took 416 ps at the slow corner, and the top, whose registers
+# wait for the pipes' registers, 690 ps. The clock derate of sign-off costs
+# port paths a tenth of that latency.
+CLOCK_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+CLOCK_TREE_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL

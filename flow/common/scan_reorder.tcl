@@ -24,26 +24,7 @@ while {[gets $source line] >= 0} {
 }
 close $source
 
-# Whether a buffer leads through buffers alone to the named port
-proc reaches_port {inst port} {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-        return 0
-    }
-    set net [[$inst findITerm Y] getNet]
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq $port} {
-            return 1
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [reaches_port [$iterm getInst] $port]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-# Drops a buffer whose output no longer reaches any pin
+# Drops a buffer or inverter whose output no longer reaches any pin
 proc remove_idle_buffer {net} {
     if {$net eq "NULL" || [llength [$net getBTerms]]} {
         return
@@ -55,7 +36,7 @@ proc remove_idle_buffer {net} {
         }
         set driver [$iterm getInst]
     }
-    if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver ne "NULL" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
         set input_net [[$driver findITerm A] getNet]
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
@@ -98,19 +79,22 @@ dict for {chain members} $chains {
         set previous [$output getNet]
     }
 
-    # The buffers towards scan_out now read the new last flop
-    foreach bterm [$last_net getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$chain\]"} {
-            $bterm disconnect
-            $bterm connect $previous
-        }
-    }
-    foreach iterm [$last_net getITerms] {
-        if {[$iterm isInputSignal] && [reaches_port [$iterm getInst] "scan_out\[$chain\]"]} {
-            $iterm disconnect
-            $iterm connect $previous
-        }
-    }
+    # The port leaves the old path, whose buffers and inverters may be shared
+    # with functional loads after placement repair, and gets a buffer of its
+    # own on the new last flop. Idle cells of the old path are dropped.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$port getNet]
+    $port disconnect
+    remove_idle_buffer $port_net
+
+    set last [lindex $ordered end]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_reorder_$chain"]
+    set out_net [odb::dbNet_create $block "scan_out_reorder_${chain}_net"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    $port connect $out_net
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
     foreach net [lsort -unique $old_nets] {
         remove_idle_buffer $net
     }
@@ -122,5 +106,6 @@ dict for {chain members} $chains {
     }
 }
 close $report
+global_connect
 
 puts "Scan reorder: [dict size $chains] chains, $links links between clock leaves"

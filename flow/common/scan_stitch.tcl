@@ -175,4 +175,7 @@ foreach entry $order {
 }
 close $report
 
+# The chain-end buffers join the supply nets
+global_connect
+
 puts "Scan stitch: $total flops in [expr {$chain - $first_port}] chains"

@@ -17,7 +17,10 @@ export SYNTH_NETLIST_FILES = $(VERILOG_FILES)
 export SDC_FILE            = $(PROJECT)/constraints/tte_pipe.sdc
 
 export MACRO_LIBS      = $(KIT_LIBS)/fakeregfile_128x64.lib $(KIT_LIBS)/fakeregfile_32x46.lib
-export ADDITIONAL_LEFS = $(KIT_LEFS)/fakeregfile_128x64.lef $(KIT_LEFS)/fakeregfile_32x46.lef
+# The 128x64 register file's view starts its supply stripes at its own M4
+# obstruction, which leaves the router room to reach the pins
+export ADDITIONAL_LEFS = $(PROJECT)/build/lib/fakeregfile_128x64.lef $(KIT_LEFS)/fakeregfile_32x46.lef
+export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -45,15 +48,14 @@ export MAX_ROUTING_LAYER = M5
 # Placement
 # -----------------------------------------------------------------------------
 
-export PLACE_DENSITY_LB_ADDON = 0.20
+# The cells fill 78% of the free rows. A target density of 0.83 let the
+# placer pack the lanes' header registers to 85-99% of every 10 um square,
+# where the detailed router left over 600 violations. At 0.80 the cells spread
+# evenly, and swelling for routability may raise no square beyond 82%.
+export PLACE_DENSITY          = 0.80
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-
-# The lanes' header buses left global routes about one track short on each
-# crowded edge, so cells there are swelled until routes fill 90% of the tracks.
-# Swelling alone packed the west of the die to 99% of its rows, where detailed
-# routing then failed, so no part of the die is filled beyond 90%.
-export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.9 -routability_max_density 0.9
+export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.9 -routability_max_density 0.82
 
 # Free sites beside the many-input cells, in every step that places cells
 export PLACEMENT_PADDING_TCL = $(PROJECT)/flow/tte_pipe/padding.tcl
@@ -74,7 +76,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/place_repair.tcl
 # aimed under the sign-off limit of 60 ps at the slow corner, and skew is held
 # within the 30 ps that the port registers are allowed from the mean.
 export PRE_CTS_TCL = $(PROJECT)/flow/common/cts_setup.tcl
-export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -max_slew 50 -max_skew 30
+export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -max_slew 50 -max_skew 30 $(CLOCK_TREE_ARGS)
 
 # Chains are regrouped by clock leaf behind the tree, before hold repair
 export SCAN_REORDER_TCL = $(PROJECT)/flow/common/scan_reorder.tcl
@@ -90,6 +92,9 @@ export HOLD_SLACK_MARGIN      = 10
 # -----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/tte_pipe/route_layers.tcl
+
+# Fillers fill every row, blockages included
+export PRE_FILLCELL_TCL = $(PROJECT)/flow/common/fill_setup.tcl
 
 # The last crowded edges are a track over the reserve, with free tracks left
 # in it, and the router's own check finds that the design will route. Global
