@@ -1068,6 +1068,7 @@ package tte_bench_pkg;
         endtask
 
         task bring_up();
+            #(0.05);
             control.core_rst_n = 1'b0;
             control.reg_rst_n  = 1'b0;
             core_reset_model();

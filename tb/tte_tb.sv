@@ -58,9 +58,11 @@ module tte_tb;
     logic [35:0]  scan_in = 36'd0;
     wire  [35:0]  scan_out;
 
+    // The resets start high and fall in bring_up, so that the synchronizers'
+    // asynchronous set sees an edge from any start state
     initial begin
-        control.core_rst_n = 1'b0;
-        control.reg_rst_n  = 1'b0;
+        control.core_rst_n = 1'b1;
+        control.reg_rst_n  = 1'b1;
         control.reg_req    = 1'b0;
         control.reg_write  = 1'b0;
         control.reg_addr   = 16'd0;
