@@ -93,7 +93,7 @@ tte_top_VIEWS      = $(BUILD)/tte_pipe/abstract/tte_pipe.lef \
                      $(BUILD)/tte_pipe/abstract/tte_pipe_typical.lib \
                      $(BUILD)/tte_pipe/abstract/tte_pipe_fast.lib
 tte_top_LAYERS     = M2-M7
-tte_top_CTS        = flow/common/cts_setup.tcl
+tte_top_CTS        = flow/common/cts_setup.tcl flow/tte_top/block_clock_delay.tcl
 tte_top_ROUTE      = flow/tte_top/route_layers.tcl flow/common/fill_setup.tcl
 
 COMMON_INPUTS = $(PROJECT)/tools/tools.mk $(PROJECT)/flow/common/platform.mk

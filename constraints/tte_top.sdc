@@ -156,6 +156,13 @@ if {$mode in {func mbist}} {
     set_false_path -to [get_ports {scan_out[*]}]
 }
 
+# With scan_en held low the chain inputs reach no register, as the
+# equivalence proof of both levels with scan_en at 0 shows. Their paths run
+# across the die to the pipes' first chain flops and are not timed here.
+if {$mode in {func mbist}} {
+    set_false_path -from [get_ports {scan_in[*]}]
+}
+
 # While building, the chain ends keep their hold checks. Their setup belongs
 # to shift mode, at fifteen times the functional period.
 if {$mode eq "build"} {

@@ -85,6 +85,17 @@ name  = "fakeram7_256x256"
 model = ["sim/sram/fakeram7_256x256.v"]
 
 # -----------------------------------------------------------------------------
+# Inputs that the design does not read
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["rx_tuser[1]", "rx_tuser[2]", "rx_tuser[3]", "rx_tuser[4]", "rx_tuser[5]", "rx_tuser[6]",
+          "rx_tuser[7]", "rx_tuser[8]", "rx_tuser[9]", "rx_tuser[10]", "rx_tuser[11]", "rx_tuser[12]",
+          "rx_tuser[13]", "rx_tuser[14]", "rx_tuser[15]", "test_mode"]
+reason = "rx_tuser bits 15 to 1 are reserved and ignored (specification, section 6.1); test_mode selects no logic in the pipe, whose clock gates take their test enable from scan_en (section 12.1)"
+
+# -----------------------------------------------------------------------------
 # Logic added by the layout
 # -----------------------------------------------------------------------------
 

@@ -132,8 +132,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # VDD and VSS bumps alternate on a 50 um grid over the outline, each feeding
 # the M9 straps of its net under its 16 um pad. The points follow the outline
-# and are written by flow/tte_top/bump_sources.py from the top's DEF.
+# and are written by flow/tte_top/bump_sources.py from the top's DEF. SRAM
+# power is the specification's figure, at one access a cycle.
 [power]
+macro_mw.fakeram7_256x256 = 6.0
 sources.VDD = [
     ["M9", 18.580, 25.000], ["M9", 31.080, 25.000], ["M9", 18.580, 125.000], ["M9", 31.080, 125.000],
     ["M9", 18.580, 225.000], ["M9", 31.080, 225.000], ["M9", 18.580, 325.000], ["M9", 31.080, 325.000],

@@ -114,6 +114,10 @@ if {[info exists ::macro_clock_pins] && [llength $::macro_clock_pins]} {
     global_connect
 }
 
+# The top's tree left a 300 um branch behind one buffer, with 230 ps of
+# slew at its end, so long clock wires get buffers of their own
+repair_clock_nets -max_wire_length 100
+
 # A level may set back the clock pins of its hardened blocks
 if {[info exists ::env(BLOCK_CLOCK_DELAY_TCL)] && $::env(BLOCK_CLOCK_DELAY_TCL) ne ""} {
     source $::env(BLOCK_CLOCK_DELAY_TCL)

@@ -5,12 +5,20 @@
 # Port buffering left one input (lk_rsp_action[11] of the pipe) on a logic
 # gate, which sign-off fails. Every data input that still drives anything but
 # buffers gets a buffer of its own beside its pin, ahead of legalization.
+# Clock ports are left to the tree.
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set added  0
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+            || [$bterm getName] in $clock_ports} {
         continue
     }
     set loads {}

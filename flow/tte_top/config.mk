@@ -64,8 +64,37 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/place_repair.tcl
 # Clock tree
 # -----------------------------------------------------------------------------
 
+# The pipes stay on the tree, balanced by the clock latency of their views,
+# while the banks' clock pins hang on the register tree
+export PRE_CTS_TCL     = $(PROJECT)/flow/common/cts_setup.tcl
+export CTS_TREE_BLOCKS = tte_pipe
+export CTS_ARGS        = -sink_clustering_enable -repair_clock_nets -max_slew 50 -max_skew 30 $(CLOCK_TREE_ARGS)
+
+# The pipes' clock pins are set back behind the tree, by the delay that
+# evened the stream inputs' and outputs' slack after the tree (runs 018, 019)
+export BLOCK_CLOCK_DELAY_TCL = $(PROJECT)/flow/tte_top/block_clock_delay.tcl
+export BLOCK_CLOCK_DELAY_PS  = 120
+export BLOCK_CLOCK_BUFFER    = BUFx2_ASAP7_75t_SL
+export BLOCK_CLOCK_PIN       = core_clk
+
 # Repair waits for the constraints to be read again behind the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT)/flow/common/cts.tcl
 export LEVEL_SDC              = $(PROJECT)/constraints/tte_top.sdc
 export HOLD_SLACK_MARGIN      = 10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/tte_top/route_layers.tcl
+
+# Fillers fill every row, blockages included
+export PRE_FILLCELL_TCL = $(PROJECT)/flow/common/fill_setup.tcl
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -verbose
+
+# -----------------------------------------------------------------------------
+# Final report
+# -----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/tte_top/layer_rc.tcl

@@ -34,7 +34,9 @@ proc size_of {inst dbu} {
 # West pair upright and flipped about x, east pair turned and flipped about y,
 # so that every pipe has its streams on the die edge and its lookup pins near
 # the horizontal centre line. Corners stay on the 0.048 um M4 grid, so that
-# the pins of every copy meet the top's tracks.
+# the pins of every copy meet the top's tracks. The north pair keeps the edge
+# channel, and the rounding of the die height to whole rows goes to the
+# channel between the pairs.
 set places {
     0 {west north MX}
     1 {west south R0}
@@ -60,7 +62,7 @@ foreach inst [$block getInsts] {
     if {$level eq "south"} {
         set y $edge_channel
     } else {
-        set y [snap_up [expr {$edge_channel + $pipe_height + $block_channel}] 0.048]
+        set y [snap_down [expr {$die_height - $edge_channel - $pipe_height}] 0.048]
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM

@@ -23,8 +23,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4   -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8  -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8  -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4   -pitch 12.5  -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.4   -pitch 12.5  -offset 3.0
+
+# Straps as long as the die keep 1 um apart, as the kit asks of such long
+# wires. The M9 offset puts two straps of each net under every 16 um bump,
+# whose centres lie 25 um + 50 um k from the die's corner.
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 12.5  -offset 3.32
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 12.5  -offset 3.32
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
