@@ -2322,6 +2322,7 @@ package tte_bench_pkg;
             longint     release_cycle;
 
             // Beats waiting at every port through reset and the table clear
+            #(0.05);
             control.core_rst_n = 1'b0;
             control.reg_rst_n  = 1'b0;
             core_reset_model();
@@ -2874,6 +2875,7 @@ package tte_bench_pkg;
             real       fault_ns;
 
             control.mbist_en = 1'b1;
+            #(0.05);
             control.core_rst_n = 1'b0;
             control.reg_rst_n  = 1'b0;
             repeat (reset_cycles + 1) @(posedge control.reg_clk);

@@ -35,11 +35,22 @@ module fakeram7_256x256 (
     real        stuck_from_ns;
     real        stuck_all_from_ns;
 
+    // Paths compare with '.', '[', ']', '\\' and ' ' all read as '_', so that
+    // names match in the RTL and in flattened layout netlists alike
+    function automatic string plain(input string path);
+        string result = path;
+        for (int i = 0; i < result.len(); i++)
+            if (result[i] inside {".", "[", "]", "\\", " "})
+                result[i] = "_";
+        return result;
+    endfunction
+
     function automatic bit named_here(input string names, input string here);
         int start = 0;
+        here = plain(here);
         for (int i = 0; i <= names.len(); i++) begin
             if (i == names.len() || names[i] == ",") begin
-                string name = names.substr(start, i - 1);
+                string name = plain(names.substr(start, i - 1));
                 if (name.len() > 0)
                     for (int j = 0; j + name.len() <= here.len(); j++)
                         if (here.substr(j, j + name.len() - 1) == name)
