@@ -40,9 +40,10 @@ CELL_LEFS = $(KIT_LEFS)/asap7_tech_1x_201209.lef \
 SYNTH_LEFS = $(KIT_LEFS)/asap7_tech_1x_201209.lef \
     $(foreach vt,$(SYNTH_VT),$(KIT_LEFS)/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef)
 
-$(BUILD)/lib/fakeregfile_128x64.lef: $(PROJECT)/flow/macro_view.py
+# Run-time views whose supply stripes keep clear of the signal pins
+$(BUILD)/lib/fakeregfile_128x64.lef $(BUILD)/lib/fakeram7_256x256.lef: $(BUILD)/lib/%.lef: $(PROJECT)/flow/macro_view.py
 	mkdir -p $(dir $@)
-	python3 $< $(KIT_LEFS)/fakeregfile_128x64.lef $@
+	python3 $< $(KIT_LEFS)/$*.lef $@ 0.1
 
 $(BUILD)/lib/seq_%_ss_scan.lib: $(PROJECT)/flow/scan_view.py
 	mkdir -p $(dir $@)
@@ -82,19 +83,20 @@ tte_pipe_ROUTE      = flow/tte_pipe/route_layers.tcl flow/common/fill_setup.tcl
 
 tte_top_RTL        = $(TOP_RTL)
 tte_top_MACRO_LIBS = $(KIT_LIBS)/fakeram7_256x256.lib
-tte_top_MACRO_LEFS = $(KIT_LEFS)/fakeram7_256x256.lef
+tte_top_MACRO_LEFS = $(BUILD)/lib/fakeram7_256x256.lef
 tte_top_BLACKBOXES = tte_pipe
 tte_top_FLOORPLAN  = flow/tte_top/outline.tcl flow/tte_top/floorplan.tcl flow/tte_top/regions.tcl flow/tte_top/pdn.tcl \
                      flow/common/scan_swap.tcl
 tte_top_PLACE      = flow/common/scan_stitch.tcl flow/tte_top/port_buffers.tcl flow/common/place_repair.tcl \
                      flow/common/input_buffers.tcl
-tte_top_VIEWS      = $(BUILD)/tte_pipe/abstract/tte_pipe.lef \
+tte_top_VIEWS      = $(BUILD)/lib/fakeram7_256x256.lef \
+                     $(BUILD)/tte_pipe/abstract/tte_pipe.lef \
                      $(BUILD)/tte_pipe/abstract/tte_pipe_slow.lib \
                      $(BUILD)/tte_pipe/abstract/tte_pipe_typical.lib \
                      $(BUILD)/tte_pipe/abstract/tte_pipe_fast.lib
 tte_top_LAYERS     = M2-M7
 tte_top_CTS        = flow/common/cts_setup.tcl flow/tte_top/block_clock_delay.tcl
-tte_top_ROUTE      = flow/tte_top/route_layers.tcl flow/common/fill_setup.tcl
+tte_top_ROUTE      = flow/tte_top/route_layers.tcl flow/tte_top/grt_repair.tcl flow/common/fill_setup.tcl
 
 COMMON_INPUTS = $(PROJECT)/tools/tools.mk $(PROJECT)/flow/common/platform.mk
 

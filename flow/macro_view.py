@@ -2,26 +2,24 @@
 # =============================================================================
 # macro_view.py : run-time copy of a register file view
 # =============================================================================
-"""Usage: macro_view.py KIT.lef OUT.lef
+"""Usage: macro_view.py KIT.lef OUT.lef EDGE
 
-The kit's 128x64 register file starts its M4 supply stripes 24 nm from the
-signal pins on its west edge, closer than M4's end-of-line rule allows, and
-short of its own M4 obstruction, which begins at 0.1 um. The router could
-then reach a quarter of the pins only with violations. The copy starts the
-stripes where the obstruction begins, as the 32x46 register file does.
-The macro's GDS is empty, so the layout's shapes are not changed by this.
+The kit's 128x64 register file and 256x256 RAM start their M4 supply stripes
+24 nm from the signal pins on their west edge, closer than M4's end-of-line
+rule allows, so the router could reach some of the pins only with
+violations. The copy starts the stripes EDGE um from that edge, where the
+register file's own M4 obstruction begins and as the 32x46 register file
+does. The macros have no GDS, so the layout's shapes are not changed by this.
 """
 
 import re
 import sys
 
 
-def main(source, target):
+def main(source, target, edge):
     with open(source) as handle:
         text = handle.read()
-
-    obstruction = re.search(r"OBS\s+(?:LAYER \S+ ;\s+RECT [^;]+;\s+)*?LAYER M4 ;\s+RECT (\S+)", text)
-    edge = float(obstruction.group(1))
+    edge = float(edge)
 
     moved = 0
 
@@ -50,4 +48,4 @@ def main(source, target):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    main(sys.argv[1], sys.argv[2], sys.argv[3])

@@ -78,9 +78,11 @@ output_ns = [0.0, 2.5]
 # Macros and the hardened pipe
 # -----------------------------------------------------------------------------
 
+# The layout's view of the banks (flow/macro_view.py)
 [[macro]]
 name  = "fakeram7_256x256"
 model = ["sim/sram/fakeram7_256x256.v"]
+lef   = "build/lib/fakeram7_256x256.lef"
 
 [[macro]]
 name  = "fakeregfile_128x64"

@@ -21,7 +21,8 @@ PIPE_VIEWS             = $(PROJECT)/build/tte_pipe/abstract
 export MACRO_LIBS      = $(KIT_LIBS)/fakeram7_256x256.lib
 export SLOW_LIB_FILES += $(PIPE_VIEWS)/tte_pipe_slow.lib
 export FAST_LIB_FILES += $(PIPE_VIEWS)/tte_pipe_fast.lib
-export ADDITIONAL_LEFS = $(KIT_LEFS)/fakeram7_256x256.lef $(PIPE_VIEWS)/tte_pipe.lef
+# The banks' view starts its supply stripes 0.1 um from the signal pins
+export ADDITIONAL_LEFS = $(PROJECT)/build/lib/fakeram7_256x256.lef $(PIPE_VIEWS)/tte_pipe.lef
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -88,6 +89,10 @@ export HOLD_SLACK_MARGIN      = 10
 # -----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/tte_top/route_layers.tcl
+
+# Setup and hold are repaired on the global routes without the design repair
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/tte_top/grt_repair.tcl
 
 # Fillers fill every row, blockages included
 export PRE_FILLCELL_TCL = $(PROJECT)/flow/common/fill_setup.tcl
