@@ -383,16 +383,18 @@ clean:
 # Continuous integration
 # =============================================================================
 
-# Function checks of both levels, the flow as far as it goes, the floorplan
-# and slack checks, early sign-off of each placed level and equivalence.
-# The pipe stops at global route while its detailed route does not close.
+# Function checks and coverage, the pipe to its final layout (the top reads
+# its views) and the top placed, the floorplan and slack checks, early
+# sign-off of each placed level, equivalence, and the pipe's netlist
+# simulations and layout checks
 ci:
 	signoff run signoff/tte_pipe.toml --only lock,design,bench,mutants --out build/signoff/ci_tte_pipe
-	signoff run signoff/tte_top.toml --only lock,design,bench,mutants --out build/signoff/ci_tte_top
+	signoff run signoff/tte_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_tte_top
 	$(MAKE) place
-	$(MAKE) global_route
 	$(MAKE) check
 	python3 scripts/check_slack.py tte_pipe:$(BUILD)/tte_pipe/placed_timing.txt tte_top:$(BUILD)/tte_top/placed_timing.txt
 	python3 scripts/check_slack.py --expect-failure --pending /dev/null tte_pipe:tests/cases/slack_bad/placed_timing.txt
 	$(MAKE) early
 	$(MAKE) equiv
+	$(MAKE) LEVEL=tte_pipe STAGE=final scan_sim xprop_sim bist_sim scan_sim_bad xprop_sim_bad bist_sim_bad
+	$(MAKE) check_layout check_layout_bad

@@ -84,14 +84,14 @@ set rx_inputs  [get_ports {rx_tdata[*] rx_tkeep[*] rx_tlast rx_tuser[*] rx_tvali
 set tx_outputs [get_ports {tx_tdata[*] tx_tkeep[*] tx_tlast tx_tuser[*] tx_tvalid}]
 
 set_input_delay  {*}$outside -max [expr {330.0 + $stream_margin}] $rx_inputs
-set_input_delay  {*}$outside -min $stream_margin $rx_inputs
+set_input_delay  {*}$outside -min [expr {-$stream_margin}] $rx_inputs
 set_output_delay {*}$outside -max [expr {330.0 + $stream_margin}] [get_ports rx_tready]
 set_output_delay {*}$outside -min 0.0   [get_ports rx_tready]
 
 set_output_delay {*}$outside -max [expr {295.0 + $stream_margin}] $tx_outputs
 set_output_delay {*}$outside -min 0.0   $tx_outputs
 set_input_delay  {*}$outside -max [expr {295.0 + $stream_margin}] [get_ports tx_tready]
-set_input_delay  {*}$outside -min $stream_margin [get_ports tx_tready]
+set_input_delay  {*}$outside -min [expr {-$stream_margin}] [get_ports tx_tready]
 
 # Lookup, configuration, events and BIST, registered on both sides
 set inner_inputs [get_ports {core_rst_n lk_req_credit lk_rsp_* cfg_*}]

@@ -118,11 +118,6 @@ if {[info exists ::macro_clock_pins] && [llength $::macro_clock_pins]} {
 # slew at its end, so long clock wires get buffers of their own
 repair_clock_nets -max_wire_length 100
 
-# A level may set back the clock pins of its hardened blocks
-if {[info exists ::env(BLOCK_CLOCK_DELAY_TCL)] && $::env(BLOCK_CLOCK_DELAY_TCL) ne ""} {
-    source $::env(BLOCK_CLOCK_DELAY_TCL)
-}
-
 # =============================================================================
 # Scan chains
 # =============================================================================
@@ -142,6 +137,14 @@ set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# A level may set back the clock pins of its hardened blocks, against the
+# port budgets, which are then read again
+if {[info exists ::env(BLOCK_CLOCK_DELAY_TCL)] && $::env(BLOCK_CLOCK_DELAY_TCL) ne ""} {
+    source $::env(BLOCK_CLOCK_DELAY_TCL)
+    source $::env(LEVEL_SDC)
+    set_propagated_clock [all_clocks]
+}
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -21,6 +21,11 @@ PIPE_VIEWS             = $(PROJECT)/build/tte_pipe/abstract
 export MACRO_LIBS      = $(KIT_LIBS)/fakeram7_256x256.lib
 export SLOW_LIB_FILES += $(PIPE_VIEWS)/tte_pipe_slow.lib
 export FAST_LIB_FILES += $(PIPE_VIEWS)/tte_pipe_fast.lib
+# The pipes' GDS is merged into the top's. The register files inside it and
+# the banks have no GDS.
+export ADDITIONAL_GDS  = $(PROJECT)/build/tte_pipe/final.gds
+export GDS_ALLOW_EMPTY = fake.*
+
 # The banks' view starts its supply stripes 0.1 um from the signal pins
 export ADDITIONAL_LEFS = $(PROJECT)/build/lib/fakeram7_256x256.lef $(PIPE_VIEWS)/tte_pipe.lef
 
@@ -71,10 +76,9 @@ export PRE_CTS_TCL     = $(PROJECT)/flow/common/cts_setup.tcl
 export CTS_TREE_BLOCKS = tte_pipe
 export CTS_ARGS        = -sink_clustering_enable -repair_clock_nets -max_slew 50 -max_skew 30 $(CLOCK_TREE_ARGS)
 
-# The pipes' clock pins are set back behind the tree, by the delay that
-# evened the stream inputs' and outputs' slack after the tree (runs 018, 019)
+# The pipes' clock pins are set back behind the tree until the setup slack
+# into and out of each pipe is even (runs 018 to 025)
 export BLOCK_CLOCK_DELAY_TCL = $(PROJECT)/flow/tte_top/block_clock_delay.tcl
-export BLOCK_CLOCK_DELAY_PS  = 120
 export BLOCK_CLOCK_BUFFER    = BUFx2_ASAP7_75t_SL
 export BLOCK_CLOCK_PIN       = core_clk
 

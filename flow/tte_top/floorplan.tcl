@@ -13,6 +13,7 @@ set edge_channel   7.968
 set block_channel  6.48
 set centre_channel 25.056
 set bank_gap       8.64
+set pair_gap       2.16
 
 proc snap_up {value step} {
     expr {ceil($value / $step - 1e-6) * $step}
@@ -77,7 +78,9 @@ foreach inst [$block getInsts] {
 # The west column is flipped about y, so both face the centre channel.
 # The pipe stack is taller than the bank stack, so the banks stand flush
 # with the north and south core edges, and all the spare height goes to the
-# gap, which holds the table logic where the four lookup buses meet.
+# gap, which holds the table logic where the four lookup buses meet. The two
+# banks of a pair stand 2.16 um apart, because the router could not reach
+# the pins at their abutting corners.
 set centre_x    [expr {$die_width / 2}]
 set core        [$block getCoreArea]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
@@ -105,11 +108,11 @@ foreach inst [$block getInsts] {
     set lower_bottom [snap_up $core_bottom 2.16]
     switch $way {
         0 { set y [expr {$upper_top - $bank_height}] }
-        1 { set y [expr {$upper_top - 2 * $bank_height}] }
-        2 { set y [expr {$lower_bottom + $bank_height}] }
+        1 { set y [expr {$upper_top - 2 * $bank_height - $pair_gap}] }
+        2 { set y [expr {$lower_bottom + $bank_height + $pair_gap}] }
         3 { set y $lower_bottom }
     }
-    if {$way == 1 && $y - 2 * $bank_height - $lower_bottom < $bank_gap} {
+    if {$way == 1 && $y - 2 * $bank_height - $pair_gap - $lower_bottom < $bank_gap} {
         error "gap between the bank pairs below $bank_gap um"
     }
     place_macro -macro_name [$inst getName] -location [list $x [snap_down $y 0.048]] -orientation $orientation -exact

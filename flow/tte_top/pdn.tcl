@@ -25,10 +25,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8  -of
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8  -offset 2.0
 
 # Straps as long as the die keep 1 um apart, as the kit asks of such long
-# wires. The M9 offset puts two straps of each net under every 16 um bump,
-# whose centres lie 25 um + 50 um k from the die's corner.
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 12.5  -offset 3.32
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 12.5  -offset 3.32
+# wires. The M9 offset centres a VSS and VDD pair 6.25 um to each side of
+# every 16 um bump, whose centres lie 25 um + 50 um k from the die's corner,
+# so that two straps of each net lie under every bump.
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 12.5  -offset 3.87
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 12.5  -offset 3.87
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
