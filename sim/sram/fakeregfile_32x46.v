@@ -30,8 +30,9 @@ module fakeregfile_32x46 (
     real        stuck_from_ns;
     real        stuck_all_from_ns;
 
-    // Paths compare with '.', '[', ']', '\\' and ' ' all read as '_', so that
-    // names match in the RTL and in flattened layout netlists alike
+    // Paths compare with '.', '[', ']', '\\' and ' ' all read as '_', and a
+    // name matches where its parts appear in order, so that names match in the
+    // RTL and in flattened layout netlists, which prefix or join them, alike
     function automatic string plain(input string path);
         string result = path;
         for (int i = 0; i < result.len(); i++)
@@ -40,16 +41,38 @@ module fakeregfile_32x46 (
         return result;
     endfunction
 
+    function automatic int find_from(input string text, input string part, input int from);
+        for (int j = from; j + part.len() <= text.len(); j++)
+            if (text.substr(j, j + part.len() - 1) == part)
+                return j;
+        return -1;
+    endfunction
+
+    function automatic bit parts_in_order(input string name, input string here);
+        int position = 0;
+        int start = 0;
+        for (int i = 0; i <= name.len(); i++) begin
+            if (i == name.len() || name[i] == ".") begin
+                if (i > start) begin
+                    string part = plain(name.substr(start, i - 1));
+                    int found = find_from(here, part, position);
+                    if (found < 0)
+                        return 1'b0;
+                    position = found + part.len();
+                end
+                start = i + 1;
+            end
+        end
+        return 1'b1;
+    endfunction
+
     function automatic bit named_here(input string names, input string here);
         int start = 0;
         here = plain(here);
         for (int i = 0; i <= names.len(); i++) begin
             if (i == names.len() || names[i] == ",") begin
-                string name = plain(names.substr(start, i - 1));
-                if (name.len() > 0)
-                    for (int j = 0; j + name.len() <= here.len(); j++)
-                        if (here.substr(j, j + name.len() - 1) == name)
-                            return 1'b1;
+                if (i > start && parts_in_order(names.substr(start, i - 1), here))
+                    return 1'b1;
                 start = i + 1;
             end
         end
