@@ -222,7 +222,7 @@ $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.spef: $(BUILD)
 
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def $(PROJECT)/flow/common/picture.tcl
 	PICTURE_LEFS="$(CELL_LEFS) $$($(1)_MACRO_LEFS) $$(filter-out $$($(1)_MACRO_LEFS),$$(filter %.lef,$$($(1)_VIEWS)))" \
-	PICTURE_DEF=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash $(PROJECT)/flow/common/picture.tcl > $(BUILD)/$(1)/final_picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/$(1)/final_picture.log; false)
 

@@ -16,22 +16,23 @@ the test or run that covers each are given below.
 No.   Failing case                              Severity  Fix                                   Covered by
 ====  ========================================  ========  ====================================  ====================================
 R1    The test controls were registered at the  high      ``test_mode``, ``scan_en`` and        Scan shift simulation through every
-      boundaries. Those flip-flops are scan               ``mbist_en`` are static nets fixed    chain of the routed netlist, with a
-      flops themselves, so ``scan_en``                    by case analysis in each mode and     capture cycle (planned).
-      followed the shifted data from the third            never registered. ``scan_in`` and
-      edge and capture came two edges late.               ``scan_out`` go straight to the
-                                                          chain ends (specification, sections
-                                                          2.4 and 4).
+      boundaries. Those flip-flops are scan               ``mbist_en`` are static nets fixed    chain, with a capture cycle (make
+      flops themselves, so ``scan_en``                    by case analysis in each mode and     scan_sim), passing on the final pipe
+      followed the shifted data from the third            never registered. ``scan_in`` and     netlist of run 016 and on the placed
+      edge and capture came two edges late.               ``scan_out`` go straight to the       top with four placed pipes. It found
+                                                          chain ends (specification, sections   five pipe chains whose scan_out
+                                                          2.4 and 4).                           stayed on a mid-chain flop after the
+                                                                                                reorder, since fixed.
 R2    A core reset during a read cleared the    high      Each reset reaches the other domain   Murphi register port model, run and
-      held read data while the acknowledge was            through a synchronizer, and the       passing; its targets
-      still crossing, so the read completed               register port follows the rules of    fault-reset-hold, fault-read-data, fault-reack
+      held read data while the acknowledge was            through a synchronizer, and the       passing; its targets fault-reset-
+      still crossing, so the read completed               register port follows the rules of    hold, fault-read-data, fault-reack
       with zeros. A register reset after the              specification section 9.6. The        and fault-ack-sync reproduce each
-      core had started an insert let a held               requester drops ``reg_req`` during    fault. Testbench runs
-      ``reg_req`` start it again, leaving two             ``reg_rst_n``, and an insert of a     ``test=resets`` and
-      copies of the key.                                  present key updates it.               ``test=handshake`` with 40 ns resets
-                                                                                                in every cycle of an access, passing
-                                                                                                from a zero start. From a random
-                                                                                                start not yet clean.
+      core had started an insert let a held               requester drops ``reg_req`` during    fault. Testbench runs test=resets
+      ``reg_req`` start it again, leaving two             ``reg_rst_n``, and an insert of a     and test=handshake with 40 ns resets
+      copies of the key.                                  present key updates it.               in every cycle of an access, passing
+                                                                                                from zero and random start states
+                                                                                                now that the resets fall after time
+                                                                                                zero.
 R3    VXLAN over IPv6 with two tags carrying    high      A check whose header or               Testbench runs ``test=formats`` and
       IPv6 puts the inner destination at bytes            pseudo-header fields lie beyond byte  ``test=checksums`` with inner
       116 to 131 and the inner L4 header at               128 reports NOT_CHECKED, and the      headers ending at and beyond byte
@@ -62,15 +63,17 @@ R8    A lane busy for eight cycles gave three   medium    A lane is released aft
       lanes 3 / 8 x 1.475 G = 553.1 Mpps                  ceil(min(length, 128) / 16) cycles,   which measures one pipe at 70-byte
       against 555.6 Mpps at 70-byte frames.               five for a 70-byte frame              frames: 113.76% of line rate.
                                                           (specification, section 11.3).
-R9    A row of eight payload macros across the  medium    Two rows of four, each macro with a   Global route congestion map of the
-      pipe left pin channels of 4.4 um, 212               pin channel of about 12 um and a      placed partition, with no overflow.
-      tracks, against 146 to 210 signals a                routing channel between the rows      Run 003 still overflows 2,666 edges
-      macro escaping from its west edge on M4.            (specification, section 13.1).        beside the macros: open.
-R10   The pipe's test ports carried only done   low       ``mbist_result[9:0]`` added to the    Testbench run ``test=mbist`` with a
+R9    A row of eight payload macros across the  medium    Two rows of four, each macro with a   Detailed route of the pipe with no
+      pipe left pin channels of 4.4 um, 212               pin channel of about 12 um and a      violation (runs 011 and 016); global
+      tracks, against 146 to 210 signals a                routing channel between the rows      route still reports overflow inside
+      macro escaping from its west edge on M4.            (specification, section 13.1).        its reserve.
+R10   The pipe's test ports carried only done   low       ``mbist_result[9:0]`` added to the    Testbench run test=mbist with a
       and fail, so the top could register 12              pipe's ports (specification,          fault injected in one macro's model,
-      of the 48 BIST results.                             sections 4 and 12.2).                 identified by its register: passing
-                                                                                                on the RTL, on the final netlist
-                                                                                                planned.
+      of the 48 BIST results.                             sections 4 and 12.2).                 identified by its register, passing
+                                                                                                on the RTL. Netlist BIST simulation
+                                                                                                with a stuck bit in one macro (make
+                                                                                                bist_sim), passing on the placed and
+                                                                                                routed pipe and the placed top.
 S1    Outer fragments were decapsulated and     high      An outer fragment gets result         Testbench runs ``test=formats`` and
       checksummed as whole packets. The first             FRAGMENT and is neither looked up     ``test=checksums`` with outer IPv4
       fragment of a VXLAN datagram was                    nor stripped. The L4 check of any     and IPv6 fragments and with inner
@@ -102,13 +105,13 @@ given below.
 ====  ========================================  ========  ====================================  ====================================
 No.   Failing case                              Severity  Fix                                   Covered by
 ====  ========================================  ========  ====================================  ====================================
-T1    Run 004 meets setup with ideal clocks.    high      Keep the pipe's clock insertion       Top placed and routed timing with
-      With the pipes on the tree at about                 short and the top's alignment delay   propagated clocks and 5% derates at
-      640 ps of insertion, a 5% derate on the             in one shared trunk, and give the     both corners (planned with the clock
-      unshared clock takes about 32 ps from               stream inputs that land on the        tree). Open.
-      the stream inputs (``tx3_tready`` from              ``tx_tready`` register a single flop
-      +29.8 to -2.3 ps) and about 44 ps from              at the pin.
-      paths between top units.
+T1    Run 004 meets setup with ideal clocks.    high      Keep the pipe's clock insertion       Top timing with propagated clocks
+      With the pipes on the tree at about                 short and the top's alignment delay   and 5% derates. SLVT trees took the
+      640 ps of insertion, a 5% derate on the             in one shared trunk, and give the     pipe's insertion to 315 ps, and the
+      unshared clock takes about 32 ps from               stream inputs that land on the        pipes' clock pins are set back 111
+      the stream inputs (``tx3_tready`` from              ``tx_tready`` register a single flop  to 116 ps; after the tree the stream
+      +29.8 to -2.3 ps) and about 44 ps from              at the pin.                           inputs were at -19 ps (run 020).
+      paths between top units.                                                                  Open.
 T2    ``reg_clk`` registers now stand in the    low       None needed for timing: 2,480 ps      Top placed timing of ``reg_clk``
       centre area, about 200 um from the                  remain after the 2.5 ns port budget   paths, met in run 004.
       south pins, while the plan kept                     and 20 ps uncertainty. The tree of

@@ -269,12 +269,20 @@ Layer  Direction   Width      Pitch       Purpose
 =====  ==========  =========  ==========  ==================================
 M1     horizontal  0.018 um   0.54 um     Cell rails
 M2     horizontal  0.018 um   0.54 um     Rails, doubled
-M5     vertical    0.12 um    5.4 um      Across the rails and the macros
-M6     horizontal  0.864 um   4.32 um     Block pins for the top's M7
+M5     vertical    0.12 um    5.4 um      Across the rails
+M5     vertical    0.12 um    2.16 um     Over the register files only
+M6     horizontal  0.576 um   2.88 um     Block pins for the top's M7
 =====  ==========  =========  ==========  ==================================
 
-M6 carries no signal in the pipe, so its straps are wide. The register files'
-M4 supply bars are reached from the M5 straps above them.
+M6 carries no signal in the pipe, so it is dense, with straps at the 0.64 um
+width limit of rule M6.W.2 or under. The register files' M4 supply bars are
+reached from M5 straps of their own every 2.16 um. With the core's straps
+alone, 5.4 um apart, the record register files dropped 20.7 mV in the first
+whole sign-off run. The 128x64 register file's view is a run-time copy whose
+M4 supply bars start at its own M4 obstruction, 0.1 um from its west edge
+(``flow/macro_view.py``), because the kit's view puts them 24 nm from the
+signal pins, within the end-of-line rule of the wires that reach those pins.
+The macro has no GDS, so no drawn shape changes.
 
 4.2 Top
 -------
@@ -343,24 +351,46 @@ register. Its two clock pins load 50 fF, which on the register's own leaf
 would have delayed that leaf by about 300 ps. The figures of the tree are
 given below.
 
+The tree is built of SLVT buffers (``BUFx4`` to ``BUFx24``). With the
+platform's RVT buffers the insertion delay was 416 ps at the slow corner, and
+every port path of the top lost a tenth of the clock latency to the early and
+late derates. The figures of the tree of run 016 are given below.
+
 ==========================================  ====================
 Quantity                                    Value
 ==========================================  ====================
 Registers and clock gates                   21,754
-Clock buffers                               1,312, and 10 for the
-                                            register files
-Levels                                      up to 8
-Insertion delay (slow corner)               380 to 402 ps
-Skew between registers                      22.0 ps
-Largest slew at a register (slow corner)    50.2 ps
-Largest slew at a clock pin (typical)       under 55.1 ps
+Insertion delay of the view (slow corner)   315 to 348 ps
+Insertion delay of the view (fast corner)   205 to 223 ps
+Largest slew at a clock pin (typical)       80.3 ps, at a tree
+                                            buffer's input
 ==========================================  ====================
 
-The clock pins of registers and macros stay under 60 ps at the typical
-corner. Six inputs of tree buffers see 61 to 79 ps there, two of them the
-register files' buffers, whose leaf buffers stand up to tens of microns away.
-They are over the limit if sign-off counts the tree's own pins, which was not
-run.
+Eight inputs of tree buffers see more than 60 ps at the typical corner, among
+them the register files' buffers, whose leaf buffers stand up to tens of
+microns away. Sign-off's clock check of the pipe passed (section 9).
+
+5.2 Top clock tree
+------------------
+
+The top's tree is built at the slow corner like the pipe's, of SLVT buffers,
+with the four pipes' clock pins on it and the banks on copies of leaf
+buffers. The tree builder balances the pipes by the insertion delay of their
+views, but left their registers up to 100 ps ahead of the top's mean
+arrival, so that the stream inputs, which the pipes capture, missed and the
+pipes' outputs had time to spare (record of run 018). Once the constraints
+have been read again behind the tree, each pipe's clock pin is therefore set
+back by a chain of ``BUFx2`` SLVT buffers, added one at a time while the
+worst setup slack into the pipe stays below that out of it by more than the
+last buffer's delay (``flow/tte_top/block_clock_delay.tcl``). In run 028 ten
+buffers a pipe evened the two at +7 to +17 ps after the tree. Long clock
+wires are buffered after the tree, since one branch ran 300 um behind one
+buffer.
+
+The pipe is laid out with 30 ps in hand on its stream ports, for setup at
+both edges and for the hold of its inputs, because the 5% clock derates of
+sign-off take from both edges of the stream window at the top (review
+finding T1).
 
 6. Scan
 =======
@@ -404,6 +434,10 @@ Synthesis       Slow corner, LVT and RVT, flops  The outline and the first timin
                 setup
 Synthesis       ``FAx1`` not used                The kit's only full adder is
                                                  too weak for the sum paths
+Synthesis       ``AO322``, ``OA222``,            The router could not reach all
+                ``AO222``, ``AND5`` and ``OR5``  their pins where they gathered
+                not used                         in the lanes' multiplexers
+                                                 (run 009)
 Floorplan       Outline from the netlist         66% starting utilization
 Floorplan       Macro halo 1.08 um for rows and  Room for the rails' ends and
                 cells                            the pins' vias
@@ -417,14 +451,13 @@ Placement       Timing- and routability-driven   The lanes' header buses ran
                 global placement, with cells     one track short on the crowded
                 swelled until routes fill 90%    edges at the default of 100%
                 of the tracks
-Placement       Pipe: no area filled beyond      Swelling packed the west of
-                90%                              the die to 99%, where detailed
-                                                 routing failed
-Placement       Pipe: one free site on each      Their pins need more tracks
-                side of the seven- and eight-    than their width holds
-                input cells (``OA33*``,
-                ``AO33*``, ``OA222``,
-                ``AO222``, ``AND5``, ``OR5``)
+Placement       Pipe: target density 0.80, no    The cells fill 78% of the free
+                area filled beyond 82%           rows; at 0.83 and 0.90 the
+                                                 lanes were packed to 85-99%,
+                                                 where detailed routing failed
+                                                 (run 010)
+Placement       A buffer behind every data       One pipe input drove a gate
+                input port                       directly after port buffering
 Placement       Scan stitch after global         Chains follow the cells
                 placement
 Placement       Setup repair after detailed      Placed timing is judged with
@@ -440,6 +473,13 @@ Clock tree      Pipe: wires on M5, 50 ps slew,   Section 5.1
                 again
 Clock tree      Pipe: chains regrouped by clock  Section 6
                 leaf
+Clock tree      SLVT buffers at both levels      Shorter insertion delay, so
+                                                 less clock derate on port paths
+Clock tree      Top: pipes on the tree, banks    The pipes are balanced by their
+                on leaf buffer copies, pipes'    views' insertion delay; the
+                clock pins set back by a chain   tree left them about 100 ps
+                of buffers, and long clock       early (section 5.2)
+                wires buffered
 Routing layers  M2 to M5 in the pipe, M2 to M7   The specification's layers
                 at the top
 Global route    Pipe: 25% of M2 and M3 and 15%   M4 and M5 hold no cell pins,
@@ -450,6 +490,8 @@ Global route    Pipe: may end with overflow      The last edges are a track
                                                  detailed routing judges them
 Corners         Slow and fast                    Setup at the slow corner and
                                                  hold at the fast one
+Fill            Blockages removed first          Fillers in every row, so that
+                                                 no n-well is left without a tap
 ==============  ===============================  ================================
 
 8. Checks

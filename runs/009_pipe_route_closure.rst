@@ -8,11 +8,15 @@ route of run 011 ended with no violation.
 
 Wide-input cells. The violations of run 008 sat under clusters of
 ``OA332x1``, ``AO331x1`` and ``AND5x1`` cells, whose seven and eight pins the
-router could not all reach. Synthesis and repair now leave out the seven- and
-eight-input cells (``WIDE_INPUT_CELLS`` in ``flow/common/platform.mk``). The
-netlist grew to 82,430 cells and placement still met setup (+13.0 ps). The
-route was no better (726 violations, run 009), because the lanes' squares
-were still packed to 85-99% of their rows.
+router could not all reach. Synthesis and repair were given a list of such
+cells to leave out (``WIDE_INPUT_CELLS`` in ``flow/common/platform.mk``).
+Only ``AO322``, ``OA222``, ``AO222``, ``AND5`` and ``OR5`` were left out:
+the patterns ``AO33[123]x*`` and ``OA33[123]x*`` matched no cell, as a
+warning of the timer showed later (``STA-0101 there is no library cell
+'AO33[123]x*_ASAP7*'``), and the final pipe still holds 6,664 of those cells.
+The netlist grew to 82,430 cells and placement still met setup (+13.0 ps).
+The route was no better (726 violations, run 009), because the lanes'
+squares were still packed to 85-99% of their rows.
 
 Placement density. The free rows are 78% full (``GPL-1004 Minimum Feasible
 Density 0.7827``), and the flow's density of 0.83, raised to 0.90 by the

@@ -27,4 +27,17 @@ Run    Level     Stage       WNS (ps)   TNS (ps)    Hold      GR overflow  DRC  
 010    tte_pipe  detail rt.  +6.3       0           +10.0     236          82    --          --
 011    tte_pipe  final       -5.6       -25.2       --        1,473        0     18,339      --
 016    tte_pipe  final       +10.3      0           +10.0     --           0     18,157      94,796
+018    tte_top   clock tree  -128.7     --          +7.2      --           --    --          --
+019    tte_top   clock tree  -50.0      -386        +7.6      --           --    --          --
+020    tte_top   clock tree  -19.0      -8,426      -27.5     --           --    --          --
+022    tte_top   global rt.  -167.6     -368,874    --        71           4     --          --
+023    tte_pipe  final       --         --          --        --           0     --          --
+025    tte_top   global rt.  -66.9      -1,324      +7.2      935          8     --          --
+026    tte_pipe  final       +2.6 SO    0           -4.5 SO   --           0     18,358      97,368
+028    tte_top   global rt.  -139.0     -161,037    +6.8      2,890        0     144,258     83,278
 =====  ========  ==========  =========  ==========  ========  ===========  ====  ==========  ========
+
+"SO" marks the figures of a whole sign-off run, at the slow corner for
+setup and the fast one for hold; the others are the flow's own. The areas of
+the final rows include the macros, and their cell counts include taps and
+fillers. The records of runs 009, 011 and 018 cover runs 009 to 028.
