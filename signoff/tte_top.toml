@@ -139,33 +139,41 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 macro_mw.fakeram7_256x256 = 6.0
 sources.VDD = [
-    ["M9", 18.580, 25.000], ["M9", 31.080, 25.000], ["M9", 18.580, 125.000], ["M9", 31.080, 125.000],
-    ["M9", 18.580, 225.000], ["M9", 31.080, 225.000], ["M9", 18.580, 325.000], ["M9", 31.080, 325.000],
-    ["M9", 18.580, 425.000], ["M9", 31.080, 425.000], ["M9", 68.580, 75.000], ["M9", 81.080, 75.000],
-    ["M9", 68.580, 175.000], ["M9", 81.080, 175.000], ["M9", 68.580, 275.000], ["M9", 81.080, 275.000],
-    ["M9", 68.580, 375.000], ["M9", 81.080, 375.000], ["M9", 118.580, 25.000], ["M9", 131.080, 25.000],
-    ["M9", 118.580, 125.000], ["M9", 131.080, 125.000], ["M9", 118.580, 225.000], ["M9", 131.080, 225.000],
-    ["M9", 118.580, 325.000], ["M9", 131.080, 325.000], ["M9", 118.580, 425.000], ["M9", 131.080, 425.000],
-    ["M9", 168.580, 75.000], ["M9", 181.080, 75.000], ["M9", 168.580, 175.000], ["M9", 181.080, 175.000],
-    ["M9", 168.580, 275.000], ["M9", 181.080, 275.000], ["M9", 168.580, 375.000], ["M9", 181.080, 375.000],
-    ["M9", 218.580, 25.000], ["M9", 231.080, 25.000], ["M9", 218.580, 125.000], ["M9", 231.080, 125.000],
-    ["M9", 218.580, 225.000], ["M9", 231.080, 225.000], ["M9", 218.580, 325.000], ["M9", 231.080, 325.000],
-    ["M9", 218.580, 425.000], ["M9", 231.080, 425.000], ["M9", 268.580, 75.000], ["M9", 281.080, 75.000],
-    ["M9", 268.580, 175.000], ["M9", 281.080, 175.000], ["M9", 268.580, 275.000], ["M9", 281.080, 275.000],
-    ["M9", 268.580, 375.000], ["M9", 281.080, 375.000], ["M9", 318.580, 25.000], ["M9", 331.080, 25.000],
-    ["M9", 318.580, 125.000], ["M9", 331.080, 125.000], ["M9", 318.580, 225.000], ["M9", 331.080, 225.000],
-    ["M9", 318.580, 325.000], ["M9", 331.080, 325.000], ["M9", 318.580, 425.000], ["M9", 331.080, 425.000],
-    ["M9", 368.580, 75.000], ["M9", 381.080, 75.000], ["M9", 368.580, 175.000], ["M9", 381.080, 175.000],
-    ["M9", 368.580, 275.000], ["M9", 381.080, 275.000], ["M9", 368.580, 375.000], ["M9", 381.080, 375.000],
+    ["M9", 20.050, 25.000], ["M9", 32.550, 25.000], ["M9", 20.050, 125.000], ["M9", 32.550, 125.000],
+    ["M9", 20.050, 225.000], ["M9", 32.550, 225.000], ["M9", 20.050, 325.000], ["M9", 32.550, 325.000],
+    ["M9", 20.050, 425.000], ["M9", 32.550, 425.000], ["M9", 70.050, 75.000], ["M9", 82.550, 75.000],
+    ["M9", 70.050, 175.000], ["M9", 82.550, 175.000], ["M9", 70.050, 275.000], ["M9", 82.550, 275.000],
+    ["M9", 70.050, 375.000], ["M9", 82.550, 375.000], ["M9", 120.050, 25.000], ["M9", 132.550, 25.000],
+    ["M9", 120.050, 125.000], ["M9", 132.550, 125.000], ["M9", 120.050, 225.000], ["M9", 132.550, 225.000],
+    ["M9", 120.050, 325.000], ["M9", 132.550, 325.000], ["M9", 120.050, 425.000], ["M9", 132.550, 425.000],
+    ["M9", 170.050, 75.000], ["M9", 182.550, 75.000], ["M9", 170.050, 175.000], ["M9", 182.550, 175.000],
+    ["M9", 170.050, 275.000], ["M9", 182.550, 275.000], ["M9", 170.050, 375.000], ["M9", 182.550, 375.000],
+    ["M9", 220.050, 25.000], ["M9", 232.550, 25.000], ["M9", 220.050, 125.000], ["M9", 232.550, 125.000],
+    ["M9", 220.050, 225.000], ["M9", 232.550, 225.000], ["M9", 220.050, 325.000], ["M9", 232.550, 325.000],
+    ["M9", 220.050, 425.000], ["M9", 232.550, 425.000], ["M9", 270.050, 75.000], ["M9", 282.550, 75.000],
+    ["M9", 270.050, 175.000], ["M9", 282.550, 175.000], ["M9", 270.050, 275.000], ["M9", 282.550, 275.000],
+    ["M9", 270.050, 375.000], ["M9", 282.550, 375.000], ["M9", 320.050, 25.000], ["M9", 332.550, 25.000],
+    ["M9", 320.050, 125.000], ["M9", 332.550, 125.000], ["M9", 320.050, 225.000], ["M9", 332.550, 225.000],
+    ["M9", 320.050, 325.000], ["M9", 332.550, 325.000], ["M9", 320.050, 425.000], ["M9", 332.550, 425.000],
+    ["M9", 370.050, 75.000], ["M9", 370.050, 175.000], ["M9", 370.050, 275.000], ["M9", 370.050, 375.000],
 ]
 sources.VSS = [
-    ["M9", 29.080, 75.000], ["M9", 29.080, 175.000], ["M9", 29.080, 275.000], ["M9", 29.080, 375.000],
-    ["M9", 79.080, 25.000], ["M9", 79.080, 125.000], ["M9", 79.080, 225.000], ["M9", 79.080, 325.000],
-    ["M9", 79.080, 425.000], ["M9", 129.080, 75.000], ["M9", 129.080, 175.000], ["M9", 129.080, 275.000],
-    ["M9", 129.080, 375.000], ["M9", 179.080, 25.000], ["M9", 179.080, 125.000], ["M9", 179.080, 225.000],
-    ["M9", 179.080, 325.000], ["M9", 179.080, 425.000], ["M9", 229.080, 75.000], ["M9", 229.080, 175.000],
-    ["M9", 229.080, 275.000], ["M9", 229.080, 375.000], ["M9", 279.080, 25.000], ["M9", 279.080, 125.000],
-    ["M9", 279.080, 225.000], ["M9", 279.080, 325.000], ["M9", 279.080, 425.000], ["M9", 329.080, 75.000],
-    ["M9", 329.080, 175.000], ["M9", 329.080, 275.000], ["M9", 329.080, 375.000], ["M9", 379.080, 25.000],
-    ["M9", 379.080, 125.000], ["M9", 379.080, 225.000], ["M9", 379.080, 325.000], ["M9", 379.080, 425.000],
+    ["M9", 17.450, 75.000], ["M9", 29.950, 75.000], ["M9", 17.450, 175.000], ["M9", 29.950, 175.000],
+    ["M9", 17.450, 275.000], ["M9", 29.950, 275.000], ["M9", 17.450, 375.000], ["M9", 29.950, 375.000],
+    ["M9", 67.450, 25.000], ["M9", 79.950, 25.000], ["M9", 67.450, 125.000], ["M9", 79.950, 125.000],
+    ["M9", 67.450, 225.000], ["M9", 79.950, 225.000], ["M9", 67.450, 325.000], ["M9", 79.950, 325.000],
+    ["M9", 67.450, 425.000], ["M9", 79.950, 425.000], ["M9", 117.450, 75.000], ["M9", 129.950, 75.000],
+    ["M9", 117.450, 175.000], ["M9", 129.950, 175.000], ["M9", 117.450, 275.000], ["M9", 129.950, 275.000],
+    ["M9", 117.450, 375.000], ["M9", 129.950, 375.000], ["M9", 167.450, 25.000], ["M9", 179.950, 25.000],
+    ["M9", 167.450, 125.000], ["M9", 179.950, 125.000], ["M9", 167.450, 225.000], ["M9", 179.950, 225.000],
+    ["M9", 167.450, 325.000], ["M9", 179.950, 325.000], ["M9", 167.450, 425.000], ["M9", 179.950, 425.000],
+    ["M9", 217.450, 75.000], ["M9", 229.950, 75.000], ["M9", 217.450, 175.000], ["M9", 229.950, 175.000],
+    ["M9", 217.450, 275.000], ["M9", 229.950, 275.000], ["M9", 217.450, 375.000], ["M9", 229.950, 375.000],
+    ["M9", 267.450, 25.000], ["M9", 279.950, 25.000], ["M9", 267.450, 125.000], ["M9", 279.950, 125.000],
+    ["M9", 267.450, 225.000], ["M9", 279.950, 225.000], ["M9", 267.450, 325.000], ["M9", 279.950, 325.000],
+    ["M9", 267.450, 425.000], ["M9", 279.950, 425.000], ["M9", 317.450, 75.000], ["M9", 329.950, 75.000],
+    ["M9", 317.450, 175.000], ["M9", 329.950, 175.000], ["M9", 317.450, 275.000], ["M9", 329.950, 275.000],
+    ["M9", 317.450, 375.000], ["M9", 329.950, 375.000], ["M9", 367.450, 25.000], ["M9", 379.950, 25.000],
+    ["M9", 367.450, 125.000], ["M9", 379.950, 125.000], ["M9", 367.450, 225.000], ["M9", 379.950, 225.000],
+    ["M9", 367.450, 325.000], ["M9", 379.950, 325.000], ["M9", 367.450, 425.000], ["M9", 379.950, 425.000],
 ]
