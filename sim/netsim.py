@@ -84,9 +84,15 @@ class Netlist:
         self.module = re.search(r"\bmodule\s+(\w+)", text).group(1)
         self.ports = []
         self.instances = {}
+        self.aliases = {}
         for statement in text.split(";"):
             words = statement.split(None, 1)
             if not words:
+                continue
+            if words[0] == "assign":
+                match = re.match(r"\s*assign\s+(\S+)\s*=\s*(\S+)\s*$", statement)
+                if match:
+                    self.aliases[match.group(1)] = match.group(2)
                 continue
             if words[0] in ("input", "output"):
                 match = re.match(r"\s*(input|output)\s+(?:wire\s+)?(\[(\d+):(\d+)\]\s*)?(.+)", statement, re.S)
@@ -120,6 +126,7 @@ class Netlist:
             self.drivers = {pins[pin]: name for name, (_, pins) in self.instances.items()
                             for pin in ("Y", "QN") if pin in pins}
         for _ in range(8):
+            net = self.aliases.get(net, net)
             name = self.drivers.get(net)
             if name is None:
                 return None
