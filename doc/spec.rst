@@ -27,6 +27,11 @@ Level         Instances                   Macros
 ``tte_top``   one                         8 ``fakeram7_256x256``
 ============  ==========================  ======================================
 
+The RTL is frozen at commit ``fe10153``. The testbench covers it to 99.5% of
+lines and 98.2% of branches, with no line or branch excluded (sign-off run of
+the pipe on run 026). A later change to the RTL needs a reason from a report,
+a review or a failing test.
+
 2. Clocks, resets and modes
 ===========================
 
