@@ -109,9 +109,21 @@ reason = "outside resets, asserted asynchronously and released by a synchronizer
 
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_regs.u_port.request_q", "u_regs.u_port.core_ack_q", "u_core_reset.stage2_q", "u_reg_reset.stage2_q"]
+from     = ["u_regs.u_port.request_q", "u_regs.u_port.core_ack_q", "u_reg_reset.stage2_q"]
 gated_by = ["u_regs.u_port.u_core_alive_sync.stage2_q", "u_regs.u_port.u_register_alive_sync.stage2_q"]
 reason   = "request and acknowledge levels of the register port handshake, and each reset carried into the other domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_regs.regs_rst_n"]
+reason = "the core side's reset of the register port, a core_clk register, reaches the reg_clk side only through the two-stage synchronizer of its alive level"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_pipe*.scan_in"]
+modes  = ["func", "mbist"]
+reason = "chain inputs change only while shifting; with scan_en held low they reach no register, as the equivalence proof with scan_en at 0 shows, and they are not timed in these modes"
 
 [[crossing]]
 scheme = "qualified"
