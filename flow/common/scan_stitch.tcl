@@ -105,7 +105,9 @@ proc drive_port {block name net} {
         if {[string match TIE* $master]} {
             $iterm disconnect
             odb::dbInst_destroy $inst
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$name"]
+            # Brackets in an instance name break the parasitics that sign-off reads back
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] \
+                "scan_out_buffer_[string map {[ _ ] _} $name]"]
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $port_net
             return

@@ -106,4 +106,4 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -verbose
 # Final report
 # -----------------------------------------------------------------------------
 
-export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/tte_top/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/tte_top/final_setup.tcl
