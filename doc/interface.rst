@@ -81,8 +81,11 @@ kept Ethernet header is rewritten.
 receive beats into its payload buffer, which holds 128 beats, and lowers
 ``rxN_tready`` before the buffer or the metadata store can overflow. When
 ``txN_tready`` rises again, the held beat leaves at that edge and the buffered
-beats follow one a cycle. No beat is lost, repeated or reordered by a stall of
-any length. The cycles below show a one-cycle stall.
+beats follow one a cycle. After a stall long enough to fill the buffer, the
+beats that had already passed the buffer leave first, with the gaps they had,
+and up to three idle cycles may fall within the first six cycles while the
+read path behind the buffer restarts. No beat is lost, repeated or reordered
+by a stall of any length. The cycles below show a one-cycle stall.
 
 =====  ===============  ===============  ===========================
 Cycle  ``txN_tvalid``   ``txN_tready``   Beat sent

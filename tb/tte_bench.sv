@@ -45,10 +45,15 @@ package tte_bench_pkg;
     localparam int TABLE_CLEAR_CYCLES = 256;
     localparam int REG_TIMEOUT        = 4000;
 
+    // Idle cycles after a long stall are accepted only in this many cycles
+    // after tx_tready rises (interface notes, section 3.2)
+    localparam int TX_RESTART_CYCLES  = 6;
+
     localparam int READY_ALWAYS   = 0;
     localparam int READY_RANDOM   = 1;
     localparam int READY_PERIODIC = 2;
     localparam int READY_BURSTS   = 3;
+    localparam int READY_HELD     = 4;
 
     // Endpoints written by configure_endpoints
     localparam bit [127:0] ENDPOINT0 = 128'h0000_0000_0000_0000_0000_0000_0A00_0002;
@@ -118,6 +123,8 @@ package tte_bench_pkg;
         longint       tx_frames      [4];
         longint       tx_window_frames [4];
         bit           counting = 1'b0;
+        int           drain_beats [4];
+        int           drain_edges [4];
 
         // Reset edges, counted by the clocks' own processes
         longint       core_reset_edges = 0;
@@ -368,6 +375,8 @@ package tte_bench_pkg;
                     ready_phase[p] = (ready_phase[p] + 1) % ready_period[p];
                     return ready_phase[p] >= ready_low[p];
                 end
+                READY_HELD:
+                    return 1'b0;
                 default:
                     return 1'b1;
             endcase
@@ -488,6 +497,13 @@ package tte_bench_pkg;
                 tx_beat[p] = 0;
             end
             in_flight.delete();
+        endfunction
+
+        function bit streams_sent();
+            for (int p = 0; p < 4; p++)
+                if (send_queue[p].size() != 0 || rx_item[p] != null)
+                    return 1'b0;
+            return 1'b1;
         endfunction
 
         function bit streams_idle();
@@ -2290,6 +2306,34 @@ package tte_bench_pkg;
             drain();
             for (int p = 0; p < 4; p++)
                 board.set_ready(p, READY_ALWAYS);
+
+            // One-beat packets held behind a stall. Each leaves as one beat,
+            // so the beats sent match the beats buffered.
+            for (int round = 0; round < 3; round++) begin
+                int waited = 0;
+                for (int p = 0; p < 4; p++) begin
+                    board.set_ready(p, READY_HELD);
+                    for (int i = 0; i < 20; i++) begin
+                        int pick = $urandom_range(board.traffic_pool.size() - 1);
+                        board.send(p, board.traffic_pool[pick], board.traffic_names[pick]);
+                    end
+                end
+                while (!board.streams_sent() && waited < 2000) begin
+                    @(posedge control.core_clk);
+                    waited++;
+                end
+                if (!board.streams_sent())
+                    board.fail("one-beat packets not taken behind a held tx_tready");
+                core_cycles(300);
+                for (int p = 0; p < 4; p++) begin
+                    board.drain_beats[p] = 0;
+                    board.drain_edges[p] = 0;
+                    for (int i = 0; i < board.expect_queue[p].size(); i++)
+                        board.drain_beats[p] += (board.expect_queue[p][i].expected.size() + 63) / 64;
+                    board.set_ready(p, READY_ALWAYS);
+                end
+                drain();
+            end
             check_counters();
         endtask
 

@@ -246,6 +246,18 @@ module tte_tb;
             tx_last_last[p] = tx_tlast[p];
             tx_last_user[p] = tx_tuser[p];
 
+            // Transmit: drain after a stall
+            if (board.drain_beats[p] > 0 && control.core_rst_n === 1'b1 && tx_tready[p] === 1'b1) begin
+                if (tx_tvalid[p] === 1'b1)
+                    board.drain_beats[p]--;
+                else if (board.drain_edges[p] == 0 || board.drain_edges[p] >= TX_RESTART_CYCLES) begin
+                    board.fail($sformatf("tx%0d idle %0d cycles after tx_tready rose, with %0d buffered beats to send",
+                                         p, board.drain_edges[p], board.drain_beats[p]));
+                    board.drain_beats[p] = 0;
+                end
+                board.drain_edges[p]++;
+            end
+
             // Transmit: beat sent at this edge
             if (board.core_reset_edges >= 2 && tx_tvalid[p] !== 1'b0)
                 board.fail($sformatf("tx%0d_tvalid is high in core reset (spec 2.2)", p));
@@ -272,6 +284,7 @@ module tte_tb;
     bit          rdata_cleared     = 1'b0;
     int          request_edges     = 0;
     int          release_edges     = 0;
+    bit          reg_reset_acted   = 1'b0;
 
     always @(posedge control.reg_clk) begin
         bit ack_rose;
@@ -291,7 +304,9 @@ module tte_tb;
             board.reg_edges_since_core_release++;
         end
 
-        ack_rose = control.reg_ack === 1'b1 && reg_ack_before !== 1'b1;
+        // A random start state can hold reg_ack high until the first edge
+        // of the register reset, so no rise is counted before that edge.
+        ack_rose = reg_reset_acted && control.reg_ack === 1'b1 && reg_ack_before !== 1'b1;
 
         // Register reset
         if (board.reg_reset_edges >= 2 && control.reg_ack !== 1'b0)
@@ -345,6 +360,8 @@ module tte_tb;
         reg_ack_before   = control.reg_ack;
         reg_req_before   = control.reg_req;
         reg_rdata_before = control.reg_rdata;
+        if (!control.reg_rst_n)
+            reg_reset_acted = 1'b1;
     end
 
     // ------------------------------------------------------------------------
