@@ -35,9 +35,11 @@ Run    Level     Stage       WNS (ps)   TNS (ps)    Hold      GR overflow  DRC  
 025    tte_top   global rt.  -66.9      -1,324      +7.2      935          8     --          --
 026    tte_pipe  final       +2.6 SO    0           -4.5 SO   --           0     18,358      97,368
 028    tte_top   global rt.  -139.0     -161,037    +6.8      2,890        0     144,258     83,278
+029    tte_top   final       +0.3 SO    0           -11.5 SO  599          0     168,622     --
 =====  ========  ==========  =========  ==========  ========  ===========  ====  ==========  ========
 
 "SO" marks the figures of a whole sign-off run, at the slow corner for
 setup and the fast one for hold; the others are the flow's own. The areas of
 the final rows include the macros, and their cell counts include taps and
-fillers. The records of runs 009, 011 and 018 cover runs 009 to 028.
+fillers; the top's area in run 029 is its die area from sign-off. The
+records of runs 009, 011, 018 and 026 cover runs 009 to 029.
