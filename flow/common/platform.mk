@@ -32,8 +32,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 DONT_USE_COMMON = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL* FAx1_ASAP7*
 
 # The router's last violations sat under clusters of seven- and eight-input
-# cells in the lanes' header multiplexers, whose pins it could not all reach
-WIDE_INPUT_CELLS = AO33[123]x* OA33[123]x* AO322x* OA222x* AO222x* AND5x* OR5x*
+# cells in the lanes' header multiplexers, whose pins it could not all reach.
+# The AO33x and OA33x cells stay in use: patterns for them with a bracket
+# class matched no cell, and the layouts of runs 009 to 029 hold them.
+WIDE_INPUT_CELLS = AO322x* OA222x* AO222x* AND5x* OR5x*
 DONT_USE_COMMON += $(addsuffix _ASAP7*,$(WIDE_INPUT_CELLS))
 SYNTH_DONT_USE  = $(DONT_USE_COMMON) SDF*
 LAYOUT_DONT_USE = $(DONT_USE_COMMON) SDFL*

@@ -10,16 +10,18 @@ Geneve, GRE (NVGRE included) and IP-in-IP over IPv4 and IPv6 are handled. The
 design targets ASAP7 at 1.475 GHz (678 ps) at the SS corner, with 48 SRAM
 macros.
 
-<img src="doc/images/tte_pipe_placed.png" width="180" alt="Placed tte_pipe">
+<img src="doc/images/tte_pipe_final.png" width="180" alt="Final tte_pipe layout">
+<img src="doc/images/tte_top_final.png" width="300" alt="Final tte_top layout">
 
-*The placed pipe partition (run 003): payload macros in two rows of four at
-the south, record macros at the north-east, stream pins on the west edge.*
+*The final pipe (run 026, left): payload register files in two rows of four
+at the south, record register files at the north-east, stream pins on the
+west edge. The final top (run 029, right): four pipes at the corners, the
+eight table banks in two columns on the spine, the table logic between the
+bank pairs.*
 
-**Status: not signed off.** Both levels are placed at full size and meet
-setup at placement. The pipe has a clock tree and a global route, but its
-detailed route does not close yet (run 008). The top has no clock tree yet.
-GDS, IR drop, DRC, LVS and a whole sign-off run are still to come, and every
-open item stands in `signoff/pending`.
+**Status: not signed off.** Both levels reach GDS. The RTL is frozen at
+commit `fe10153` (specification, section 1). The pipe's whole sign-off run (run 026) passes every check but five: hold misses by 4.5 ps on five shift paths at the fast corner, three BIST registers are clocked 63 ps after the mean, the static drop is 1.2% against its 0.6% share, and the gate-level mbist run did not see its planted faults, a testbench fault since mended (its check alone now passes), and the run recorded no figures. The top's whole sign-off run (run 029) meets setup (+0.3 ps) and passes its clock, constraint, DRC and LVS checks, but misses hold by 11.5 ps on the stream inputs at the fast corner, the pipes' minimum period by 17 ps, and a slew limit on 7 pins. Its power, IR and parasitics checks failed on three chain-end buffers named with brackets, and its gate-level runs on a testbench check; run again on the renamed layout, the gate-level runs, power and parasitics pass and the static drop is 7.5% against 1.8%. Every miss stands in `signoff/pending` with its
+figure, and the sign-off excerpts are in [runs/signoff/](runs/signoff/).
 
 ## Targets and results
 
@@ -29,19 +31,23 @@ are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, slow corner | 678 ps | pipe +0.3 ps after the clock tree, -9.7 ps at global route; top +29.8 ps at placement | runs 007, 008, 004f |
+| Clock, slow corner, pipe | 678 ps | setup +2.6 ps; hold -4.5 ps at the fast corner on 5 shift paths | sign-off, run 026 |
+| Clock, slow corner, top | 678 ps | setup +0.3 ps with the pipes by their views; hold -11.5 ps at the fast corner on 122 stream inputs; the pipes' minimum period -17 ps | sign-off, run 029 |
+| Clock, flat across both levels | 678 ps | setup -35.9 ps at `tx3_tdata[63]`, hold -3.8 ps | `make flat_timing`, runs 026 and 029 |
 | Line rate, four ports, 128-byte tunneled frames | 100% or more | 108.38% | testbench `line_rate` run |
 | Line rate, one pipe, 70-byte frames (three lanes) | 100% or more | 113.76% | testbench `line_rate` run |
 | Lookup latency without contention | 11 cycles at most | 10 cycles | top unit testbench, run 004 |
-| Starting utilization of the pipe | 66% | 66.8% placed | run 006 |
-| Plain top channels | 8 um at most | 8 um (floorplan check) | run 004f |
-| SLVT share | 32% at most | pipe 5.4% (run 003), top 3.1% (run 004f) | runs 003, 004f |
-| Static IR drop at 1.25 x peak | 3% per rail | not measured yet | |
-| Cells, pipe at `NUM_LANES` = 3 | 70,000 planned | 80,331 synthesized (estimate 15% over) | run 001, run 003 |
-| Cells, top's own logic | 35,000 planned | 43,036 synthesized (estimate 23% over) | run 004 |
-| Coverage, lines and branches | 90% | 98.7% and 97.3% | `signoff --only coverage` |
-| Mutants caught, all and control | 85% and 70% | 86.7% and 85% (top), passing at the pipe | `signoff --only mutants` |
-| BIST on every macro in simulation | all 48 pass | RTL passes, netlist not run | testbench `mbist` run |
+| Starting utilization of the pipe | 66% | 65.7% at the floorplan | `make check_layout`, run 026 |
+| Plain top channels | 8 um at most | widest 7.97 um | `make check_layout`, run 029 |
+| SLVT share | 32% at most | pipe 11.8%, top 10.6%, all 11.6% | `make check_layout`, runs 026 and 029 |
+| Static IR drop at peak | 0.6% in the pipe, 1.8% at the top | pipe 1.16% (VDD), 1.28% (VSS); top 7.53% (VDD), 5.66% (VSS), worst at a pipe | sign-off, runs 026 and 029 |
+| Power at the peak workload | -- | pipe 130.4 mW; top 620.8 mW with its four pipes | sign-off, runs 026 and 029 |
+| Cells, pipe at `NUM_LANES` = 3 | 70,000 planned | 82,502 synthesized (estimate 18% over) | sign-off size, run 026 |
+| Cells, top's own logic | 35,000 planned | 44,183 synthesized (estimate 26% over) | sign-off size, run 029 |
+| Coverage, lines and branches | 90% | 99.5% and 98.2% | sign-off coverage, run 026 |
+| Mutants caught, all and control | 85% and 70% | pipe 100% and 95%, top 93.3% and 95% | sign-off mutants: pipe with the current testbench, top in run 029 |
+| BIST on every macro in simulation | all 48 pass | all pass on the final netlists of both levels, and planted faults are named by their result registers | `make bist_sim`, runs 026 and 029 |
+| Scan shift and capture | every chain | 8 pipe chains and 36 at the top pass on the final netlists | `make scan_sim`, runs 026 and 029 |
 
 `NUM_LANES` is 3, the smallest setting, because one lane came to about 10,600
 cells and three lanes bring the pipe nearest the planned 70,000 (run 001).
@@ -50,16 +56,19 @@ The pipe is still above the plan at that setting.
 ## Building
 
 The tools the project needs are the installed `signoff` command (the
-project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, Verilator,
-Python 3, and the synthesis, layout, simulation and equivalence tools listed
-in [tools/README.rst](tools/README.rst) with their versions and the steps
-they run. `build/` holds every result and is never committed.
+project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, KLayout,
+Verilator, Python 3, and the synthesis, layout, simulation and equivalence
+tools listed in [tools/README.rst](tools/README.rst) with their versions and
+the steps they run. `build/` holds every result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks and mutants at both levels, synthesis and placement at full size (the pipe on to clock tree and global route), the floorplan and slack checks, early sign-off of both placed levels, equivalence of each placed netlist with its RTL |
-| `make place` | Synthesis, floorplan and placement of both levels, with the pipe's views for the top |
+| `make ci` | The test command: function checks, mutants and coverage, the pipe to its final layout and the top placed, the floorplan and slack checks, early sign-off of both placed levels, equivalence of each placed netlist with its RTL, the pipe's netlist simulations and the layout checks |
+| `make signoff` | Both levels from the sources to GDS, a whole `signoff run` of the pipe and then of the top, and the project's own checks |
+| `make final` | Both levels to GDS (`build/LEVEL/final.def`, `final.gds`) |
+| `make place` | Synthesis, floorplan and placement of both levels; the top first needs the pipe's final views |
 | `make check` | The placed layouts and flow settings against the floorplan and scan plan |
+| `make own_checks` | Scan shift with capture, reset and BIST simulations of the layout netlists, utilization, channels, SLVT share, clock-pin slew, flat timing and IR drop, each with a known-bad case |
 | `make early` | `signoff run --early` on both placed levels |
 | `make model` | The two Murphi protocol models (needs the `rumur` package) |
 | `make test` | The testbench under sign-off's bench check |
@@ -79,18 +88,36 @@ they run. `build/` holds every result and is never committed.
 
 Every miss stands in `signoff/pending` with its figure. The main ones are:
 
-- The pipe's detailed route stops with 301 violations and 2 open nets in the
-  lanes' multiplexer cells, so CI takes the pipe only to global route.
-- Hold at placement is repaired only with the clock tree; the top has no tree
-  yet, because the pipe's timing views must first come from its tree.
-- With the pipes on the tree, a 5% clock derate is expected to cost the top
-  about 32 ps on the stream inputs (review finding T1).
-- Two cut-frame cases of the specification's section 5.8 disagree with the
-  RTL; the stronger testbench checks that show them are not landed yet.
-- From a random start state the testbench's reset-window checks fail; from a
-  zero start all runs pass.
-- Not run yet: routing of the top, GDS, IR drop, DRC, LVS, gate-level BIST
-  and scan shift simulation, flat timing, and a whole sign-off run.
+- Pipe (run 026): hold misses by 4.5 ps on five shift paths at the fast
+  corner, three BIST registers on port paths are clocked 63 ps after the
+  mean (limit 33.9 ps), and the static drop is 1.16% on VDD and 1.28% on VSS
+  against the partition's 0.6%, worst at the register files' clock buffers.
+  A hold ECO on the routed layout is not written yet.
+- Top (run 029): hold misses by 11.5 ps on 122 stream inputs into the pipes at the fast corner, where the pipes' clock pins are set back for setup; the pipes' views ask a minimum period 17 ps over 678 ps; 7 pins break the slew limit (worst 0.50 ns against 0.32 ns); the static drop is 7.53% on VDD against 1.8%, worst at a pipe. Its whole run also failed the crossing check on the unlisted chain inputs and the register port's core-side reset, since listed and passing in a run of that check alone.
+- Flat timing across both levels misses setup by 35.9 ps at the transmit
+  outputs and hold by 3.8 ps. The top's own IR estimate, with a flat
+  activity, is 8.4% at 1.25 times peak, against 3%.
+- The whole runs' gate-level checks failed on testbench faults (SRAM fault
+  names in flattened netlists, a reg_ack check before the register reset had
+  acted). Mended, the gate-level check passes 24 of 24 at both levels in runs
+  of that check alone; the whole runs have not been repeated.
+- The register file and bank views are run-time copies whose supply stripes
+  start 0.1 um from the signal pins, where the kit's views put them 24 nm
+  away, within the M4 end-of-line rule (record of run 009). The macros have
+  no GDS, so no check compares the wires with the kit's views.
+- Synthesis was meant to leave out all seven- and eight-input cells, but two
+  of the patterns matched no cell (now dropped from the list), and the pipe holds 6,664 `AO33x`/`OA33x`
+  cells (record of run 009).
+- Mutants left alive, with no better test yet: at the pipe, a stuck reset
+  of a lane's stage valid bits, which empty within ten cycles and cannot be
+  seen under the specification's minimum reset of 40 ns; at the top (run
+  029), a lane's `stage_valid[4]` stuck at 1 in its key write, and an
+  inverted clock at one of the result slots' clock gates. The transmit
+  restart check allows up to three idle cycles after a long stall, as the
+  interface notes now state.
+- Cells are above the plan: 82,502 in the pipe against 70,000 and 44,183 in
+  the top's own logic against 35,000; these were estimates that did not hold.
 
 The equivalence step compares each placed netlist with its RTL with scan held
-off; the scan path and the crossings at the top are not compared by it.
+off; the scan path and the crossings at the top are not compared by it, and
+the routed and final netlists were proved only by sign-off's own check.
