@@ -28,8 +28,9 @@ endef
 # -----------------------------------------------------------------------------
 
 # The flow of the open tools runs on the layout tool, which reads their
-# commands and scripts
-ORFS_TOOLS = OPENROAD_EXE=$(LAYOUT_TOOL)
+# commands and scripts. The routed layout is repaired on extracted wires by
+# the layout tool's own command, in the hook after detailed routing.
+ORFS_TOOLS = OPENROAD_EXE=$(LAYOUT_TOOL) POST_DETAIL_ROUTE_TCL=$(PROJECT)/tools/routed_repair.tcl
 
 # $(1) script, $(2) log, with the settings in the environment
 define layout_session

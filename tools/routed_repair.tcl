@@ -1,0 +1,23 @@
+# =============================================================================
+# routed_repair.tcl : timing repair on the extracted routed layout
+# =============================================================================
+
+# Hook of the detailed routing step. Setup and hold are repaired on extracted
+# wires, with each round routed and extracted again and a round that loses
+# taken back. The margins, the round count and the level's own setup script
+# are the level's settings.
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(ROUTED_SETUP_TCL)
+
+set options [list -rounds $::env(ROUTED_REPAIR_ROUNDS) \
+    -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]]
+if {!$::env(ROUTED_REPAIR_DESIGN)} {
+    lappend options -skip_design
+}
+repair_routed_timing {*}$options
+
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
