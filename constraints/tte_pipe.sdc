@@ -73,8 +73,10 @@ set_load 5.0 [all_outputs]
 set outside [at_mean_arrival core_clk]
 
 # Streams, the top's budgets plus one port buffer and its channel wire. The
-# layout keeps 30 ps in hand on them, for setup and for the hold of the
-# inputs, which the top spends on the clock derates of the pipes' latency.
+# layout keeps 30 ps of setup in hand on them, which the top spends on the
+# clock derates of the pipes' latency. Hold of the inputs is the top's to
+# mend, in its channels: a 30 ps hold share here met no room beside the
+# input registers, and its buffers undid the hold repair of the whole pipe.
 if {$mode eq "build"} {
     set stream_margin 30.0
 } else {
@@ -84,14 +86,14 @@ set rx_inputs  [get_ports {rx_tdata[*] rx_tkeep[*] rx_tlast rx_tuser[*] rx_tvali
 set tx_outputs [get_ports {tx_tdata[*] tx_tkeep[*] tx_tlast tx_tuser[*] tx_tvalid}]
 
 set_input_delay  {*}$outside -max [expr {330.0 + $stream_margin}] $rx_inputs
-set_input_delay  {*}$outside -min [expr {-$stream_margin}] $rx_inputs
+set_input_delay  {*}$outside -min 0.0   $rx_inputs
 set_output_delay {*}$outside -max [expr {330.0 + $stream_margin}] [get_ports rx_tready]
 set_output_delay {*}$outside -min 0.0   [get_ports rx_tready]
 
 set_output_delay {*}$outside -max [expr {295.0 + $stream_margin}] $tx_outputs
 set_output_delay {*}$outside -min 0.0   $tx_outputs
 set_input_delay  {*}$outside -max [expr {295.0 + $stream_margin}] [get_ports tx_tready]
-set_input_delay  {*}$outside -min [expr {-$stream_margin}] [get_ports tx_tready]
+set_input_delay  {*}$outside -min 0.0   [get_ports tx_tready]
 
 # Lookup, configuration, events and BIST, registered on both sides
 set inner_inputs [get_ports {core_rst_n lk_req_credit lk_rsp_* cfg_*}]

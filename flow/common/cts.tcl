@@ -35,23 +35,46 @@ proc inversions_to {net port_net} {
 }
 
 # Each macro that cts_setup.tcl took off the tree gets a buffer of its own on
-# the input net of the leaf buffer of its nearest ungated register, so that
-# it is clocked with its registers. Its two clock pins load 50 fF,
-# which on the register's own leaf net cost that leaf about 300 ps and broke
-# hold at every macro input. The buffer is BUFx12f, because a copy of the
-# leaf buffer left 64 ps of slew at the pins, over the 60 ps limit. It stands
-# 2 um from the pins. Beside the leaf buffer, or halfway, the pins saw 255 or
-# 123 ps, because the leaf buffer can stand tens of microns away.
+# the input net of a leaf buffer of ungated registers, so that it is clocked
+# with its registers. Its two clock pins load 50 fF, which on a register
+# leaf net cost that leaf about 300 ps and broke hold at every macro input.
+# The buffer is BUFx12f, because a copy of the leaf buffer left 64 ps of slew
+# at the pins, over the 60 ps limit. It stands 2 um from the pins. Beside the
+# leaf buffer, or halfway, the pins saw 255 or 123 ps, because the leaf buffer
+# can stand tens of microns away. The input net taken is the one with a pin
+# nearest the macro's clock pin: tapped by the nearest register instead, a
+# net ran on to the macro, repair buffered it, and the registers of the other
+# leaves behind that buffer came 63 ps late.
 if {[info exists ::macro_clock_pins] && [llength $::macro_clock_pins]} {
     set block [ord::get_db_block]
-    set leaves {}
+    set feeds {}
     foreach inst [$block getInsts] {
         set clock_pin [$inst findITerm CLK]
         if {$clock_pin eq "NULL" || ![string match *DF* [[$inst getMaster] getName]]} {
             continue
         }
-        lassign [$inst getLocation] x y
-        lappend leaves [list $x $y [$clock_pin getNet]]
+        set leaf_net [$clock_pin getNet]
+        if {$leaf_net eq "NULL"} {
+            continue
+        }
+        set leaf_buffer NULL
+        foreach iterm [$leaf_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set leaf_buffer [$iterm getInst]
+            }
+        }
+        if {$leaf_buffer eq "NULL" || [$leaf_buffer findITerm A] eq "NULL"} {
+            continue
+        }
+        set feed_net [[$leaf_buffer findITerm A] getNet]
+        if {$feed_net eq "NULL" || [dict exists $feeds [$feed_net getName]]} {
+            continue
+        }
+        set points {}
+        foreach iterm [$feed_net getITerms] {
+            lappend points [[$iterm getInst] getLocation]
+        }
+        dict set feeds [$feed_net getName] [list $leaf_net $leaf_buffer $points]
     }
 
     set macro_pins {}
@@ -67,23 +90,22 @@ if {[info exists ::macro_clock_pins] && [llength $::macro_clock_pins]} {
         set port_net [$block findNet [dict get $macro_ports $macro]]
         set pin_x [[[$macro findITerm [lindex $pins 0]] getBBox] xMin]
         set pin_y [[[$macro findITerm [lindex $pins 0]] getBBox] yMin]
-        set ranked [lsort -integer -index 0 [lmap leaf $leaves {
-            lassign $leaf x y net
-            list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net
-        }]]
-        foreach candidate $ranked {
-            set leaf_net [lindex $candidate 1]
-            set inversions [inversions_to $leaf_net $port_net]
-            if {$inversions < 0 || $inversions % 2} {
-                continue
-            }
-            set leaf_buffer NULL
-            foreach iterm [$leaf_net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set leaf_buffer [$iterm getInst]
+        set ranked {}
+        dict for {feed_name feed} $feeds {
+            set nearest {}
+            foreach point [lindex $feed 2] {
+                lassign $point x y
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$nearest eq {} || $distance < $nearest} {
+                    set nearest $distance
                 }
             }
-            if {$leaf_buffer eq "NULL"} {
+            lappend ranked [list $nearest $feed_name]
+        }
+        foreach candidate [lsort -integer -index 0 $ranked] {
+            lassign [dict get $feeds [lindex $candidate 1]] leaf_net leaf_buffer
+            set inversions [inversions_to $leaf_net $port_net]
+            if {$inversions < 0 || $inversions % 2} {
                 continue
             }
 

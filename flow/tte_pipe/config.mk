@@ -93,6 +93,14 @@ export HOLD_SLACK_MARGIN      = 10
 
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/tte_pipe/route_layers.tcl
 
+# Repair on the extracted routes, in rounds that are routed and extracted
+# again. The setup margin keeps the block's timing views at the period.
+export ROUTED_REPAIR_ROUNDS = 4
+export ROUTED_SETUP_MARGIN  = 5
+export ROUTED_HOLD_MARGIN   = 8
+export ROUTED_REPAIR_DESIGN = 1
+export ROUTED_SETUP_TCL     = $(PROJECT)/flow/common/routed_setup.tcl
+
 # Fillers fill every row, blockages included
 export PRE_FILLCELL_TCL = $(PROJECT)/flow/common/fill_setup.tcl
 

@@ -98,6 +98,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/tte_top/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/tte_top/grt_repair.tcl
 
+# Repair on the extracted routes, in rounds that are routed and extracted
+# again. The global routes foretold the hold of the stream inputs 25 ps
+# better than the extracted wires gave it, so hold is repaired there too.
+export ROUTED_REPAIR_ROUNDS = 3
+export ROUTED_SETUP_MARGIN  = 0
+export ROUTED_HOLD_MARGIN   = 5
+export ROUTED_REPAIR_DESIGN = 1
+export ROUTED_SETUP_TCL     = $(PROJECT)/flow/common/routed_setup.tcl
+
 # Fillers fill every row, blockages included
 export PRE_FILLCELL_TCL = $(PROJECT)/flow/common/fill_setup.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -verbose

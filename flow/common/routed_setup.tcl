@@ -1,0 +1,22 @@
+# =============================================================================
+# routed_setup.tcl : fences and constraints before the routed repair
+# =============================================================================
+
+# Fences steer placement only. In a full fence the legalizer found no site
+# for a repair cell and the whole round was taken back, so they go now that
+# every cell stands where it was routed.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# The port budgets count from the mean clock arrival, which the routed clock
+# wires have moved since the tree was built, so the constraints are read
+# again on extracted wires
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
