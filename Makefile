@@ -45,6 +45,14 @@ $(BUILD)/lib/fakeregfile_128x64.lef $(BUILD)/lib/fakeram7_256x256.lef: $(BUILD)/
 	mkdir -p $(dir $@)
 	python3 $< $(KIT_LEFS)/$*.lef $@ 0.1
 
+# Run-time Liberty views of the memories without power, so that sign-off's
+# power and IR take the requirements' figures alone
+POWER_VIEWS = $(foreach macro,fakeregfile_128x64 fakeregfile_32x46 fakeram7_256x256,$(BUILD)/lib/$(macro).lib)
+
+$(POWER_VIEWS): $(BUILD)/lib/%.lib: $(PROJECT)/flow/macro_power_view.py
+	mkdir -p $(dir $@)
+	python3 $< $(KIT_LIBS)/$*.lib $@
+
 $(BUILD)/lib/seq_%_ss_scan.lib: $(PROJECT)/flow/scan_view.py
 	mkdir -p $(dir $@)
 	python3 $< $(KIT_LIBS)/asap7sc7p5t_SEQ_$*_SS_nldm_220123.lib $@
@@ -191,7 +199,9 @@ $(BUILD)/$(1)/cts.def: $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/stamps/cts.sha
 # -----------------------------------------------------------------------------
 
 $(BUILD)/$(1)/stamps/route.sha: FORCE
-	$$(call stamp,$(PROJECT)/flow/common/platform.mk $$(addprefix $(PROJECT)/,$$($(1)_ROUTE)))
+	$$(call stamp,$(PROJECT)/flow/common/platform.mk $(PROJECT)/tools/routed_repair.tcl \
+	    $(PROJECT)/flow/common/routed_setup.tcl \
+	    $$(addprefix $(PROJECT)/,$$($(1)_ROUTE)))
 
 $(BUILD)/$(1)/global_route.txt: $(BUILD)/$(1)/cts.def $(BUILD)/$(1)/stamps/route.sha
 	$(call ORFS,$(1)) do-grt > $(BUILD)/$(1)/global_route.log 2>&1 \
@@ -364,7 +374,7 @@ test:
 # Both levels from the sources to GDS, a whole sign-off run of each, the pipe
 # first, and the project's own checks of the final layouts
 .PHONY: signoff own_checks
-signoff: final abstract
+signoff: final abstract $(POWER_VIEWS)
 	signoff run signoff/tte_pipe.toml
 	signoff run signoff/tte_top.toml
 	$(MAKE) own_checks
@@ -387,7 +397,7 @@ clean:
 # its views) and the top placed, the floorplan and slack checks, early
 # sign-off of each placed level, equivalence, and the pipe's netlist
 # simulations and layout checks
-ci:
+ci: $(POWER_VIEWS)
 	signoff run signoff/tte_pipe.toml --only lock,design,bench,mutants --out build/signoff/ci_tte_pipe
 	signoff run signoff/tte_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_tte_top
 	$(MAKE) place

@@ -178,13 +178,13 @@ $(IR)/tte_pipe.txt: FORCE
 	@rm -f $@ $(IR)/tte_pipe.figures
 	@IR_BLOCKS= IR_FEED_LAYER=M6 IR_FEED_PITCH=10.8 $(call run_ir_drop,tte_pipe)
 
-# The top is fed at its bumps, 16 um pads, and each pipe draws the power of
-# the pipe step
+# The top is fed at its bumps, at points 1.6 um square along each strap under
+# a 16 um pad, and each pipe draws the power of the pipe step
 $(IR)/tte_top.txt: $(IR)/tte_pipe.txt FORCE
 	@rm -f $@
 	test -f $(IR)/tte_pipe.figures
 	python3 flow/tte_top/bump_sources.py $(BUILD)/tte_top/$(call check_stage,tte_top).def > $(IR)/tte_top_bumps.toml
-	@IR_BLOCKS="tte_pipe $(IR)/tte_pipe.figures" IR_SOURCES=$(IR)/tte_top_bumps.toml IR_SOURCE_SIZE=16 \
+	@IR_BLOCKS="tte_pipe $(IR)/tte_pipe.figures" IR_SOURCES=$(IR)/tte_top_bumps.toml IR_SOURCE_SIZE=1.6 \
 	IR_LIMIT_PCT=$(IR_LIMIT_PCT) $(call run_ir_drop,tte_top)
 
 ir_drop: $(IR)/tte_pipe.txt $(IR)/tte_top.txt

@@ -74,15 +74,18 @@ load_ff = 5.0
 name  = "fakeregfile_128x64"
 model = ["sim/sram/fakeregfile_128x64.v"]
 lef   = "build/lib/fakeregfile_128x64.lef"
+lib   = { typical = "build/lib/fakeregfile_128x64.lib" }
 
 [[macro]]
 name  = "fakeregfile_32x46"
 model = ["sim/sram/fakeregfile_32x46.v"]
+lib   = { typical = "build/lib/fakeregfile_32x46.lib" }
 
 # The bench builds the whole top around the pipe, banks included
 [[macro]]
 name  = "fakeram7_256x256"
 model = ["sim/sram/fakeram7_256x256.v"]
+lib   = { typical = "build/lib/fakeram7_256x256.lib" }
 
 # -----------------------------------------------------------------------------
 # Inputs that the design does not read
@@ -109,7 +112,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Supply
 # -----------------------------------------------------------------------------
 
-# SRAM power of the specification's figures, at one access a cycle
+# SRAM power is the specification's figure, at one access a cycle, in place
+# of the kit's Liberty power, which the run-time views (flow/macro_power_view.py)
+# leave out
 [power]
 macro_mw.fakeregfile_128x64 = 2.5
 macro_mw.fakeregfile_32x46  = 1.0

@@ -83,14 +83,17 @@ output_ns = [0.0, 2.5]
 name  = "fakeram7_256x256"
 model = ["sim/sram/fakeram7_256x256.v"]
 lef   = "build/lib/fakeram7_256x256.lef"
+lib   = { typical = "build/lib/fakeram7_256x256.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/sram/fakeregfile_128x64.v"]
+lib   = { typical = "build/lib/fakeregfile_128x64.lib" }
 
 [[macro]]
 name  = "fakeregfile_32x46"
 model = ["sim/sram/fakeregfile_32x46.v"]
+lib   = { typical = "build/lib/fakeregfile_32x46.lib" }
 
 [[macro]]
 name = "tte_pipe"
@@ -147,7 +150,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # VDD and VSS bumps alternate on a 50 um grid over the outline, each feeding
 # the M9 straps of its net under its 16 um pad. The points follow the outline
 # and are written by flow/tte_top/bump_sources.py from the top's DEF. SRAM
-# power is the specification's figure, at one access a cycle.
+# power is the specification's figure, at one access a cycle, in place of the
+# kit's Liberty power, which the run-time views (flow/macro_power_view.py)
+# leave out.
 [power]
 macro_mw.fakeram7_256x256 = 6.0
 sources.VDD = [

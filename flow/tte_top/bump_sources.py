@@ -7,11 +7,16 @@
 import re
 import sys
 
-# VDD and VSS alternate on a 50 um grid from 25 um off the lower left corner.
-# Each 16 um bump feeds the M9 straps of its net under it, at its centre.
+# VDD and VSS alternate on a 50 um grid from 25 um off the lower left corner
 PITCH = 50.0
 OFFSET = 25.0
 PAD = 16.0
+
+# Sign-off makes a 1.6 um square source at each point. A pad touches its
+# net's M9 straps along the whole 16 um overlap, so every strap whose point
+# boxes fit under the pad gets a row of boxes that tiles that overlap.
+BOX = 1.6
+ALONG = round(PAD / BOX)
 
 
 def main(path):
@@ -21,6 +26,7 @@ def main(path):
     die = [int(value) / scale for value in
            re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
 
+    # Vertical M9 straps of each net
     straps = {"VDD": set(), "VSS": set()}
     special = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.S | re.M).group(0)
     for net, body in re.findall(r"^\s*- (VDD|VSS)\b(.*?);\s*$", special, re.S | re.M):
@@ -29,7 +35,9 @@ def main(path):
             if x2 in ("*", x1):
                 straps[net].add(int(x1) / scale)
 
+    # Points under each bump
     points = {"VDD": [], "VSS": []}
+    reach = (PAD - BOX) / 2
     column = 0
     x = die[0] + OFFSET
     while x < die[2]:
@@ -38,12 +46,17 @@ def main(path):
         while y < die[3]:
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
             for strap in sorted(straps[net]):
-                if abs(strap - x) <= PAD / 2:
-                    points[net].append((strap, y))
+                if abs(strap - x) <= reach + 1e-6:
+                    for step in range(ALONG):
+                        points[net].append((strap, y - reach + step * (PAD - BOX) / (ALONG - 1)))
             row += 1
             y += PITCH
         column += 1
         x += PITCH
+
+    for net in ("VDD", "VSS"):
+        if not points[net]:
+            sys.exit("bump_sources.py: no M9 strap of %s lies under a bump" % net)
 
     print("[power]")
     for net in ("VDD", "VSS"):

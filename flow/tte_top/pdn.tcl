@@ -13,9 +13,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # =============================================================================
 
 # Rails and M5 straps as in the pipes, sparse M6 and M7 straps to reach the
-# mesh, and an M8/M9 mesh that carries the bump current. The M7 straps cross
-# the pipes' M6 pins. Cut pitches keep the V6 and V8 arrays at the deck's
-# spacing.
+# mesh, and an M8/M9 mesh that carries the bump current. Cut pitches keep
+# the V6 and V8 arrays at the deck's spacing.
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -24,12 +23,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4   -of
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8  -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8  -offset 2.0
 
-# Straps as long as the die keep 1 um apart, as the kit asks of such long
-# wires. The M9 offset centres a VSS and VDD pair 6.25 um to each side of
-# every 16 um bump, whose centres lie 25 um + 50 um k from the die's corner,
-# so that two straps of each net lie under every bump.
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 12.5  -offset 3.87
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 12.5  -offset 3.87
+# Nine straps of each net per 50 um bump pitch, 1.776 um wide and 1 um
+# apart, put three straps of each net under every 16 um bump. M9 carries
+# most of the drop, so these take all the area that the kit's spacing allows.
+add_pdn_stripe -grid core -layer M8 -width 1.776 -spacing 1.0 -pitch 5.556 -offset 5.975 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.776 -spacing 1.0 -pitch 5.556 -offset 5.975 -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -42,9 +40,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Pipes
 # =============================================================================
 
-# Fed through their M6 strap pins from the M7 straps above
+# M7 straps of their own over the pipes, one pair on each pipe's centre
+# line. The IR solver draws a block's current at the centres of its supply
+# pins, which all lie on that line. The top routes no signals on M7 there.
 define_pdn_grid -name pipes -voltage_domains CORE -macro -cells tte_pipe -halo {0 0 0 0}
+add_pdn_stripe -grid pipes -layer M7 -width 0.544 -spacing 0.096 -pitch 2.16 -offset 0.38 -starts_with POWER
 add_pdn_connect -grid pipes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid pipes -layers {M7 M8} -cut_pitch 0.078
 
 # =============================================================================
 # Table banks
