@@ -36,10 +36,17 @@ Run    Level     Stage       WNS (ps)   TNS (ps)    Hold      GR overflow  DRC  
 026    tte_pipe  final       +2.6 SO    0           -4.5 SO   --           0     18,358      97,368
 028    tte_top   global rt.  -139.0     -161,037    +6.8      2,890        0     144,258     83,278
 029    tte_top   final       +0.3 SO    0           -11.5 SO  599          0     168,622     --
+030    tte_pipe  final       +16.0 SO   0           +2.2 SO   572          --    --          --
+031    tte_top   final       -69.4      -8,996      -28.9     --           --    --          --
+032    tte_pipe  final       +6.1       0           +10.0     1,800        --    --          --
+033    tte_top   final       +0.3       0           -8.6      85           --    --          --
 =====  ========  ==========  =========  ==========  ========  ===========  ====  ==========  ========
 
 "SO" marks the figures of a whole sign-off run, at the slow corner for
 setup and the fast one for hold; the others are the flow's own. The areas of
 the final rows include the macros, and their cell counts include taps and
 fillers; the top's area in run 029 is its die area from sign-off. The
-records of runs 009, 011, 018 and 026 cover runs 009 to 029.
+records of runs 009, 011, 018, 026 and 030 cover runs 009 to 033. The rows
+of runs 030 to 032 give the flow's figures after its repair on extracted
+routes, or sign-off's slack check alone ("SO"), and their GR overflow is the
+tracks over the reserve.

@@ -20,7 +20,7 @@ eight table banks in two columns on the spine, the table logic between the
 bank pairs.*
 
 **Status: not signed off.** Both levels reach GDS. The RTL is frozen at
-commit `fe10153` (specification, section 1). The pipe's whole sign-off run (run 026) passes every check but five: hold misses by 4.5 ps on five shift paths at the fast corner, three BIST registers are clocked 63 ps after the mean, the static drop is 1.2% against its 0.6% share, and the gate-level mbist run did not see its planted faults, a testbench fault since mended (its check alone now passes), and the run recorded no figures. The top's whole sign-off run (run 029) meets setup (+0.3 ps) and passes its clock, constraint, DRC and LVS checks, but misses hold by 11.5 ps on the stream inputs at the fast corner, the pipes' minimum period by 17 ps, and a slew limit on 7 pins. Its power, IR and parasitics checks failed on three chain-end buffers named with brackets, and its gate-level runs on a testbench check; run again on the renamed layout, the gate-level runs, power and parasitics pass and the static drop is 7.5% against 1.8%. Every miss stands in `signoff/pending` with its
+commit `fe10153` (specification, section 1). The last whole sign-off runs are those of the pipe (run 026) and the top (run 029), whose misses stand in [runs/026_whole_signoff.rst](runs/026_whole_signoff.rst). Since then the layout repairs timing on extracted routes, clocks the register files from the feed net nearest each macro, and carries new grids at both levels, and the memories' power is the requirements' figure alone (record of run 030). On the rebuilt pipe (run 032), sign-off's slack, electrical, power and IR checks, run alone, pass: setup +11.0 ps, hold +9.7 ps, 49.6 mW, a static drop of 0.57% on VDD and 0.50% on VSS against 0.6%; its clock checks passed on run 030. The top has been rebuilt on that pipe (run 033) and awaits its own checks. No whole sign-off run has been made on these layouts. Every known miss stands in `signoff/pending` with its
 figure, and the sign-off excerpts are in [runs/signoff/](runs/signoff/).
 
 ## Targets and results
@@ -31,7 +31,7 @@ are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, slow corner, pipe | 678 ps | setup +2.6 ps; hold -4.5 ps at the fast corner on 5 shift paths | sign-off, run 026 |
+| Clock, slow corner, pipe | 678 ps | setup +11.0 ps; hold +9.7 ps at the fast corner; port skew within its bar (run 030) | sign-off slack and clocks alone, runs 032 and 030 |
 | Clock, slow corner, top | 678 ps | setup +0.3 ps with the pipes by their views; hold -11.5 ps at the fast corner on 122 stream inputs; the pipes' minimum period -17 ps | sign-off, run 029 |
 | Clock, flat across both levels | 678 ps | setup -35.9 ps at `tx3_tdata[63]`, hold -3.8 ps | `make flat_timing`, runs 026 and 029 |
 | Line rate, four ports, 128-byte tunneled frames | 100% or more | 108.38% | testbench `line_rate` run |
@@ -40,8 +40,8 @@ are estimates.
 | Starting utilization of the pipe | 66% | 65.7% at the floorplan | `make check_layout`, run 026 |
 | Plain top channels | 8 um at most | widest 7.97 um | `make check_layout`, run 029 |
 | SLVT share | 32% at most | pipe 11.8%, top 10.6%, all 11.6% | `make check_layout`, runs 026 and 029 |
-| Static IR drop at peak | 0.6% in the pipe, 1.8% at the top | pipe 1.16% (VDD), 1.28% (VSS); top 7.53% (VDD), 5.66% (VSS), worst at a pipe | sign-off, runs 026 and 029 |
-| Power at the peak workload | -- | pipe 130.4 mW; top 620.8 mW with its four pipes | sign-off, runs 026 and 029 |
+| Static IR drop at peak | 0.6% in the pipe, 1.8% at the top | pipe 0.57% (VDD), 0.50% (VSS); top 7.53% (VDD), 5.66% (VSS) on the old grid, worst at a pipe | sign-off IR alone, run 032; whole run 029 |
+| Power at the peak workload | -- | pipe 49.6 mW with the memories at the requirements' figures (130.4 mW in run 026 with their Liberty power added); top 620.8 mW in run 029 | sign-off power alone, run 032; whole run 029 |
 | Cells, pipe at `NUM_LANES` = 3 | 70,000 planned | 82,502 synthesized (estimate 18% over) | sign-off size, run 026 |
 | Cells, top's own logic | 35,000 planned | 44,183 synthesized (estimate 26% over) | sign-off size, run 029 |
 | Coverage, lines and branches | 90% | 99.5% and 98.2% | sign-off coverage, run 026 |
@@ -88,11 +88,9 @@ the steps they run. `build/` holds every result and is never committed.
 
 Every miss stands in `signoff/pending` with its figure. The main ones are:
 
-- Pipe (run 026): hold misses by 4.5 ps on five shift paths at the fast
-  corner, three BIST registers on port paths are clocked 63 ps after the
-  mean (limit 33.9 ps), and the static drop is 1.16% on VDD and 1.28% on VSS
-  against the partition's 0.6%, worst at the register files' clock buffers.
-  A hold ECO on the routed layout is not written yet.
+- Pipe: no whole sign-off run has been made since run 026. On run 032 the
+  slack, electrical, power and IR checks pass when run alone, and the clock
+  checks passed on run 030; the IR margin on VDD is 0.2 mV.
 - Top (run 029): hold misses by 11.5 ps on 122 stream inputs into the pipes at the fast corner, where the pipes' clock pins are set back for setup; the pipes' views ask a minimum period 17 ps over 678 ps; 7 pins break the slew limit (worst 0.50 ns against 0.32 ns); the static drop is 7.53% on VDD against 1.8%, worst at a pipe. Its whole run also failed the crossing check on the unlisted chain inputs and the register port's core-side reset, since listed and passing in a run of that check alone.
 - Flat timing across both levels misses setup by 35.9 ps at the transmit
   outputs and hold by 3.8 ps. The top's own IR estimate, with a flat
