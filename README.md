@@ -13,7 +13,7 @@ macros.
 <img src="doc/images/tte_pipe_final.png" width="180" alt="Final tte_pipe layout">
 <img src="doc/images/tte_top_final.png" width="300" alt="Final tte_top layout">
 
-*The final pipe (run 026, left): payload register files in two rows of four
+*The final pipe (run 032, left): payload register files in two rows of four
 at the south, record register files at the north-east, stream pins on the
 west edge. The final top (run 029, right): four pipes at the corners, the
 eight table banks in two columns on the spine, the table logic between the
