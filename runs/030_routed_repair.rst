@@ -128,8 +128,17 @@ the routed repair:
 
 The flow's final report then read setup +0.28 ps and hold -8.57 ps, from
 ``rx3_tdata[508]`` into ``u_pipe3``. The stream inputs' hold is still short
-of the 5 ps margin: the repair ran out of rounds. Sign-off's checks of run
-033 had not been run when this record was written.
+of the 5 ps margin: the repair ran out of rounds. Sign-off's slack and
+electrical checks of run 033, run alone, found the stream inputs on both
+sides of their window, and the pipes' minimum period met:
+
+::
+
+   fail setup/func/SS: -0.003168 ns (at least 0), rx3_tdata[168] to u_pipe3/rx_tdata[168]; 35 of 32646 endpoints miss, by 0.05174 ns in all
+   fail hold/func/FF: -0.004616 ns (at least 0), rx1_tdata[223] to u_pipe1/rx_tdata[223]; 21 of 32597 endpoints miss, by 0.06046 ns in all
+   fail slew/func/SS: 8 pins over; worst u_pipe3/scan_out[7] 0.3313 ns (at most 0.32), wire34787/A 0.3313 ns (at most 0.32)
+
+Run 034 repeats the top with five rounds and a hold margin of 10 ps.
 
 6. What was not run
 ===================

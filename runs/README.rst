@@ -39,7 +39,7 @@ Run    Level     Stage       WNS (ps)   TNS (ps)    Hold      GR overflow  DRC  
 030    tte_pipe  final       +16.0 SO   0           +2.2 SO   572          --    --          --
 031    tte_top   final       -69.4      -8,996      -28.9     --           --    --          --
 032    tte_pipe  final       +6.1       0           +10.0     1,800        --    --          --
-033    tte_top   final       +0.3       0           -8.6      85           --    --          --
+033    tte_top   final       -3.2 SO    -51.7 SO    -4.6 SO   85           --    --          --
 =====  ========  ==========  =========  ==========  ========  ===========  ====  ==========  ========
 
 "SO" marks the figures of a whole sign-off run, at the slow corner for

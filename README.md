@@ -20,7 +20,7 @@ eight table banks in two columns on the spine, the table logic between the
 bank pairs.*
 
 **Status: not signed off.** Both levels reach GDS. The RTL is frozen at
-commit `fe10153` (specification, section 1). The last whole sign-off runs are those of the pipe (run 026) and the top (run 029), whose misses stand in [runs/026_whole_signoff.rst](runs/026_whole_signoff.rst). Since then the layout repairs timing on extracted routes, clocks the register files from the feed net nearest each macro, and carries new grids at both levels, and the memories' power is the requirements' figure alone (record of run 030). On the rebuilt pipe (run 032), sign-off's slack, electrical, power and IR checks, run alone, pass: setup +11.0 ps, hold +9.7 ps, 49.6 mW, a static drop of 0.57% on VDD and 0.50% on VSS against 0.6%; its clock checks passed on run 030. The top has been rebuilt on that pipe (run 033) and awaits its own checks. No whole sign-off run has been made on these layouts. Every known miss stands in `signoff/pending` with its
+commit `fe10153` (specification, section 1). The last whole sign-off runs are those of the pipe (run 026) and the top (run 029), whose misses stand in [runs/026_whole_signoff.rst](runs/026_whole_signoff.rst). Since then the layout repairs timing on extracted routes, clocks the register files from the feed net nearest each macro, and carries new grids at both levels, and the memories' power is the requirements' figure alone (record of run 030). On the rebuilt pipe (run 032), sign-off's slack, electrical, power and IR checks, run alone, pass: setup +11.0 ps, hold +9.7 ps, 49.6 mW, a static drop of 0.57% on VDD and 0.50% on VSS against 0.6%; its clock checks passed on run 030. On the top rebuilt around that pipe (run 033), the pipes' minimum period is met, and the slack and electrical checks, run alone, miss setup by 3.2 ps and hold by 4.6 ps on stream inputs into the pipes and the slew limit on 8 pins (0.331 ns against 0.32 ns). No whole sign-off run has been made on these layouts. Every known miss stands in `signoff/pending` with its
 figure, and the sign-off excerpts are in [runs/signoff/](runs/signoff/).
 
 ## Targets and results
@@ -32,7 +32,7 @@ are estimates.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock, slow corner, pipe | 678 ps | setup +11.0 ps; hold +9.7 ps at the fast corner; port skew within its bar (run 030) | sign-off slack and clocks alone, runs 032 and 030 |
-| Clock, slow corner, top | 678 ps | setup +0.3 ps with the pipes by their views; hold -11.5 ps at the fast corner on 122 stream inputs; the pipes' minimum period -17 ps | sign-off, run 029 |
+| Clock, slow corner, top | 678 ps | setup -3.2 ps on 35 stream inputs with the pipes by their views; hold -4.6 ps at the fast corner on 21 stream inputs; the pipes' minimum period met | sign-off slack alone, run 033 |
 | Clock, flat across both levels | 678 ps | setup -35.9 ps at `tx3_tdata[63]`, hold -3.8 ps | `make flat_timing`, runs 026 and 029 |
 | Line rate, four ports, 128-byte tunneled frames | 100% or more | 108.38% | testbench `line_rate` run |
 | Line rate, one pipe, 70-byte frames (three lanes) | 100% or more | 113.76% | testbench `line_rate` run |
@@ -91,7 +91,7 @@ Every miss stands in `signoff/pending` with its figure. The main ones are:
 - Pipe: no whole sign-off run has been made since run 026. On run 032 the
   slack, electrical, power and IR checks pass when run alone, and the clock
   checks passed on run 030; the IR margin on VDD is 0.2 mV.
-- Top (run 029): hold misses by 11.5 ps on 122 stream inputs into the pipes at the fast corner, where the pipes' clock pins are set back for setup; the pipes' views ask a minimum period 17 ps over 678 ps; 7 pins break the slew limit (worst 0.50 ns against 0.32 ns); the static drop is 7.53% on VDD against 1.8%, worst at a pipe. Its whole run also failed the crossing check on the unlisted chain inputs and the register port's core-side reset, since listed and passing in a run of that check alone.
+- Top (run 033, checks run alone): setup misses by 3.2 ps and hold by 4.6 ps on stream inputs into the pipes, whose clock pins are set back for setup, so that the stream inputs' window is short on both sides; 8 pins break the slew limit (worst 0.331 ns against 0.32 ns). The static drop was 7.53% against 1.8% on the grid of run 029; the new grid's figure is a study's (record of run 030) until sign-off's IR check has run on it. The whole run of run 029 also failed the crossing check, since listed and passing in a run of that check alone.
 - Flat timing across both levels misses setup by 35.9 ps at the transmit
   outputs and hold by 3.8 ps. The top's own IR estimate, with a flat
   activity, is 8.4% at 1.25 times peak, against 3%.
