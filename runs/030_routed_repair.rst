@@ -140,10 +140,27 @@ sides of their window, and the pipes' minimum period met:
 
 Run 034 repeats the top with five rounds and a hold margin of 10 ps.
 
-6. What was not run
+6. Whole sign-off run of the pipe
+=================================
+
+The pipe of run 032 was then taken through a whole ``signoff run --record``
+(``runs/signoff/tte_pipe_run032_whole.txt``):
+
+::
+
+   PASS  slack        54 of 54 items passed, 470 s
+   PASS  clocks       15 of 15 items passed, 2045 s
+   PASS  ir           2 of 2 items passed, 1460 s
+   PASS  drc          3 of 3 items passed, 1109 s
+   PASS  lvs          7 of 7 items passed, 488 s
+   PASS  gatesim      24 of 24 items passed, 1167 s
+   SIGNOFF PASS tte_pipe: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are in ``runs/signoff.csv``. The surviving mutant 105 (a lane's
+stream reset stuck inactive) is still alive, within the mutant bars.
+
+7. What was not run
 ===================
 
-No whole sign-off run was made on runs 030 to 033. The pipe's clock checks
-were run on run 030 and not on run 032, whose clock tree was built by the
-same scripts. The own checks (flat timing, clock slew, IR estimate, netlist
+No whole sign-off run was made on the top since run 029. The own checks (flat timing, clock slew, IR estimate, netlist
 simulations) were not run on these layouts.
