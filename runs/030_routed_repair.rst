@@ -138,7 +138,26 @@ sides of their window, and the pipes' minimum period met:
    fail hold/func/FF: -0.004616 ns (at least 0), rx1_tdata[223] to u_pipe1/rx_tdata[223]; 21 of 32597 endpoints miss, by 0.06046 ns in all
    fail slew/func/SS: 8 pins over; worst u_pipe3/scan_out[7] 0.3313 ns (at most 0.32), wire34787/A 0.3313 ns (at most 0.32)
 
-Run 034 repeats the top with five rounds and a hold margin of 10 ps.
+Run 034 repeated the top with five rounds and a hold margin of 10 ps. The
+fourth round changed nothing, and sign-off found setup at -4.0 ps on 130
+stream inputs and hold at -4.6 ps, so those settings were not kept. The hold
+repair on these ends inserts no buffers: each one it tried cost the same
+stream inputs' setup. The window of a stream input into a pipe is short on
+both sides, which calls for a change of budget or of the pipes' clock
+setback, not for more repair.
+
+Sign-off's power and IR checks on run 034, whose grid and floorplan are those
+of run 033, with the pipe's recorded 49.6 mW:
+
+::
+
+   PASS  power        4 of 4 items passed (263.35 mW)
+   drop/VDD pass 1.0477 % (at most 1.8), 7.33 mV at clkbuf_7_2__f_core_clk (197.154, 171.99)
+   drop/VSS pass 1.061 % (at most 1.8), 7.43 mV at g_bank_2__u_bank_u_ram_u_ram_clock_buffer (180.954, 352.08)
+
+On run 033 itself the same checks gave the pipes no power, since no pipe
+figure had been recorded yet, and their drop is not quoted. The top was then
+rebuilt from the committed settings, and its DEF was the same as run 033's.
 
 6. Whole sign-off run of the pipe
 =================================

@@ -40,6 +40,7 @@ Run    Level     Stage       WNS (ps)   TNS (ps)    Hold      GR overflow  DRC  
 031    tte_top   final       -69.4      -8,996      -28.9     --           --    --          --
 032    tte_pipe  final       +11.0 SO   0           +9.7 SO   1,800        0     27,419      --
 033    tte_top   final       -3.2 SO    -51.7 SO    -4.6 SO   85           --    --          --
+034    tte_top   final       -4.0 SO    -210.3 SO   -4.6 SO   85           --    --          --
 =====  ========  ==========  =========  ==========  ========  ===========  ====  ==========  ========
 
 "SO" marks the figures of a whole sign-off run, at the slow corner for
@@ -48,6 +49,6 @@ the final rows include the macros, and their cell counts include taps and
 fillers; the top's area in run 029 is its die area from sign-off. The
 records of runs 009, 011, 018, 026 and 030 cover runs 009 to 033. The rows
 of runs 030 to 033 give the flow's figures after its repair on extracted
-routes, or sign-off's ("SO"): run 032's from a whole run, runs 030 and 033's
+routes, or sign-off's ("SO"): run 032's from a whole run, runs 030, 033 and 034's
 from its slack check alone. Their GR overflow is the tracks over the
 reserve, and run 032's area is its die area.

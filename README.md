@@ -15,12 +15,12 @@ macros.
 
 *The final pipe (run 032, left): payload register files in two rows of four
 at the south, record register files at the north-east, stream pins on the
-west edge. The final top (run 029, right): four pipes at the corners, the
+west edge. The final top (run 033, right): four pipes at the corners, the
 eight table banks in two columns on the spine, the table logic between the
 bank pairs.*
 
 **Status: pipe signed off, top not signed off.** Both levels reach GDS. The RTL is frozen at
-commit `fe10153` (specification, section 1). The last whole sign-off runs are those of the pipe (run 026) and the top (run 029), whose misses stand in [runs/026_whole_signoff.rst](runs/026_whole_signoff.rst). Since then the layout repairs timing on extracted routes, clocks the register files from the feed net nearest each macro, and carries new grids at both levels, and the memories' power is the requirements' figure alone (record of run 030). The rebuilt pipe (run 032) is signed off: its whole run ends in SIGNOFF PASS, with setup +11.0 ps, hold +9.7 ps, 49.6 mW and a static drop of 0.57% on VDD and 0.50% on VSS against 0.6% ([runs/signoff/tte_pipe_run032_whole.txt](runs/signoff/tte_pipe_run032_whole.txt)). On the top rebuilt around that pipe (run 033), the pipes' minimum period is met, and the slack and electrical checks, run alone, miss setup by 3.2 ps and hold by 4.6 ps on stream inputs into the pipes and the slew limit on 8 pins (0.331 ns against 0.32 ns). The top has had no whole run on these layouts. Every known miss stands in `signoff/pending` with its
+commit `fe10153` (specification, section 1). The last whole sign-off runs are those of the pipe (run 026) and the top (run 029), whose misses stand in [runs/026_whole_signoff.rst](runs/026_whole_signoff.rst). Since then the layout repairs timing on extracted routes, clocks the register files from the feed net nearest each macro, and carries new grids at both levels, and the memories' power is the requirements' figure alone (record of run 030). The rebuilt pipe (run 032) is signed off: its whole run ends in SIGNOFF PASS, with setup +11.0 ps, hold +9.7 ps, 49.6 mW and a static drop of 0.57% on VDD and 0.50% on VSS against 0.6% ([runs/signoff/tte_pipe_run032_whole.txt](runs/signoff/tte_pipe_run032_whole.txt)). On the top rebuilt around that pipe (run 033), the pipes' minimum period is met, the power and IR checks pass (263.4 mW, 1.05% and 1.06% against 1.8%, on run 034, which has the same grid), and the slack and electrical checks, run alone, miss setup by 3.2 ps and hold by 4.6 ps on stream inputs into the pipes and the slew limit on 8 pins (0.331 ns against 0.32 ns). The top has had no whole run on these layouts. Every known miss stands in `signoff/pending` with its
 figure, and the sign-off excerpts are in [runs/signoff/](runs/signoff/).
 
 ## Targets and results
@@ -40,8 +40,8 @@ are estimates.
 | Starting utilization of the pipe | 66% | 65.7% at the floorplan | `make check_layout`, run 026 |
 | Plain top channels | 8 um at most | widest 7.97 um | `make check_layout`, run 029 |
 | SLVT share | 32% at most | pipe 11.8%, top 10.6%, all 11.6% | `make check_layout`, runs 026 and 029 |
-| Static IR drop at peak | 0.6% in the pipe, 1.8% at the top | pipe 0.57% (VDD), 0.50% (VSS); top 7.53% (VDD), 5.66% (VSS) on the old grid, worst at a pipe | sign-off, run 032; whole run 029 |
-| Power at the peak workload | -- | pipe 49.6 mW with the memories at the requirements' figures (130.4 mW in run 026 with their Liberty power added); top 620.8 mW in run 029 | sign-off, run 032; whole run 029 |
+| Static IR drop at peak | 0.6% in the pipe, 1.8% at the top | pipe 0.57% (VDD), 0.50% (VSS); top 1.05% (VDD), 1.06% (VSS) | sign-off, run 032; sign-off IR alone on run 034 (the grid of run 033) |
+| Power at the peak workload | -- | pipe 49.6 mW with the memories at the requirements' figures (130.4 mW in run 026 with their Liberty power added); top 263.4 mW with its four pipes | sign-off, run 032; sign-off power alone on run 034 |
 | Cells, pipe at `NUM_LANES` = 3 | 70,000 planned | 82,502 synthesized (estimate 18% over) | sign-off size, run 026 |
 | Cells, top's own logic | 35,000 planned | 44,183 synthesized (estimate 26% over) | sign-off size, run 029 |
 | Coverage, lines and branches | 90% | 99.5% and 98.2% | sign-off coverage, run 026 |
@@ -90,7 +90,7 @@ Every miss stands in `signoff/pending` with its figure. The main ones are:
 
 - Pipe (run 032): signed off. The VDD drop's margin is 0.2 mV, and the
   own clock slew check has not been run again on this layout.
-- Top (run 033, checks run alone): setup misses by 3.2 ps and hold by 4.6 ps on stream inputs into the pipes, whose clock pins are set back for setup, so that the stream inputs' window is short on both sides; 8 pins break the slew limit (worst 0.331 ns against 0.32 ns). The static drop was 7.53% against 1.8% on the grid of run 029; the new grid's figure is a study's (record of run 030) until sign-off's IR check has run on it. The whole run of run 029 also failed the crossing check, since listed and passing in a run of that check alone.
+- Top (run 033, checks run alone): setup misses by 3.2 ps and hold by 4.6 ps on stream inputs into the pipes, whose clock pins are set back for setup, so that the stream inputs' window is short on both sides; 8 pins break the slew limit (worst 0.331 ns against 0.32 ns). The static drop on the new grid passes (1.05% and 1.06% against 1.8%, sign-off's IR check alone on run 034). Run 034, with five repair rounds and a 10 ps hold margin, missed setup by 4.0 ps on 130 stream inputs and hold by 4.6 ps, no better, and its settings were not kept. The whole run of run 029 also failed the crossing check, since listed and passing in a run of that check alone.
 - Flat timing across both levels misses setup by 35.9 ps at the transmit
   outputs and hold by 3.8 ps. The top's own IR estimate, with a flat
   activity, is 8.4% at 1.25 times peak, against 3%.
