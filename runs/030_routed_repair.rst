@@ -141,8 +141,8 @@ sides of their window, and the pipes' minimum period met:
 Run 034 repeated the top with five rounds and a hold margin of 10 ps. The
 fourth round changed nothing, and sign-off found setup at -4.0 ps on 130
 stream inputs and hold at -4.6 ps, so those settings were not kept. The hold
-repair on these ends inserts no buffers: each one it tried cost the same
-stream inputs' setup. The window of a stream input into a pipe is short on
+repair on these ends added at most two buffers a round, making room for
+them cost setup on the stream inputs, and such passes were taken back. The window of a stream input into a pipe is short on
 both sides, which calls for a change of budget or of the pipes' clock
 setback, not for more repair.
 
