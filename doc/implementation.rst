@@ -270,7 +270,10 @@ Layer  Direction   Width      Pitch       Purpose
 M1     horizontal  0.018 um   0.54 um     Cell rails
 M2     horizontal  0.018 um   0.54 um     Rails, doubled
 M5     vertical    0.12 um    5.4 um      Across the rails
-M5     vertical    0.12 um    2.16 um     Over the register files only
+M5     vertical    0.12 um    one pair    At the rows' ends beside each
+                                          column of register files
+M5     vertical    0.12 um    2.16 um     Over the 128x64 register files
+M5     vertical    0.12 um    1.08 um     Over the 32x46 register files
 M6     horizontal  0.576 um   2.88 um     Block pins for the top's M7
 =====  ==========  =========  ==========  ==================================
 
@@ -278,7 +281,10 @@ M6 carries no signal in the pipe, so it is dense, with straps at the 0.64 um
 width limit of rule M6.W.2 or under. The register files' M4 supply bars are
 reached from M5 straps of their own every 2.16 um. With the core's straps
 alone, 5.4 um apart, the record register files dropped 20.7 mV in the first
-whole sign-off run. The 128x64 register file's view is a run-time copy whose
+whole sign-off run. Rows that stop at a register file's halo ran up to 3.7 um
+past the last core strap, where the payload files' large clock buffers drew
+their current through 18 nm rails (8.1 mV in run 026), so a strap pair stands
+0.1 um inside those row ends (record of run 030). The 128x64 register file's view is a run-time copy whose
 M4 supply bars start at its own M4 obstruction, 0.1 um from its west edge
 (``flow/macro_view.py``), because the kit's view puts them 24 nm from the
 signal pins, within the end-of-line rule of the wires that reach those pins.
@@ -287,24 +293,35 @@ The macro has no GDS, so no drawn shape changes.
 4.2 Top
 -------
 
-The top's grid adds M7 straps, which cross the pipes' M6 pins, and an M8/M9
-mesh fed by the bumps. The straps are given below.
+The top's grid adds M7 straps, denser over the pipes, where they cross the
+pipes' M6 pins, and an M8/M9 mesh fed by the bumps. The straps are given
+below.
 
-=====  ==========  =========  ==========
-Layer  Direction   Width      Pitch
-=====  ==========  =========  ==========
-M5     vertical    0.12 um    5.4 um
-M6     horizontal  0.288 um   10.8 um
-M7     vertical    0.544 um   10.8 um
-M8     horizontal  1.6 um     12.5 um
-M9     vertical    1.6 um     12.5 um
-=====  ==========  =========  ==========
+=====  ==========  =========  ==========  ==================================
+Layer  Direction   Width      Pitch       Purpose
+=====  ==========  =========  ==========  ==================================
+M5     vertical    0.12 um    5.4 um      Across the rails
+M6     horizontal  0.288 um   10.8 um     To the M7 straps
+M7     vertical    0.544 um   10.8 um     Outside the pipes
+M7     vertical    0.544 um   2.16 um     Over the pipes, which take no
+                                          top signals on M7
+M8     horizontal  1.776 um   5.556 um    Mesh
+M9     vertical    1.776 um   5.556 um    Mesh, three straps of each net
+                                          under every bump
+=====  ==========  =========  ==========  ==================================
+
+M8 and M9 straps keep the 1 um spacing of long wires and stay under the 2 um
+width limit. With 1.6 um straps 12.5 um apart, the current of each bump ran
+along one strap from a single point, and the drop was 52.7 mV (run 029); the
+mesh above reads 7.3 mV (run 034), against the top's 12.6 mV.
 
 The vias between M6 and M7 and between M7 and M8 are placed at a cut pitch of
 0.078 um, and those between M8 and M9 at 0.114 um, because the arrays that the
 grid generator draws by default break the V6 spacing rule and the wire
 checks. VDD and VSS bumps alternate on a 50 um grid over the whole outline,
 starting 25 um from the lower left corner, and are the grid's only sources.
+Sign-off takes them as rows of 1.6 um points along each strap of the bump's
+net under its 16 um pad (``flow/tte_top/bump_sources.py``).
 
 5. Clocks and modes
 ===================
@@ -482,6 +499,10 @@ Clock tree      Top: pipes on the tree, banks    The pipes are balanced by their
                 wires buffered
 Routing layers  M2 to M5 in the pipe, M2 to M7   The specification's layers
                 at the top
+Routed repair   Setup and hold on extracted      The flow's extraction read the
+                wires after detailed routing,    pipe 17 ps short, which its
+                in rounds routed and extracted   views carried to the top
+                again; fences taken off first    (record of run 030)
 Global route    Pipe: 25% of M2 and M3 and 15%   M4 and M5 hold no cell pins,
                 of M4 and M5 kept in reserve     and the grid's vias on them
                                                  are blockages already
