@@ -92,9 +92,23 @@ dict for {chain members} $chains {
     set out_net [odb::dbNet_create $block "scan_out_reorder_${chain}_net"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
-    $port connect $out_net
     $buffer setLocation {*}[$last getLocation]
     $buffer setPlacementStatus PLACED
+
+    # The last flop can stand far from the port. With only the wire inside
+    # the block, the port's view drove a top-level load with 0.33 ns of slew,
+    # over the limit, so the port gets a driver of its own beside its pin.
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] "scan_out_port_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_port_${chain}_net"]
+    [$driver findITerm A] connect $out_net
+    [$driver findITerm Y] connect $port_net
+    $port connect $port_net
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$driver getMaster] getWidth])}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$driver getMaster] getHeight])}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
     foreach net [lsort -unique $old_nets] {
         remove_idle_buffer $net
     }

@@ -80,6 +80,7 @@ export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -max_slew 50 -ma
 
 # Chains are regrouped by clock leaf behind the tree, before hold repair
 export SCAN_REORDER_TCL = $(PROJECT)/flow/common/scan_reorder.tcl
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # Repair waits for the constraints to be read again behind the tree
 export SKIP_CTS_REPAIR_TIMING = 1
