@@ -140,6 +140,23 @@ if {[info exists ::macro_clock_pins] && [llength $::macro_clock_pins]} {
 # slew at its end, so long clock wires get buffers of their own
 repair_clock_nets -max_wire_length 100
 
+# Those buffers came in RVT, the tree in SLVT. At the top, two of them on the
+# way to most registers took 144 ps at the slow corner and 68 ps at the fast
+# one, which the pipes' clock pins did not see, and the stream inputs lost
+# that difference from their window (runs 035 and 038). Every RVT or LVT
+# buffer on a clock net is therefore taken in the tree's SLVT, at a trunk
+# buffer's size.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L)$} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_WIRE_BUFFER)]
+    }
+}
+
 # =============================================================================
 # Scan chains
 # =============================================================================

@@ -46,3 +46,6 @@ LAYOUT_DONT_USE = $(DONT_USE_COMMON) SDFL*
 # port paths a tenth of that latency.
 CLOCK_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 CLOCK_TREE_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL
+
+# Buffers that repair puts on long clock wires
+export CLOCK_WIRE_BUFFER = BUFx12f_ASAP7_75t_SL
