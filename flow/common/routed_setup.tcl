@@ -20,3 +20,8 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
+
+# A level may narrow the cells that the repair can add or size into
+if {[info exists ::env(ROUTED_DONT_USE)] && $::env(ROUTED_DONT_USE) ne ""} {
+    set_dont_use $::env(ROUTED_DONT_USE)
+}

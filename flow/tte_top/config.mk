@@ -77,16 +77,23 @@ export CTS_TREE_BLOCKS = tte_pipe
 export CTS_ARGS        = -sink_clustering_enable -repair_clock_nets -max_slew 50 -max_skew 30 $(CLOCK_TREE_ARGS)
 
 # The pipes' clock pins are set back behind the tree until the setup slack
-# into and out of each pipe is even (runs 018 to 025)
-export BLOCK_CLOCK_DELAY_TCL = $(PROJECT)/flow/tte_top/block_clock_delay.tcl
-export BLOCK_CLOCK_BUFFER    = BUFx2_ASAP7_75t_SL
-export BLOCK_CLOCK_PIN       = core_clk
+# into and out of each pipe is even (runs 018 to 025), as long as the stream
+# inputs keep the hold margin without hold buffers (runs 035 to 039)
+export BLOCK_CLOCK_DELAY_TCL    = $(PROJECT)/flow/tte_top/block_clock_delay.tcl
+export BLOCK_CLOCK_BUFFER       = BUFx2_ASAP7_75t_SL
+export BLOCK_CLOCK_PIN          = core_clk
+export BLOCK_CLOCK_STREAM_PORTS = rx*_tdata[*] rx*_tkeep[*] rx*_tlast rx*_tuser[*] rx*_tvalid tx*_tready
+export BLOCK_CLOCK_HOLD_MARGIN  = 0
 
 # Repair waits for the constraints to be read again behind the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT)/flow/common/cts.tcl
 export LEVEL_SDC              = $(PROJECT)/constraints/tte_top.sdc
-export HOLD_SLACK_MARGIN      = 10
+
+# Placement wires foretold the stream inputs' hold 10 to 15 ps worse than
+# the extracted routes gave it, so only clear misses get hold buffers before
+# routing (runs 035 and 036)
+export HOLD_SLACK_MARGIN      = -10
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -94,18 +101,21 @@ export HOLD_SLACK_MARGIN      = 10
 
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/tte_top/route_layers.tcl
 
-# Setup and hold are repaired on the global routes without the design repair
+# Setup is repaired on the global routes without the design repair
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/tte_top/grt_repair.tcl
 
 # Repair on the extracted routes, in rounds that are routed and extracted
-# again. The global routes foretold the hold of the stream inputs 25 ps
-# better than the extracted wires gave it, so hold is repaired there too.
+# again, the only hold repair after the tree. Its buffers are SLVT, whose
+# delay grows about 1.5 times from the fast corner to the slow one, against
+# 2.6 times in RVT, so that hold buffers on the stream inputs cost their
+# setup less.
 export ROUTED_REPAIR_ROUNDS = 3
-export ROUTED_SETUP_MARGIN  = 0
+export ROUTED_SETUP_MARGIN  = 5
 export ROUTED_HOLD_MARGIN   = 5
 export ROUTED_REPAIR_DESIGN = 1
 export ROUTED_SETUP_TCL     = $(PROJECT)/flow/common/routed_setup.tcl
+export ROUTED_DONT_USE      = BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L
 
 # Fillers fill every row, blockages included
 export PRE_FILLCELL_TCL = $(PROJECT)/flow/common/fill_setup.tcl

@@ -6,11 +6,16 @@
 # at the top buffered 27,186 nets that run into or over the pipes against
 # crosswalk from switching neighbours, a limit that sign-off does not set, and
 # left 196,742 tracks of overflow. It is skipped (SKIP_INCREMENTAL_REPAIR),
-# and setup and hold alone are repaired here, on the global routes.
+# and setup alone is repaired here, on the global routes.
+#
+# The global routes put the top's clock tree 30 to 40% slower than the
+# extracted routes do (an ICG's output 102 ps against 60), so hold looked
+# short where it is not, and hold buffers added here for it cost setup that
+# the routed repair could not win back (run 035). Hold is repaired on the
+# extracted routes only.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_utilization 90
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization 90
 
 global_route -start_incremental
 detailed_placement
