@@ -1667,6 +1667,7 @@ package tte_bench_pkg;
             bit [15:0]    deltas [20] = '{16'h0001, 16'h0002, 16'h0004, 16'h0008, 16'h0010, 16'h0020, 16'h0040,
                                           16'h0080, 16'h0100, 16'h0200, 16'h0400, 16'h0800, 16'h1000, 16'h2000,
                                           16'h4000, 16'h8000, 16'h0003, 16'h0005, 16'hFFFB, 16'hFFFE};
+            bit [15:0]    trailer_words [2][2][32];
             board.copies = 6;
             bring_up();
             configure_endpoints();
@@ -1782,6 +1783,52 @@ package tte_bench_pkg;
                 recipe.inner_padding = padding;
                 recipe.outer_padding = 41 - padding;
                 board.send_everywhere(recipe, $sformatf("inner and outer padding %0d", padding), RESULT_DECAP);
+            end
+
+            // Trailers of random bytes over several beats, whose sums are
+            // carried from beat to beat before they are taken off
+            for (int trailer = 0; trailer < 8; trailer++) begin
+                recipe = board.tunnel_recipe(TUNNEL_VXLAN, trailer[0], trailer % 3, INNER_ETHERNET, trailer[1]);
+                recipe.inner_l4 = trailer[2] ? L4_TCP : L4_UDP;
+                recipe.payload_length = $urandom_range(1, 40);
+                recipe.outer_l4_mode = trailer[1] ? CSUM_BAD : CSUM_GOOD;
+                recipe.inner_l4_mode = trailer[0] ? CSUM_BAD : CSUM_GOOD;
+                recipe.inner_padding = $urandom_range(70, 200);
+                recipe.outer_padding = $urandom_range(70, 200);
+                board.send_everywhere(recipe, $sformatf("trailers of %0d and %0d bytes", recipe.inner_padding,
+                                                        recipe.outer_padding), RESULT_DECAP);
+            end
+
+            // Trailer beats whose words make a carry cross long runs of the
+            // sum adders, which random bytes seldom do. Both IP packets end at
+            // byte 128, so that each trailer beat is summed whole, and two
+            // bytes follow, so that the second beat's sum is carried too.
+            // The words are printed by tb/carry_trailers.py.
+            foreach (trailer_words[frame, beat, word])
+                trailer_words[frame][beat][word] = 16'h0000;
+            trailer_words[0][0][24] = 16'hFF00;
+            trailer_words[0][1][1]  = 16'h0100;
+            trailer_words[0][1][18] = 16'h7FFF;
+            trailer_words[1][0][0]  = 16'hC000;
+            trailer_words[1][0][10] = 16'h4000;
+            trailer_words[1][0][28] = 16'hFFFF;
+            trailer_words[1][0][30] = 16'hFFFF;
+            trailer_words[1][1][7]  = 16'hFF00;
+            trailer_words[1][1][11] = 16'h21E2;
+            trailer_words[1][1][14] = 16'h0100;
+            trailer_words[1][1][27] = 16'hC000;
+            foreach (trailer_words[frame]) begin
+                recipe = board.tunnel_recipe(TUNNEL_VXLAN, 1'b0, 0, INNER_ETHERNET, 1'b0);
+                recipe.inner_l4 = L4_UDP;
+                recipe.payload_length = 36;
+                if (recipe.build().size() != 128)
+                    board.fail($sformatf("carry trailer %0d: the IP packets end at byte %0d, not 128", frame,
+                                         recipe.build().size()));
+                for (int beat = 0; beat < 2; beat++)
+                    for (int word = 0; word < 32; word++)
+                        put16(recipe.trailer, trailer_words[frame][beat][word]);
+                put16(recipe.trailer, 16'h0000);
+                board.send_everywhere(recipe, $sformatf("carry trailer %0d", frame), RESULT_DECAP);
             end
 
             // Frames that end before the IP packet does

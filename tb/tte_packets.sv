@@ -95,6 +95,7 @@ package tte_packet_pkg;
         bit          outer_ip_bad     = 1'b0;
         bit [15:0]   outer_ip_delta   = 16'd0;
         int          outer_padding    = 0;
+        frame_t      trailer;
         int          truncate_to      = 0;
 
         // Short IP packets: the L4 bytes that the IP length covers, or -1
@@ -163,6 +164,7 @@ package tte_packet_pkg;
             other.outer_ip_bad = outer_ip_bad;
             other.outer_ip_delta = outer_ip_delta;
             other.outer_padding = outer_padding;
+            other.trailer = trailer;
             other.truncate_to = truncate_to;
             other.outer_l4_length = outer_l4_length;
             other.inner_l4_length = inner_l4_length;
@@ -537,6 +539,7 @@ package tte_packet_pkg;
             end
             append(frame, payload);
             random_bytes(frame, outer_padding, 1'b1);
+            append(frame, trailer);
             cut_tail.delete();
             if (truncate_to > 0)
                 while (frame.size() > truncate_to)
