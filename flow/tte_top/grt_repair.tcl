@@ -8,8 +8,8 @@
 # left 196,742 tracks of overflow. It is skipped (SKIP_INCREMENTAL_REPAIR),
 # and setup alone is repaired here, on the global routes.
 #
-# The global routes put the top's clock tree 30 to 40% slower than the
-# extracted routes do (an ICG's output 102 ps against 60), so hold looked
+# The global routes put the top's clock tree 20 to 40% slower than the
+# extracted routes do (a trunk buffer's 104 ps against 81), so hold looked
 # short where it is not, and hold buffers added here for it cost setup that
 # the routed repair could not win back (run 035). Hold is repaired on the
 # extracted routes only.
