@@ -41,6 +41,12 @@ Run    Level     Stage       WNS (ps)   TNS (ps)    Hold      GR overflow  DRC  
 032    tte_pipe  final       +11.0 SO   0           +9.7 SO   1,800        0     27,419      --
 033    tte_top   final       -3.2 SO    -51.7 SO    -4.6 SO   85           --    --          --
 034    tte_top   final       -4.0 SO    -210.3 SO   -4.6 SO   85           --    --          --
+035    tte_pipe  final       +12.4 SO   0           +9.2 SO   2,163        0     --          --
+035    tte_top   final       -68.6      -85,425     +5.1      39           --    --          --
+036    tte_top   detail rt.  -44.9      -39,251     +5.8      --           --    --          --
+037    tte_top   final       -0.1       -0.1        -7.1      --           --    --          --
+038    tte_top   final       -7.1 SO    --          +6.1 SO   --           --    --          --
+039    tte_top   final       +17.3 SO   0           +5.3 SO   76           --    --          --
 =====  ========  ==========  =========  ==========  ========  ===========  ====  ==========  ========
 
 "SO" marks the figures of a whole sign-off run, at the slow corner for
@@ -51,4 +57,7 @@ records of runs 009, 011, 018, 026 and 030 cover runs 009 to 033. The rows
 of runs 030 to 033 give the flow's figures after its repair on extracted
 routes, or sign-off's ("SO"): run 032's from a whole run, runs 030, 033 and 034's
 from its slack check alone. Their GR overflow is the tracks over the
-reserve, and run 032's area is its die area.
+reserve, and run 032's area is its die area. The record of run 035 covers
+runs 035 to 039; rows 035, 038 and 039 give sign-off's slack check alone,
+row 036 the routed repair's last round, and row 038 the first of its three
+tries. Run 039's pipe is that of run 035.
