@@ -399,13 +399,26 @@ pipes' outputs had time to spare (record of run 018). Once the constraints
 have been read again behind the tree, each pipe's clock pin is therefore set
 back by a chain of ``BUFx2`` SLVT buffers, added one at a time while the
 worst setup slack into the pipe stays below that out of it by more than the
-last buffer's delay (``flow/tte_top/block_clock_delay.tcl``). In run 028 ten
-buffers a pipe evened the two at +7 to +17 ps after the tree. Long clock
-wires are buffered after the tree, since one branch ran 300 um behind one
-buffer.
+last buffer's delay, and while the stream inputs keep a hold slack of 0 ps by
+the tree stage's estimate (``flow/tte_top/block_clock_delay.tcl``). The
+stream inputs pass the top through port buffers only, so the set-back alone
+places their window, and hold buffers on them cost setup. In run 039 the
+pipes stand behind one or two buffers.
+
+Long clock wires are buffered after the tree, since one branch ran 300 um
+behind one buffer. Those buffers are ``BUFx12f`` in SLVT. In RVT, two of them
+on the way to most of the top's registers took 144 ps at the slow corner and
+68 ps at the fast one, which the pipes' clock pins did not see, and the
+stream inputs lost the difference from their window (record of run 035).
+
+Before routing, hold buffers go only where the estimate misses by more than
+10 ps, and the repair on global routes mends setup alone. The tree stage
+foretold the stream inputs' hold 10 to 15 ps short, and the global routes
+put the clock tree 20 to 40% slower than the extracted routes do. Hold is
+repaired on the extracted routes, with SLVT buffers.
 
 The pipe is laid out with 30 ps in hand on its stream ports, for setup at
-both edges and for the hold of its inputs, because the 5% clock derates of
+both edges, because the 5% clock derates of
 sign-off take from both edges of the stream window at the top (review
 finding T1).
 
@@ -434,7 +447,10 @@ in the chain. A link between two leaves misses shift hold by their skew, and
 with the chains in location order alone hold repair put 4,826 buffers on SI
 pins. Regrouped, the 21,754 flops have about 1,450 links between leaves, and
 hold repair adds 3,000 to 4,200 buffers in all, most of them in chains on the
-stream inputs, whose minimum delay is 0.
+stream inputs, whose minimum delay is 0. Each ``scan_out`` port is driven by
+a ``BUFx4`` beside its pin, because the last flop of a chain can stand far
+from the port and the port would otherwise drive the top's load through the
+pipe's own wire (record of run 035).
 
 7. Flow settings
 ================
@@ -495,14 +511,22 @@ Clock tree      SLVT buffers at both levels      Shorter insertion delay, so
 Clock tree      Top: pipes on the tree, banks    The pipes are balanced by their
                 on leaf buffer copies, pipes'    views' insertion delay; the
                 clock pins set back by a chain   tree left them about 100 ps
-                of buffers, and long clock       early (section 5.2)
-                wires buffered
+                of buffers as far as the         early, and the stream inputs'
+                stream inputs' hold allows,      window lies between the two
+                long clock wires buffered in     corners' clock arrivals
+                SLVT                             (section 5.2)
+Clock tree      Top: hold buffers before         The estimates foretold hold
+                routing only for misses beyond   short on the stream inputs
+                10 ps, none on global routes     (section 5.2)
 Routing layers  M2 to M5 in the pipe, M2 to M7   The specification's layers
                 at the top
 Routed repair   Setup and hold on extracted      The flow's extraction read the
                 wires after detailed routing,    pipe 17 ps short, which its
                 in rounds routed and extracted   views carried to the top
                 again; fences taken off first    (record of run 030)
+Routed repair   Top: SLVT buffers, 5 ps setup    An SLVT hold buffer costs the
+                margin                           slow corner about 1.5 times
+                                                 its fast delay, RVT 2.6 times
 Global route    Pipe: 25% of M2 and M3 and 15%   M4 and M5 hold no cell pins,
                 of M4 and M5 kept in reserve     and the grid's vias on them
                                                  are blockages already
