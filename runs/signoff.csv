@@ -4,18 +4,18 @@ tte_pipe,bench_line_rate_70_pct,113.76
 tte_pipe,bench_line_rate_pct,108.38
 tte_pipe,bench_workload_end_ns,6990.5
 tte_pipe,bench_workload_start_ns,4278.5
-tte_pipe,cell_area_um2,15576.5
+tte_pipe,cell_area_um2,15556.9
 tte_pipe,core_area_um2,25969
 tte_pipe,die_area_um2,27419
 tte_pipe,excepted_endpoints,0
 tte_pipe,exceptions,9
-tte_pipe,hold_slack_ns,0.00972
+tte_pipe,hold_slack_ns,0.009244
 tte_pipe,period_ns,0.678
-tte_pipe,power_mw,49.5888
-tte_pipe,setup_slack_ns,0.010958
+tte_pipe,power_mw,49.5313
+tte_pipe,setup_slack_ns,0.012373
 tte_pipe,synth_cells,82502
 tte_pipe,timed_endpoints,135951
-tte_pipe,wire_length_um,827882
+tte_pipe,wire_length_um,826249
 tte_top,bench_cycles,4000
 tte_top,bench_line_rate_70_pct,113.76
 tte_top,bench_line_rate_pct,108.38
