@@ -29,6 +29,37 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8  -of
 add_pdn_stripe -grid core -layer M8 -width 1.776 -spacing 1.0 -pitch 5.556 -offset 5.975 -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 1.776 -spacing 1.0 -pitch 5.556 -offset 5.975 -starts_with POWER
 
+# Rows that stop at a bank's halo in the centre channel ended 4.7 um short of
+# the next M5 strap, and a clock leaf buffer at such a row end left 2.2% of
+# drop at sign-off (run 039). A strap pair stands 0.1 um inside the row ends
+# at each side of every bank, as at the pipe's register files.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+
+set bank_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+        lappend bank_edges west [expr {[[$inst getBBox] xMin] / double($dbu)}]
+        lappend bank_edges east [expr {[[$inst getBBox] xMax] / double($dbu)}]
+    }
+}
+
+set rows_halo  1.08
+set pair_width [expr {0.12 + 0.072 + 0.12}]
+set offsets {}
+foreach {side edge} $bank_edges {
+    if {$side eq "west"} {
+        lappend offsets [expr {$edge - $rows_halo - 0.1 - $pair_width - $core_left}]
+    } else {
+        lappend offsets [expr {$edge + $rows_halo + 0.1 - $core_left}]
+    }
+}
+foreach offset [lsort -real -unique $offsets] {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+        -offset $offset -number_of_straps 1
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
