@@ -301,6 +301,8 @@ below.
 Layer  Direction   Width      Pitch       Purpose
 =====  ==========  =========  ==========  ==================================
 M5     vertical    0.12 um    5.4 um      Across the rails
+M5     vertical    0.12 um    one pair    At the rows' ends on both sides
+                                          of every bank
 M6     horizontal  0.288 um   10.8 um     To the M7 straps
 M7     vertical    0.544 um   10.8 um     Outside the pipes
 M7     vertical    0.544 um   2.16 um     Over the pipes, which take no
@@ -313,7 +315,11 @@ M9     vertical    1.776 um   5.556 um    Mesh, three straps of each net
 M8 and M9 straps keep the 1 um spacing of long wires and stay under the 2 um
 width limit. With 1.6 um straps 12.5 um apart, the current of each bump ran
 along one strap from a single point, and the drop was 52.7 mV (run 029); the
-mesh above reads 7.3 mV (run 034), against the top's 12.6 mV.
+mesh above reads 7.3 mV (run 034), against the top's 12.6 mV. Rows that
+stop at a bank's halo ended up to 4.7 um from the next M5 strap, and a clock
+leaf buffer at such a row end drew 15.5 mV (run 039), so a strap pair stands
+0.1 um inside the row ends at both sides of every bank; the drop is then
+6.2 mV on VDD and 6.5 mV on VSS (run 040).
 
 The vias between M6 and M7 and between M7 and M8 are placed at a cut pitch of
 0.078 um, and those between M8 and M9 at 0.114 um, because the arrays that the
