@@ -1,5 +1,5 @@
 ==============================================================================
-Runs 035 to 039: the stream inputs' window at the top
+Runs 035 to 040: the stream inputs' window at the top
 ==============================================================================
 
 Run 033 left the top short on both sides of the stream inputs' window, setup
@@ -129,16 +129,59 @@ layout is the same), hold buffers before routing only for misses beyond
 -10 ps, no hold repair on global routes, and SLVT buffers with a 5 ps setup
 margin in the routed repair.
 
-=====  ============  ============  =============  ======================
-Run    Setup (ps)    Hold (ps)     Slew           Checked by
-=====  ============  ============  =============  ======================
-033    -3.2          -4.6          8 pins over    sign-off, checks alone
-039    +17.3         +5.3          pass           sign-off, checks alone
-=====  ============  ============  =============  ======================
+5. Whole runs and the grid at the banks' row ends
+=================================================
 
-5. What was not run
+The pipe of run 039, which is that of run 035, ended its whole sign-off run
+(``--record``) in SIGNOFF PASS with 27 checks passed: setup +12.4 ps, hold
++9.2 ps, 49.5 mW, and a static drop of 0.56% on VDD and 0.50% on VSS
+(``runs/signoff/tte_pipe_run039_whole.txt``).
+
+The top's whole run on run 039 passed 27 checks, setup +17.3 ps and hold
++5.3 ps among them, and failed the static drop at one spot
+(``runs/signoff/tte_top_run039_whole.txt``):
+
+::
+
+   fail drop/VDD: 2.2076 % (at most 1.8), 15.5 mV at clkbuf_leaf_4_core_clk (181.278, 171.99)
+   fail drop/VSS: 1.8373 % (at most 1.8), 12.9 mV at clkbuf_leaf_4_core_clk (181.278, 172.26)
+
+Only six nodes were past the limit, all on one row that starts at a bank's
+halo at x = 180.4 um, whose nearest M5 strap stands at 185.1 um. The clock
+leaf buffer at the row end drew its current through 4.7 um of M1 rail. Run
+040 adds an M5 strap pair 0.1 um inside the row ends at both sides of every
+bank, as the pipe has at its register files. The top was laid out again from
+the floorplan, and its set-back came out at three or four buffers. Sign-off's
+slack, electrical and IR checks, run alone on run 040, passed with setup
++4.5 ps, hold +4.8 ps and a drop of 6.2 mV (0.88%) on VDD and 6.5 mV (0.93%)
+on VSS. The whole sign-off run of run 040 (``--record``) then ended in SIGNOFF
+PASS with 29 checks passed (``runs/signoff/tte_top_run040_whole.txt``):
+
+::
+
+   SIGNOFF PASS tte_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +4.5 ps, hold +4.8 ps, 263.4 mW, and a drop of 0.89% on VDD and
+0.94% on VSS.
+
+=====  ============  ============  =============  ==============  ======================
+Run    Setup (ps)    Hold (ps)     Slew           Drop VDD, VSS   Checked by
+=====  ============  ============  =============  ==============  ======================
+033    -3.2          -4.6          8 pins over    --              sign-off, checks alone
+039    +17.3         +5.3          pass           2.21%, 1.84%    sign-off, whole run
+040    +4.5          +4.8          pass           0.89%, 0.94%    sign-off, whole run
+=====  ============  ============  =============  ==============  ======================
+
+The routed repair's SLVT buffers bring the top's SLVT share to 32.4% of its
+cells in run 040 (23.6% in run 039), over the 32% target of the own layout
+check. That miss is listed; over the four pipes and the top together the
+share is 13.2%.
+
+6. What was not run
 ===================
 
 Runs 035 to 038 were stopped at the slack check or at the flow's own report
-and were not carried further. The whole sign-off runs of run 039 are in the
-run table and in ``runs/signoff/``.
+and were not carried further. The project's own IR estimate was not run on
+runs 039 and 040. Continuous integration was last run in full on the
+settings of run 039 (38.6 minutes, passing); a run on those of run 040 was
+stopped so as not to slow the top's whole sign-off run.

@@ -46,7 +46,9 @@ Run    Level     Stage       WNS (ps)   TNS (ps)    Hold      GR overflow  DRC  
 036    tte_top   detail rt.  -44.9      -39,251     +5.8      --           --    --          --
 037    tte_top   final       -0.1       -0.1        -7.1      --           --    --          --
 038    tte_top   final       -7.1 SO    --          +6.1 SO   --           --    --          --
-039    tte_top   final       +17.3 SO   0           +5.3 SO   76           --    --          --
+039    tte_pipe  final       +12.4 SO   0           +9.2 SO   2,163        0     27,419      --
+039    tte_top   final       +17.3 SO   0           +5.3 SO   76           --    168,622     --
+040    tte_top   final       +4.5 SO    0           +4.8 SO   --           --    168,622     --
 =====  ========  ==========  =========  ==========  ========  ===========  ====  ==========  ========
 
 "SO" marks the figures of a whole sign-off run, at the slow corner for
@@ -58,6 +60,7 @@ of runs 030 to 033 give the flow's figures after its repair on extracted
 routes, or sign-off's ("SO"): run 032's from a whole run, runs 030, 033 and 034's
 from its slack check alone. Their GR overflow is the tracks over the
 reserve, and run 032's area is its die area. The record of run 035 covers
-runs 035 to 039; rows 035, 038 and 039 give sign-off's slack check alone,
-row 036 the routed repair's last round, and row 038 the first of its three
-tries. Run 039's pipe is that of run 035.
+runs 035 to 040; rows 035 and 038 give sign-off's slack check alone, rows
+039 and 040 whole sign-off runs, row 036 the routed repair's last round, and
+row 038 the first of its three tries. Run 039's pipe is that of run 035, and
+the areas of runs 039 and 040 are die areas.

@@ -13,15 +13,25 @@ macros.
 <img src="doc/images/tte_pipe_final.png" width="180" alt="Final tte_pipe layout">
 <img src="doc/images/tte_top_final.png" width="300" alt="Final tte_top layout">
 
-*The final pipe (run 032, left): payload register files in two rows of four
+*The final pipe (run 035, left): payload register files in two rows of four
 at the south, record register files at the north-east, stream pins on the
-west edge. The final top (run 033, right): four pipes at the corners, the
+west edge. The final top (run 040, right): four pipes at the corners, the
 eight table banks in two columns on the spine, the table logic between the
 bank pairs.*
 
-**Status: pipe signed off, top not signed off.** Both levels reach GDS. The RTL is frozen at
-commit `fe10153` (specification, section 1). The last whole sign-off runs are those of the pipe (run 026) and the top (run 029), whose misses stand in [runs/026_whole_signoff.rst](runs/026_whole_signoff.rst). Since then the layout repairs timing on extracted routes, clocks the register files from the feed net nearest each macro, and carries new grids at both levels, and the memories' power is the requirements' figure alone (record of run 030). The rebuilt pipe (run 032) is signed off: its whole run ends in SIGNOFF PASS, with setup +11.0 ps, hold +9.7 ps, 49.6 mW and a static drop of 0.57% on VDD and 0.50% on VSS against 0.6% ([runs/signoff/tte_pipe_run032_whole.txt](runs/signoff/tte_pipe_run032_whole.txt)). On the top rebuilt around that pipe (run 033), the pipes' minimum period is met, the power and IR checks pass (263.4 mW, 1.05% and 1.06% against 1.8%, on run 034, which has the same grid), and the slack and electrical checks, run alone, miss setup by 3.2 ps and hold by 4.6 ps on stream inputs into the pipes and the slew limit on 8 pins (0.331 ns against 0.32 ns). The top has had no whole run on these layouts. Every known miss stands in `signoff/pending` with its
-figure, and the sign-off excerpts are in [runs/signoff/](runs/signoff/).
+**Status: pipe and top signed off.** Both levels reach GDS, and the whole
+sign-off run of each ends in SIGNOFF PASS: the pipe of run 039, which is
+that of run 035
+([runs/signoff/tte_pipe_run039_whole.txt](runs/signoff/tte_pipe_run039_whole.txt)),
+the top on run 040 around four copies of it
+([runs/signoff/tte_top_run040_whole.txt](runs/signoff/tte_top_run040_whole.txt)).
+The RTL is frozen at commit `fe10153` (specification, section 1). Since run
+033 the pipe's scan outputs have drivers beside their pins, the top's clock
+wire buffers are SLVT like its tree, the pipes' clock set-back stops where
+the stream inputs would need hold buffers, hold is repaired on extracted
+routes only, and the top's grid has M5 straps at the banks' row ends
+(records of runs 030 and 035). The project's own checks that still miss,
+and the mutants left alive, stand in `signoff/pending` and under Open items.
 
 ## Targets and results
 
@@ -31,23 +41,23 @@ are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, slow corner, pipe | 678 ps | setup +11.0 ps; hold +9.7 ps at the fast corner; port skew within its bar | sign-off, run 032 (SIGNOFF PASS) |
-| Clock, slow corner, top | 678 ps | setup -3.2 ps on 35 stream inputs with the pipes by their views; hold -4.6 ps at the fast corner on 21 stream inputs; the pipes' minimum period met | sign-off slack alone, run 033 |
-| Clock, flat across both levels | 678 ps | setup -35.9 ps at `tx3_tdata[63]`, hold -3.8 ps | `make flat_timing`, runs 026 and 029 |
+| Clock, slow corner, pipe | 678 ps | setup +12.4 ps; hold +9.2 ps at the fast corner; port skew within its bar | sign-off, run 039 (SIGNOFF PASS) |
+| Clock, slow corner, top | 678 ps | setup +4.5 ps with the pipes by their views; hold +4.8 ps at the fast corner; the pipes' minimum period met | sign-off, run 040 (SIGNOFF PASS) |
+| Clock, flat across both levels | 678 ps | setup +5.2 ps, hold +3.2 ps, in every mode | `make flat_timing`, run 040 |
 | Line rate, four ports, 128-byte tunneled frames | 100% or more | 108.38% | testbench `line_rate` run |
 | Line rate, one pipe, 70-byte frames (three lanes) | 100% or more | 113.76% | testbench `line_rate` run |
 | Lookup latency without contention | 11 cycles at most | 10 cycles | top unit testbench, run 004 |
-| Starting utilization of the pipe | 66% | 65.7% at the floorplan | `make check_layout`, run 026 |
-| Plain top channels | 8 um at most | widest 7.97 um | `make check_layout`, run 029 |
-| SLVT share | 32% at most | pipe 11.8%, top 10.6%, all 11.6% | `make check_layout`, runs 026 and 029 |
-| Static IR drop at peak | 0.6% in the pipe, 1.8% at the top | pipe 0.57% (VDD), 0.50% (VSS); top 1.05% (VDD), 1.06% (VSS) | sign-off, run 032; sign-off IR alone on run 034 (the grid of run 033) |
-| Power at the peak workload | -- | pipe 49.6 mW with the memories at the requirements' figures (130.4 mW in run 026 with their Liberty power added); top 263.4 mW with its four pipes | sign-off, run 032; sign-off power alone on run 034 |
+| Starting utilization of the pipe | 66% | 65.7% at the floorplan | `make check_layout`, run 040 |
+| Plain top channels | 8 um at most | widest 7.97 um | `make check_layout`, run 040 |
+| SLVT share | 32% at most | pipe 9.6%, top 32.4% (missed), all 13.2% | `make check_layout`, run 040 |
+| Static IR drop at peak | 0.6% in the pipe, 1.8% at the top | pipe 0.56% (VDD), 0.50% (VSS); top 0.89% (VDD), 0.94% (VSS) | sign-off, runs 039 and 040 |
+| Power at the peak workload | -- | pipe 49.5 mW with the memories at the requirements' figures; top 263.4 mW with its four pipes | sign-off, runs 039 and 040 |
 | Cells, pipe at `NUM_LANES` = 3 | 70,000 planned | 82,502 synthesized (estimate 18% over) | sign-off size, run 026 |
 | Cells, top's own logic | 35,000 planned | 44,183 synthesized (estimate 26% over) | sign-off size, run 029 |
-| Coverage, lines and branches | 90% | 99.5% and 98.2% | sign-off coverage, run 026 |
-| Mutants caught, all and control | 85% and 70% | pipe 100% and 95%, top 93.3% and 95% | sign-off mutants: pipe with the current testbench, top in run 029 |
-| BIST on every macro in simulation | all 48 pass | all pass on the final netlists of both levels, and planted faults are named by their result registers | `make bist_sim`, runs 026 and 029 |
-| Scan shift and capture | every chain | 8 pipe chains and 36 at the top pass on the final netlists | `make scan_sim`, runs 026 and 029 |
+| Coverage, lines and branches | 90% | 99.5% and 98.2% | sign-off coverage, run 039 |
+| Mutants caught, all and control | 85% and 70% | pipe 100% and 95%, top 93.3% and 95% | sign-off mutants, runs 039 and 040 |
+| BIST on every macro in simulation | all 48 pass | all pass on the final netlists of both levels, and planted faults are named by their result registers | `make bist_sim`, run 040 |
+| Scan shift and capture | every chain | 8 pipe chains and 36 at the top pass on the final netlists | `make scan_sim`, run 040 |
 
 `NUM_LANES` is 3, the smallest setting, because one lane came to about 10,600
 cells and three lanes bring the pipe nearest the planned 70,000 (run 001).
@@ -88,16 +98,19 @@ the steps they run. `build/` holds every result and is never committed.
 
 Every miss stands in `signoff/pending` with its figure. The main ones are:
 
-- Pipe (run 032): signed off. The VDD drop's margin is 0.2 mV, and the
-  own clock slew check has not been run again on this layout.
-- Top (run 033, checks run alone): setup misses by 3.2 ps and hold by 4.6 ps on stream inputs into the pipes, whose clock pins are set back for setup, so that the stream inputs' window is short on both sides; 8 pins break the slew limit (worst 0.331 ns against 0.32 ns). The static drop on the new grid passes (1.05% and 1.06% against 1.8%, sign-off's IR check alone on run 034). Run 034, with five repair rounds and a 10 ps hold margin, missed setup by 4.0 ps on 130 stream inputs and hold by 4.6 ps, no better, and its settings were not kept. The whole run of run 029 also failed the crossing check, since listed and passing in a run of that check alone.
-- Flat timing across both levels misses setup by 35.9 ps at the transmit
-  outputs and hold by 3.8 ps. The top's own IR estimate, with a flat
-  activity, is 8.4% at 1.25 times peak, against 3%.
-- The whole runs' gate-level checks failed on testbench faults (SRAM fault
-  names in flattened netlists, a reg_ack check before the register reset had
-  acted). Mended, the gate-level check passes 24 of 24 at both levels in runs
-  of that check alone; the whole runs have not been repeated.
+- The top's SLVT share is 32.4% against 32% (`make check_layout`, run 040),
+  because the routed repair takes only SLVT buffers, which cost the stream
+  inputs less setup for their hold (record of run 035). Over the four pipes
+  and the top together it is 13.2%.
+- Clock-tree pins over 60 ps at the typical corner, by the own check: 9 in
+  the pipe, all tree buffer inputs (worst 88.9 ps), and 22 at the top, one of
+  them a clock gate or register pin (worst 91.0 ps at a tree buffer's input).
+  Sign-off's clock slew check, which reads the registers' and gates' clock
+  pins, passes at both levels.
+- The top's own IR estimate, with a flat activity of 0.5 in place of the
+  workload, was 8.4% at 1.25 times peak against 3% (run 029), and has not
+  been run on the current layouts. Sign-off's IR check, which uses the
+  workload, passes.
 - The register file and bank views are run-time copies whose supply stripes
   start 0.1 um from the signal pins, where the kit's views put them 24 nm
   away, within the M4 end-of-line rule (record of run 009). The macros have
@@ -105,15 +118,25 @@ Every miss stands in `signoff/pending` with its figure. The main ones are:
 - Synthesis was meant to leave out all seven- and eight-input cells, but two
   of the patterns matched no cell (now dropped from the list), and the pipe holds 6,664 `AO33x`/`OA33x`
   cells (record of run 009).
-- Mutants left alive, with no better test yet: at the pipe, a stuck reset
-  of a lane's stage valid bits, which empty within ten cycles and cannot be
-  seen under the specification's minimum reset of 40 ns; at the top (run
-  029), a lane's `stage_valid[4]` stuck at 1 in its key write, and an
-  inverted clock at one of the result slots' clock gates. The transmit
-  restart check allows up to three idle cycles after a long stall, as the
-  interface notes now state.
+- Mutants left alive, with the reason why no test catches them. At the pipe, a lane's stage
+  valid bits without reset: they empty within ten core cycles once `accept`
+  falls, and the specification's shortest reset is 8 `reg_clk` cycles (about
+  59 core cycles). At the top, a lane's `stage_valid[4]` stuck at 1 in its
+  key write, where `stage_long[4]` already implies it from any start state;
+  an inverted clock at one result slot's point gate, whose register then
+  takes the same value half a cycle early, while no packet reads that point
+  in the cycle it is written; and, in the control draw, a lane's
+  `stage3_complete` never loaded, which fails 11 of 12 testbench runs from a
+  zero start but is simulated by sign-off from an all-ones start, where only
+  packets that are never looked up change.
+- The transmit restart check allows up to three idle cycles after a long
+  stall, as the interface notes state.
 - Cells are above the plan: 82,502 in the pipe against 70,000 and 44,183 in
   the top's own logic against 35,000; these were estimates that did not hold.
+- Continuous integration took 38.6 minutes on this machine, with another
+  sign-off run beside it, on the settings of run 039, against the aim of 30.
+  A run on the settings of run 040 was stopped partway, to leave the machine
+  to the top's whole sign-off run.
 
 The equivalence step compares each placed netlist with its RTL with scan held
 off; the scan path and the crossings at the top are not compared by it, and
