@@ -23,13 +23,16 @@ failed the top.
 The flow had no repair after detailed routing. It now repairs setup and hold
 on extracted wires in the hook after detailed routing, in rounds that are
 routed and extracted again, with a setup margin of 5 ps in the pipe. In run
-030 two rounds were kept:
+030 two rounds were kept, by the repair's own extraction (log lines in
+``tools/routed_repair_log.rst``):
 
-::
-
-   [INFO RCX-0910] Routed: setup slack -15.300, total -199.783, hold slack 0.306
-   [INFO RCX-0911] Round 1 kept: setup slack -2.161, total -2.161, hold slack 0.295
-   [INFO RCX-0911] Round 2 kept: setup slack 9.549, total 0.000, hold slack 2.752
+=============  ===========  ==========  =================
+Step           Setup (ps)   Hold (ps)   Pins over limits
+=============  ===========  ==========  =================
+routed         -15.3        +0.3        --
+round 1 kept   -2.2         +0.3        --
+round 2 kept   +9.5         +2.8        --
+=============  ===========  ==========  =================
 
 The slow view's minimum period fell to 668.4 ps (run 030) and 672.0 ps (run
 032).
@@ -117,14 +120,17 @@ stream inputs in the flow's final report. The fences now come off before the
 routed repair, since every cell already stands where it was routed.
 
 Run 033, on the pipe of run 032 and the new top grid, kept three rounds of
-the routed repair:
+the routed repair, by its own extraction (log lines in
+``tools/routed_repair_log.rst``):
 
-::
-
-   [INFO RCX-0910] Routed: setup slack -4.087, total -5.307, hold slack -8.556, pins at or over limits 2596.
-   [INFO RCX-0911] Round 1 kept: setup slack -23.452, total -55.189, hold slack -6.523, pins at or over limits 50.
-   [INFO RCX-0911] Round 2 kept: setup slack -0.113, total -0.195, hold slack -6.512, pins at or over limits 24.
-   [INFO RCX-0911] Round 3 kept: setup slack -0.113, total -0.113, hold slack -6.511, pins at or over limits 24.
+=============  ===========  ==========  =================
+Step           Setup (ps)   Hold (ps)   Pins over limits
+=============  ===========  ==========  =================
+routed         -4.1         -8.6        2596
+round 1 kept   -23.5        -6.5        50
+round 2 kept   -0.1         -6.5        24
+round 3 kept   -0.1         -6.5        24
+=============  ===========  ==========  =================
 
 The flow's final report then read setup +0.28 ps and hold -8.57 ps, from
 ``rx3_tdata[508]`` into ``u_pipe3``. The stream inputs' hold is still short

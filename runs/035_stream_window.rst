@@ -106,9 +106,17 @@ or two buffers:
 
    Block clock delay: u_pipe0 behind 1 BUFx2_ASAP7_75t_SL, slack in 3.3 to 20.3 ps, out 29.8 ps, stream hold 23.1 to 12.4 ps
    Block clock delay: u_pipe1 behind 2 BUFx2_ASAP7_75t_SL, slack in -4.6 to 24.3 ps, out 17.8 ps, stream hold 23.9 to 5.6 ps
-   [INFO RCX-0910] Routed: setup slack -47.526, total -623.173, hold slack -10.674, pins at or over limits 5305.
-   [INFO RCX-0911] Round 1 kept: setup slack -7.453, total -20.971, hold slack 6.253, pins at or over limits 81.
-   [INFO RCX-0911] Round 2 kept: setup slack 17.123, total 0.000, hold slack 5.323, pins at or over limits 0.
+
+The rounds of the repair, by its own extraction (log lines in
+``tools/routed_repair_log.rst``):
+
+=============  ===========  ==========  =================
+Step           Setup (ps)   Hold (ps)   Pins over limits
+=============  ===========  ==========  =================
+routed         -47.5        -10.7       5305
+round 1 kept   -7.5         +6.3        81
+round 2 kept   +17.1        +5.3        0
+=============  ===========  ==========  =================
 
 By the flow's own extraction the stream inputs have +17.5 to +21.0 ps of
 setup and +15.6 to +21.0 ps of hold at every pipe. Sign-off's slack and
