@@ -133,10 +133,8 @@ Every miss stands in `signoff/pending` with its figure. The main ones are:
   stall, as the interface notes state.
 - Cells are above the plan: 82,502 in the pipe against 70,000 and 44,183 in
   the top's own logic against 35,000; these were estimates that did not hold.
-- Continuous integration took 38.6 minutes on this machine, with another
-  sign-off run beside it, on the settings of run 039, against the aim of 30.
-  A run on the settings of run 040 was stopped partway, to leave the machine
-  to the top's whole sign-off run.
+- Continuous integration took 34.0 minutes on this machine, with an empty
+  home folder, on the settings of run 040, against the aim of 30.
 
 The equivalence step compares each placed netlist with its RTL with scan held
 off; the scan path and the crossings at the top are not compared by it, and
