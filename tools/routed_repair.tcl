@@ -17,6 +17,11 @@ if {!$::env(ROUTED_REPAIR_DESIGN)} {
 }
 repair_routed_timing {*}$options
 
+# A level may hand cells with setup slack to spare to a slower Vt
+if {[info exists ::env(VT_RECOVER_TCL)] && $::env(VT_RECOVER_TCL) ne ""} {
+    source $::env(VT_RECOVER_TCL)
+}
+
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
