@@ -117,6 +117,14 @@ export ROUTED_REPAIR_DESIGN = 1
 export ROUTED_SETUP_TCL     = $(PROJECT)/flow/common/routed_setup.tcl
 export ROUTED_DONT_USE      = BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L
 
+# Behind the repair, cells off the clock network with 60 ps of setup slack
+# go from SLVT to LVT, and any whose paths then fall under 30 ps go back.
+# The margins cover the difference between the flow's extraction and
+# sign-off's on the stream inputs, up to 20 ps.
+export VT_RECOVER_TCL   = $(PROJECT)/flow/common/vt_recover.tcl
+export VT_RECOVER_SLACK = 60
+export VT_RECOVER_KEEP  = 30
+
 # Fillers fill every row, blockages included
 export PRE_FILLCELL_TCL = $(PROJECT)/flow/common/fill_setup.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -verbose

@@ -1,0 +1,112 @@
+# =============================================================================
+# vt_recover.tcl : SLVT cells with setup slack to spare go to LVT
+# =============================================================================
+
+# The routed repair works in SLVT, and its hold buffers sit mostly on short
+# paths with setup slack to spare. Those cells go to LVT, which has the same
+# outline and pins, so the routes stand. The LVT cell is slower at every
+# corner, which only helps hold. Cells of the clock network stay SLVT,
+# because their delay sets the trees' balance across corners.
+set block       [ord::get_db_block]
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+set slack_limit $::env(VT_RECOVER_SLACK)
+set slack_keep  $::env(VT_RECOVER_KEEP)
+
+proc cell_count {} {
+    set total 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [string match *TAPCELL* [$master getName]]} {
+            continue
+        }
+        incr total
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    return [list $slvt $total]
+}
+
+# Worst setup slack through a cell, at its outputs
+proc cell_slack {name} {
+    set worst ""
+    foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF"} {
+            continue
+        }
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+lassign [cell_count] slvt total
+puts [format "Vt recovery: SLVT %d of %d cells (%.1f%%) before" $slvt $total [expr {100.0 * $slvt / $total}]]
+
+# =============================================================================
+# Candidates
+# =============================================================================
+
+set candidates {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $master_name] || [$inst isDoNotTouch]} {
+        continue
+    }
+    set lvt_name [regsub {_SL$} $master_name {_L}]
+    if {[[ord::get_db] findMaster $lvt_name] eq "NULL"} {
+        continue
+    }
+    set name [$inst getName]
+    set clocked 0
+    foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
+        if {[llength [get_property $pin clocks]]} {
+            set clocked 1
+            break
+        }
+    }
+    if {$clocked} {
+        continue
+    }
+    set slack [cell_slack $name]
+    if {$slack ne "" && $slack >= $slack_limit} {
+        lappend candidates [list $name $master_name $lvt_name]
+    }
+}
+
+# =============================================================================
+# Swap, then take back cells whose paths came too close
+# =============================================================================
+
+set swapped {}
+foreach entry $candidates {
+    lassign $entry name master_name lvt_name
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$lvt_name] 0]
+    dict set swapped $name $master_name
+}
+puts "Vt recovery: [dict size $swapped] cells with setup slack of $slack_limit or more go to LVT"
+
+for {set round 1} {$round <= 5} {incr round} {
+    set restored 0
+    dict for {name master_name} $swapped {
+        set slack [cell_slack $name]
+        if {$slack ne "" && $slack < $slack_keep} {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$master_name] 0]
+            dict unset swapped $name
+            incr restored
+        }
+    }
+    puts "Vt recovery: round $round takes $restored cells back to SLVT"
+    if {!$restored} {
+        break
+    }
+}
+
+lassign [cell_count] slvt total
+puts [format "Vt recovery: SLVT %d of %d cells (%.1f%%) after" $slvt $total [expr {100.0 * $slvt / $total}]]
+report_worst_slack -max
+report_worst_slack -min
