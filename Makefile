@@ -12,7 +12,7 @@ include tools/tools.mk
 
 LEVELS = tte_pipe tte_top
 
-.PHONY: all synth floorplan place cts global_route route final abstract pictures congestion early check test model clean ci
+.PHONY: all synth floorplan place cts global_route route routed_timing final abstract pictures congestion early check test model clean ci
 all: place pictures
 
 # =============================================================================
@@ -217,6 +217,17 @@ $(BUILD)/$(1)/routed.def: $(BUILD)/$(1)/global_route.txt
 	LAYOUT_ODB=$(call RESULTS,$(1))/5_route.odb LAYOUT_DEF=$$@ \
 	  $$(call layout_session,$(PROJECT)/flow/common/write_def.tcl,$(BUILD)/$(1)/routed_def.log)
 
+# Setup at the slow corner and hold at the fast one on extracted routes, and
+# the router's own violation count
+$(BUILD)/$(1)/routed_timing.txt: $(BUILD)/$(1)/routed.def $(PROJECT)/flow/common/report_routed.tcl
+	ROUTED_ODB=$(call RESULTS,$(1))/5_route.odb ROUTED_SDC=$(call RESULTS,$(1))/5_route.sdc \
+	  ROUTED_LIBS_SLOW="$$(CORNER_LIBS_slow) $$($(1)_MACRO_LIBS) $$(filter %_slow.lib,$$($(1)_VIEWS))" \
+	  ROUTED_LIBS_FAST="$$(CORNER_LIBS_fast) $$($(1)_MACRO_LIBS) $$(filter %_fast.lib,$$($(1)_VIEWS))" \
+	  ROUTED_RC=$(PLATFORM_HOME)/setRC.tcl ROUTED_RULES=$(PLATFORM_HOME)/rcx_patterns.rules \
+	  ROUTED_DRC=$(call REPORTS,$(1))/5_route_drc.rpt REPORT_DIR=$(BUILD)/$(1) \
+	  $$(call layout_session,$(PROJECT)/flow/common/report_routed.tcl,$(BUILD)/$(1)/report_routed.log)
+	@cat $$@
+
 # -----------------------------------------------------------------------------
 # Final layout: metal fill, final report, GDS and the sign-off files
 # -----------------------------------------------------------------------------
@@ -360,6 +371,7 @@ congestion: $(foreach level,$(LEVELS),$(BUILD)/$(level)/congestion.txt)
 cts:          $(foreach level,$(LEVELS),$(BUILD)/$(level)/cts.def)
 global_route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/global_route.txt)
 route:        $(foreach level,$(LEVELS),$(BUILD)/$(level)/routed.def)
+routed_timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/routed_timing.txt)
 final:        $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
 early:      $(foreach level,$(LEVELS),$(BUILD)/$(level)/early.done)
 
@@ -395,9 +407,9 @@ clean:
 # =============================================================================
 
 # Function checks and coverage, the pipe to its final layout (the top reads
-# its views) and the top placed, the floorplan and slack checks, early
-# sign-off of each placed level, equivalence, and the pipe's netlist
-# simulations and layout checks
+# its views) and the top through detailed routing, the floorplan and slack
+# checks, router violations, early sign-off of each placed level,
+# equivalence, and the pipe's netlist simulations and layout checks
 ci: $(POWER_VIEWS)
 	signoff run signoff/tte_pipe.toml --only lock,design,bench,mutants --out build/signoff/ci_tte_pipe
 	signoff run signoff/tte_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_tte_top
@@ -406,6 +418,9 @@ ci: $(POWER_VIEWS)
 	python3 scripts/check_slack.py tte_pipe:$(BUILD)/tte_pipe/placed_timing.txt tte_top:$(BUILD)/tte_top/placed_timing.txt
 	python3 scripts/check_slack.py --expect-failure --pending /dev/null tte_pipe:tests/cases/slack_bad/placed_timing.txt
 	$(MAKE) early
+	$(MAKE) routed_timing
+	python3 scripts/check_slack.py tte_pipe:$(BUILD)/tte_pipe/routed_timing.txt tte_top:$(BUILD)/tte_top/routed_timing.txt
+	python3 scripts/check_slack.py --expect-failure --pending /dev/null tte_pipe:tests/cases/slack_bad/routed_timing.txt
 	$(MAKE) equiv
 	$(MAKE) LEVEL=tte_pipe STAGE=final scan_sim xprop_sim bist_sim scan_sim_bad xprop_sim_bad bist_sim_bad
 	$(MAKE) check_layout check_layout_bad

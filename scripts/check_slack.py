@@ -7,7 +7,9 @@
 Each REPORT is a figures file of the flow (name and value on each line).
 Negative setup or hold slack fails unless signoff/pending lists the key
 LEVEL_STAGE_setup or LEVEL_STAGE_hold, where STAGE is the report's stem
-without its _timing suffix (placed_timing.txt gives placed)."""
+without its _timing suffix (placed_timing.txt gives placed). A routed report
+also gives the router's violation count, which fails above zero unless the
+key LEVEL_routed_drc is listed."""
 
 import os
 import sys
@@ -75,6 +77,19 @@ def main(argv):
                 print(f"open {key}: {figures[name]:.1f} ps, listed as pending")
             else:
                 print(f"pass {key}: {figures[name]:.1f} ps")
+
+        if stage == "routed":
+            key = f"{level}_routed_drc"
+            if "router_drc" not in figures:
+                print(f"FAIL {key}: no router_drc in {report}")
+                misses += 1
+            elif figures["router_drc"] > 0 and key not in pending:
+                print(f"FAIL {key}: {figures['router_drc']:.0f} router violations, not in the pending list")
+                misses += 1
+            elif figures["router_drc"] > 0:
+                print(f"open {key}: {figures['router_drc']:.0f} router violations, listed as pending")
+            else:
+                print(f"pass {key}: no router violations")
 
     if expect_failure:
         if misses:
