@@ -7,12 +7,13 @@ SIM_THREADS = $(if $(filter 1 2 3,$(NUM_CORES)),$(NUM_CORES),4)
 SIM_TIMEOUT = 900
 
 # Four states, every register from X. Netlists run without their specify
-# blocks, because the layout netlists carry no delays to check.
-SIM_NETLIST_OPTIONS = --threads $(SIM_THREADS) -nospecify
+# blocks, because the layout netlists carry no delays to check. The build
+# takes as many threads as it finds unless told.
+SIM_NETLIST_OPTIONS = --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify
 
-# $(1) file list, $(2) testbench module, $(3) options and plusargs, $(4) log.
+# $(1) file list, $(2) top modules, $(3) options and plusargs, $(4) log.
 # Exits non-zero on a failed check, a compile error or the time-out.
-netlist_sim_command = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -f $(1) --top $(2) $(SIM_NETLIST_OPTIONS) \
+netlist_sim_command = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -f $(1) $(addprefix --top ,$(2)) $(SIM_NETLIST_OPTIONS) \
     $(3) > $(4) 2>&1
 
 define run_netlist_sim
