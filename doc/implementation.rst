@@ -369,29 +369,31 @@ hold margin of 10 ps.
 The register files are taken off the clock net before the tree is built,
 because the tree builder would give them a tree of their own, clocked well
 ahead of the registers. Each is then clocked by a ``BUFx12f`` 2 um from its
-clock pins, on the input net of the leaf buffer of its nearest ungated
-register. Its two clock pins load 50 fF, which on the register's own leaf
-would have delayed that leaf by about 300 ps. The figures of the tree are
-given below.
+clock pins, on the input net of a leaf buffer of ungated registers, so that
+it is clocked with them. Its two clock pins load 50 fF, which on a
+register's own leaf would have delayed that leaf by about 300 ps. Of those
+input nets, the one taken is the one whose driver then has the shortest way
+to its farthest load. Taken at its pin nearest the register file instead, a
+net ran 80 um from its driver to the last of four register files' buffers,
+with 89 ps of slew there at the typical corner (run 039).
 
 The tree is built of SLVT buffers (``BUFx4`` to ``BUFx24``). With the
 platform's RVT buffers the insertion delay was 416 ps at the slow corner, and
 every port path of the top lost a tenth of the clock latency to the early and
-late derates. The figures of the tree of run 016 are given below.
+late derates. The figures of the tree of run 043 are given below.
 
 ==========================================  ====================
 Quantity                                    Value
 ==========================================  ====================
 Registers and clock gates                   21,754
-Insertion delay of the view (slow corner)   315 to 348 ps
-Insertion delay of the view (fast corner)   205 to 223 ps
-Largest slew at a clock pin (typical)       80.3 ps, at a tree
-                                            buffer's input
+Insertion delay of the view (slow corner)   198 to 273 ps
+Insertion delay of the view (fast corner)   128 to 189 ps
+Largest slew at a clock-tree pin (typical)  45.1 ps, at a
+                                            register
 ==========================================  ====================
 
-Eight inputs of tree buffers see more than 60 ps at the typical corner, among
-them the register files' buffers, whose leaf buffers stand up to tens of
-microns away. Sign-off's clock check of the pipe passed (section 9).
+The tree builder holds slew at the registers only, and the nets between tree
+cells are then mended as section 5.3 describes.
 
 5.2 Top clock tree
 ------------------
@@ -427,6 +429,48 @@ The pipe is laid out with 30 ps in hand on its stream ports, for setup at
 both edges, because the 5% clock derates of
 sign-off take from both edges of the stream window at the top (review
 finding T1).
+
+5.3 Slew between tree cells
+---------------------------
+
+The tree builder holds slew at the register clock pins, and leaves the nets
+between tree cells to their wires. In run 040 a net from the root buffer of
+a gated branch at the top ran 247 um to its 18 leaf buffers, and their
+inputs saw up to 91 ps at the typical corner, against the limit of 60 ps;
+the pipe had 9 such pins and the top 22. Once the register files and banks
+are on the tree, every clock net whose slowest load sees more than 52 ps at
+the slow corner, by the placement estimate, is mended in up to six passes:
+
+* A net driven by a tree buffer gets a copy of that buffer, fed from the
+  same net, which takes over the half of the loads away from the driver and
+  stands at their centroid, but no further than 45 um from the driver or
+  port of its input net. Both copies stay at one level of the tree, so the
+  loads keep their latency within a few picoseconds. Unclamped, a copy on a
+  trunk of wire buffers at the top drew a 300 um wire with 242 ps of slew
+  at its input.
+* A net driven by a clock gate gets the next larger gate.
+* The root buffer's own net, where it has a single load, gets a repeater
+  halfway, which delays the whole tree alike.
+
+The copies and gates are then legalized. The limit of 52 ps holds for nets
+with register or block loads, whose routed slew stayed under the estimate.
+Nets that drive only tree cells are held to 44 ps, because without the
+tree's spacing rule their routed slew came out 8 to 10 ps above the
+estimate, and 25 ps on one net (run 042). Long clock wires are buffered
+every 60 um, since at 100 um the next buffer saw 95 ps. The table below
+gives the largest slew at any clock-tree pin at the typical corner, by the
+project's own check on the final layouts.
+
+=========  ===========================  ===========================
+Run        Pipe                         Top
+=========  ===========================  ===========================
+040        88.9 ps, 9 pins over 60 ps   91.0 ps, 22 pins over 60 ps
+042        66.6 ps, 2 pins over         95.3 ps, 1 pin over
+043        45.1 ps                      44.3 ps
+=========  ===========================  ===========================
+
+In run 043 the pipe has 11 buffer copies and 69 larger clock gates, and the
+top 3 copies and 48 larger gates.
 
 6. Scan
 =======
@@ -514,6 +558,10 @@ Clock tree      Pipe: chains regrouped by clock  Section 6
                 leaf
 Clock tree      SLVT buffers at both levels      Shorter insertion delay, so
                                                  less clock derate on port paths
+Clock tree      Drivers of long tree nets        Slew between tree cells, which
+                copied, clock gates sized up,    the tree builder does not hold
+                clock wires buffered every       (section 5.3)
+                60 um
 Clock tree      Top: pipes on the tree, banks    The pipes are balanced by their
                 on leaf buffer copies, pipes'    views' insertion delay; the
                 clock pins set back by a chain   tree left them about 100 ps
@@ -533,6 +581,11 @@ Routed repair   Setup and hold on extracted      The flow's extraction read the
 Routed repair   Top: SLVT buffers, 5 ps setup    An SLVT hold buffer costs the
                 margin                           slow corner about 1.5 times
                                                  its fast delay, RVT 2.6 times
+Routed repair   Top: SLVT cells off the clock    SLVT share of the
+                network with 60 ps of setup      specification, 32% at most;
+                slack go to LVT, and back        the margin covers the 20 ps
+                where their paths fall under     between the flow's extraction
+                30 ps                            and sign-off's
 Global route    Pipe: 25% of M2 and M3 and 15%   M4 and M5 hold no cell pins,
                 of M4 and M5 kept in reserve     and the grid's vias on them
                                                  are blockages already

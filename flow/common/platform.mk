@@ -49,3 +49,16 @@ CLOCK_TREE_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL
 
 # Buffers that repair puts on long clock wires
 export CLOCK_WIRE_BUFFER = BUFx12f_ASAP7_75t_SL
+
+# Slew at any load of a tree net, by the placement estimate at the slow
+# corner, above which the net is mended (ps), for nets with register or
+# block loads and for nets between tree cells. The clock-pin limit is 60 ps
+# at the typical corner. The tree builder aims at 50 ps at the registers,
+# and their routed slew stayed under the estimate. On nets between tree
+# cells, without the tree's spacing rule, the routed slew came out 8 to 10 ps
+# above it, and 25 ps on one net (run 042).
+export CLOCK_NET_SLEW   = 52
+export CLOCK_TRUNK_SLEW = 44
+
+# Farthest that such a copy may stand from the driver of its input net (um)
+export CLOCK_COPY_REACH = 45
