@@ -305,7 +305,7 @@ include tools/equiv.mk
 
 # The netlist of the last stage that CI runs is proved. Scan is held off, and
 # the scan outputs, which stitching drives, are left out on both sides.
-EQUIV_STAGE ?= placed
+EQUIV_STAGE ?= routed
 SCAN_ENABLE  = scan_en
 SCAN_OUTPUTS = scan_out
 
