@@ -158,29 +158,33 @@ IR_SCALE     = 1.25
 IR_LIMIT_PCT = 3.0
 IR_SRAM_MW   = fakeregfile_128x64 2.5 fakeregfile_32x46 1.0 fakeram7_256x256 6.0
 
-# Activity of the peak workload at each level, as FILE SCOPE (VCD or SAIF)
-IR_ACTIVITY_tte_pipe ?=
-IR_ACTIVITY_tte_top  ?=
+# Activity of the peak workload at each level, as FILE SCOPE (VCD or SAIF).
+# Both levels read the one dump of the top's netlist simulation, the pipe at
+# the pipe instance that the dump holds. Where the file annotates less than
+# IR_ANNOTATED_PCT of the cell pins, the figures count as estimates.
+IR_ACTIVITY_tte_pipe ?= $(NETSIM_POWER_VCD) tte_tb/dut/$(NETSIM_POWER_PIPE)
+IR_ACTIVITY_tte_top  ?= $(NETSIM_POWER_VCD) tte_tb/dut
+IR_ANNOTATED_PCT      = 90
 
 # $(1) level, with the rest in the environment
 define run_ir_drop
 	IR_LEVEL=$(1) IR_VOLTS=$(IR_VOLTS) IR_SCALE=$(IR_SCALE) IR_LIBS="$(call check_libs,$(1),typical)" \
 	IR_ODB=$(call check_odb,$(1)) IR_STAGE=$(call check_stage,$(1)) IR_SDC=$(PROJECT)/constraints/$(1).sdc \
 	IR_RC=$(PLATFORM_HOME)/setRC.tcl IR_RULES=$(PLATFORM_HOME)/rcx_patterns.rules \
-	IR_ACTIVITY="$(IR_ACTIVITY_$(1))" IR_MACRO_MW="$(IR_SRAM_MW)" IR_FOLDER=$(IR) \
+	IR_ACTIVITY="$(IR_ACTIVITY_$(1))" IR_ANNOTATED_PCT=$(IR_ANNOTATED_PCT) IR_MACRO_MW="$(IR_SRAM_MW)" IR_FOLDER=$(IR) \
 	IR_FIGURES=$(IR)/$(1).figures IR_REPORT=$(IR)/$(1).txt \
 	  $(call layout_session,$(PROJECT)/scripts/ir_drop.tcl,$(IR)/$(1).log) || test -s $(IR)/$(1).txt
 endef
 
 # The pipe is fed where the top's M7 straps, 10.8 um apart, cross its M6 pins
-$(IR)/tte_pipe.txt: FORCE
+$(IR)/tte_pipe.txt: $(firstword $(IR_ACTIVITY_tte_pipe)) FORCE
 	@mkdir -p $(IR)
 	@rm -f $@ $(IR)/tte_pipe.figures
 	@IR_BLOCKS= IR_FEED_LAYER=M6 IR_FEED_PITCH=10.8 $(call run_ir_drop,tte_pipe)
 
 # The top is fed at its bumps, at points 1.6 um square along each strap under
 # a 16 um pad, and each pipe draws the power of the pipe step
-$(IR)/tte_top.txt: $(IR)/tte_pipe.txt FORCE
+$(IR)/tte_top.txt: $(IR)/tte_pipe.txt $(firstword $(IR_ACTIVITY_tte_top)) FORCE
 	@rm -f $@
 	test -f $(IR)/tte_pipe.figures
 	python3 flow/tte_top/bump_sources.py $(BUILD)/tte_top/$(call check_stage,tte_top).def > $(IR)/tte_top_bumps.toml

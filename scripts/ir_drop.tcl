@@ -46,18 +46,21 @@ if {$::env(IR_STAGE) in {routed final}} {
 # The peak workload's activity, where the simulator has written it. Without
 # it the stream inputs toggle half their bits a cycle, as random payload does,
 # and the figures are estimates.
+set from_workload 0
 if {[llength $::env(IR_ACTIVITY)]} {
     lassign $::env(IR_ACTIVITY) activity scope
-    if {[string match *.saif $activity]} {
-        read_saif -scope $scope $activity
+    set reader [expr {[string match *.saif $activity] ? "read_saif" : "read_vcd"}]
+    if {[catch {$reader -scope $scope $activity} message]} {
+        incr misses
+        lappend lines "${level}_ir_activity  $reader of $activity at scope $scope failed ($message), so power and drops are estimates"
     } else {
-        read_vcd -scope $scope $activity
+        set from_workload 1
     }
-    set estimated 0
-} else {
-    set_power_activity -input -activity 0.5
-    set estimated 1
 }
+if {!$from_workload} {
+    set_power_activity -input -activity 0.5
+}
+set estimated [expr {!$from_workload}]
 
 set scene [lindex [get_scenes] 0]
 set power [lindex [sta::design_power $scene] 3]
@@ -69,6 +72,7 @@ foreach {master milliwatts} $::env(IR_MACRO_MW) {
     dict set fixed $master [expr {$milliwatts * 1e-3}]
 }
 set block_figures {}
+set blocks_estimated 0
 foreach {master figures} $::env(IR_BLOCKS) {
     set source [open $figures]
     foreach line [split [read $source] "\n"] {
@@ -78,7 +82,7 @@ foreach {master figures} $::env(IR_BLOCKS) {
     }
     close $source
     dict set fixed $master [expr {[dict get $block_figures $master power_mw] * 1e-3}]
-    set estimated [expr {$estimated || [dict get $block_figures $master estimated]}]
+    set blocks_estimated [expr {$blocks_estimated || [dict get $block_figures $master estimated]}]
 }
 set block_of {}
 foreach inst [$block getInsts] {
@@ -92,6 +96,44 @@ foreach inst [$block getInsts] {
         set power [expr {$power - [lindex [sta::instance_power [get_cells [$inst getName]] $scene] 3] + $watts}]
     }
 }
+
+# Share of the cell pins that the workload annotates. Clock pins take their
+# clock's activity, and macros and blocks draw fixed figures, so neither counts.
+if {$from_workload} {
+    set cells {}
+    foreach cell [get_cells *] {
+        if {![dict exists $fixed [get_property $cell ref_name]]} {
+            lappend cells $cell
+        }
+    }
+    set counted 0
+    set annotated 0
+    set first ""
+    foreach pin [get_pins -of_objects $cells] {
+        set origin [lindex [get_property $pin activity] 2]
+        if {$origin eq "clock"} {
+            continue
+        }
+        incr counted
+        if {$origin eq "vcd" || $origin eq "saif"} {
+            incr annotated
+        } elseif {$first eq ""} {
+            set first [get_full_name $pin]
+        }
+    }
+    set share [expr {$counted ? 100.0 * $annotated / $counted : 0.0}]
+    set text [format "%d of %d cell pins outside the clock tree (%.1f%%) annotated from %s at scope %s" \
+        $annotated $counted $share $activity $scope]
+    if {$share < $::env(IR_ANNOTATED_PCT)} {
+        incr misses
+        set estimated 1
+        lappend lines "${level}_ir_annotation  $text, under $::env(IR_ANNOTATED_PCT)%, first unannotated $first"
+    } else {
+        lappend lines "note  $level: $text"
+    }
+}
+
+set estimated [expr {$estimated || $blocks_estimated}]
 
 # Cells whose supply pins are on no rail draw nothing in the analysis
 set joined {}
@@ -238,9 +280,13 @@ if {[info exists ::env(IR_LIMIT_PCT)]} {
             lappend lines "pass  $level $rail $text"
         }
     }
-    if {$estimated} {
+    if {![llength $::env(IR_ACTIVITY)]} {
         incr misses
         lappend lines "${level}_ir_activity  no activity of the peak workload was given, so power and drops are estimates"
+    }
+    if {$blocks_estimated} {
+        incr misses
+        lappend lines "${level}_ir_block_activity  a block's power rests on an estimated activity, so power and drops are estimates"
     }
 }
 

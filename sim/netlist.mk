@@ -4,7 +4,7 @@
 
 include $(PROJECT)/tools/sim.mk
 
-.PHONY: scan_sim xprop_sim bist_sim scan_sim_bad xprop_sim_bad bist_sim_bad netlist_sims
+.PHONY: scan_sim xprop_sim bist_sim scan_sim_bad xprop_sim_bad bist_sim_bad netlist_sims power_sim
 
 NETSIM        = $(BUILD)/netsim
 NETSIM_SCRIPT = $(PROJECT)/sim/netsim.py
@@ -158,5 +158,35 @@ bist_sim_bad:  $$(NETSIM_RUN_$(1))/bist_bad.pass
 endef
 
 $(foreach level,$(NETSIM_LEVELS),$(eval $(call netsim_rules,$(level))))
+
+# =============================================================================
+# Workload activity
+# =============================================================================
+
+# The bench's peak workload on the top's netlist, with the pipe's netlist in
+# all four places. The dump holds the top's own cells and those of one pipe,
+# for 1,000 cycles from 500 cycles after the steady window opens, which leaves
+# the table's first inserts and the queues time to settle.
+NETSIM_POWER        = $(NETSIM)/tte_top/$(NETSIM_STAGE_tte_top)_pipe_$(NETSIM_STAGE_tte_pipe)/power
+NETSIM_POWER_VCD    = $(NETSIM_POWER)/workload.vcd
+NETSIM_POWER_PIPE   = u_pipe0
+NETSIM_POWER_SKIP   = 500
+NETSIM_POWER_CYCLES = 1000
+NETSIM_POWER_DESIGN = --level tte_top --netlist $(BUILD)/tte_top/$(NETSIM_STAGE_tte_top).v \
+    --pipe-netlist $(BUILD)/tte_pipe/$(NETSIM_STAGE_tte_pipe).v --cells $(NETSIM_CELLS) --sram $(PROJECT)/sim/sram
+NETSIM_BENCH        = $(PROJECT)/design.json $(wildcard $(PROJECT)/tb/*.sv $(PROJECT)/model/*.sv) \
+                      $(PROJECT)/tests/cases/hash_vectors.txt
+
+$(NETSIM_POWER_VCD): $(BUILD)/tte_top/$(NETSIM_STAGE_tte_top).v $(BUILD)/tte_pipe/$(NETSIM_STAGE_tte_pipe).v \
+                     $(NETSIM_SOURCES) $(NETSIM_BENCH)
+	python3 $(NETSIM_SCRIPT) prepare --test power $(NETSIM_POWER_DESIGN) --design $(PROJECT)/design.json \
+	    --sample-pipe $(NETSIM_POWER_PIPE) --testbench $(PROJECT)/sim/netsim_power.sv --out $(NETSIM_POWER)
+	rm -f $@ $@.part
+	$(call run_netlist_sim,$(NETSIM_POWER)/files.f,tte_tb netsim_power, \
+	    +test=workload +power_vcd=$@.part +power_skip=$(NETSIM_POWER_SKIP) +power_cycles=$(NETSIM_POWER_CYCLES), \
+	    $(NETSIM_POWER)/sim.log)
+	mv $@.part $@
+
+power_sim: $(NETSIM_POWER_VCD)
 
 netlist_sims: scan_sim xprop_sim bist_sim scan_sim_bad xprop_sim_bad bist_sim_bad

@@ -3,6 +3,7 @@
 # =============================================================================
 
 import argparse
+import json
 import pathlib
 import random
 import re
@@ -510,6 +511,43 @@ def prepare(args):
 
 
 # =============================================================================
+# Workload activity
+# =============================================================================
+
+# The power tools take activity by cell pin, so the dump goes two levels down
+# from the design and from one pipe: the nets, then each cell's pins, which
+# share their net's value changes. The nets of the other three pipes come
+# along. Naming each cell in a call of its own kept the simulator's build
+# busy for over ten minutes.
+BENCH_SCOPE = "tte_tb.dut"
+
+
+def prepare_power(args):
+    args.out.mkdir(parents=True, exist_ok=True)
+    if not args.design:
+        raise SystemExit("netsim: the workload run needs the design description for its bench files")
+    top, pipes, _, macros, sources = design(args)
+    if args.sample_pipe not in pipes:
+        raise SystemExit(f"netsim: {args.level} has no pipe {args.sample_pipe}")
+    scopes = [BENCH_SCOPE, f"{BENCH_SCOPE}.{args.sample_pipe}"]
+    lines = ["// Written by sim/netsim.py for " + ", ".join(str(source) for source in sources)]
+    lines += [f"$dumpvars(2, {scope});" for scope in scopes]
+    (args.out / "netsim_power_scopes.svh").write_text("\n".join(lines) + "\n")
+
+    # Cells and memories, both netlists, then the testbench and the harness
+    bench = json.loads(args.design.read_text())["bench"]["files"]
+    files = [f"+incdir+{args.out}", str(args.cells)]
+    files += [str(args.sram / f"{cell}.v") for cell in sorted(set(macros.values()))]
+    files += [str(source) for source in reversed(sources)]
+    files += [str(args.design.parent / path) for path in bench]
+    files.append(str(args.testbench))
+    (args.out / "files.f").write_text("\n".join(files) + "\n")
+
+    print(f"netsim: {args.level} ({', '.join(str(source) for source in sources)}): "
+          f"{len(top.instances) - len(pipes)} cells of the top and the cells of {args.sample_pipe} dumped")
+
+
+# =============================================================================
 # Scan results
 # =============================================================================
 
@@ -628,7 +666,7 @@ def main():
     cells.add_argument("--loadable", action="store_true")
 
     run = commands.add_parser("prepare")
-    run.add_argument("--test", choices=["scan", "reference", "xprop", "bist"], required=True)
+    run.add_argument("--test", choices=["scan", "reference", "xprop", "bist", "power"], required=True)
     run.add_argument("--level", required=True)
     run.add_argument("--netlist", type=pathlib.Path, required=True)
     run.add_argument("--pipe-netlist", type=pathlib.Path)
@@ -643,6 +681,8 @@ def main():
     run.add_argument("--control-port")
     run.add_argument("--fault")
     run.add_argument("--expect")
+    run.add_argument("--design", type=pathlib.Path)
+    run.add_argument("--sample-pipe", default="u_pipe0")
     run.add_argument("--out", type=pathlib.Path, required=True)
 
     check = commands.add_parser("check-scan")
@@ -653,6 +693,8 @@ def main():
     args = parser.parse_args()
     if args.command == "cells":
         write_cells(args)
+    elif args.command == "prepare" and args.test == "power":
+        prepare_power(args)
     elif args.command == "prepare":
         prepare(args)
     else:
