@@ -199,6 +199,16 @@ proc far_half {loads driver_x driver_y} {
     return [expr {$driver < $cut ? $high : $low}]
 }
 
+# A new buffer is named after its net, as the tree's own are, and never by
+# the net's own name, which the netlist could not hold twice
+proc cell_name {net_name} {
+    set name [string map {clknet clkbuf} $net_name]
+    if {$name eq $net_name} {
+        append name _buffer
+    }
+    return $name
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set copies 0
@@ -274,7 +284,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
             if {[$net getNonDefaultRule] ne "NULL"} {
                 $repeater_net setNonDefaultRule [$net getNonDefaultRule]
             }
-            set repeater [odb::dbInst_create $block [$source getMaster] [string map {clknet clkbuf} $name]]
+            set repeater [odb::dbInst_create $block [$source getMaster] [cell_name $name]]
             [$repeater findITerm A] connect $net
             [$repeater findITerm Y] connect $repeater_net
             $iterm disconnect
@@ -315,7 +325,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         if {[$net getNonDefaultRule] ne "NULL"} {
             $copy_net setNonDefaultRule [$net getNonDefaultRule]
         }
-        set copy [odb::dbInst_create $block [$source getMaster] [string map {clknet clkbuf} $name]]
+        set copy [odb::dbInst_create $block [$source getMaster] [cell_name $name]]
         [$copy findITerm A] connect $input_net
         [$copy findITerm Y] connect $copy_net
         set sum_x 0
