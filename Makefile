@@ -103,7 +103,7 @@ tte_top_VIEWS      = $(BUILD)/lib/fakeram7_256x256.lef \
                      $(BUILD)/tte_pipe/abstract/tte_pipe_typical.lib \
                      $(BUILD)/tte_pipe/abstract/tte_pipe_fast.lib
 tte_top_LAYERS     = M2-M7
-tte_top_CTS        = flow/common/cts_setup.tcl flow/tte_top/block_clock_delay.tcl
+tte_top_CTS        = flow/common/cts_setup.tcl flow/tte_top/block_clock_delay.tcl flow/tte_top/port_register_clock.tcl
 tte_top_ROUTE      = flow/tte_top/route_layers.tcl flow/tte_top/grt_repair.tcl flow/common/fill_setup.tcl \
                      flow/common/vt_recover.tcl
 

@@ -85,6 +85,14 @@ export BLOCK_CLOCK_PIN          = core_clk
 export BLOCK_CLOCK_STREAM_PORTS = rx*_tdata[*] rx*_tkeep[*] rx*_tlast rx*_tuser[*] rx*_tvalid tx*_tready
 export BLOCK_CLOCK_HOLD_MARGIN  = 0
 
+# Registers at the ports with budgets (the test inputs are static in every
+# mode) may lie 5% of the period, 33.9 ps, from the mean clock arrival. One
+# more than 20 ps after it by the tree stage's estimate is moved one tree
+# level up.
+export PORT_REGISTER_CLOCK_TCL = $(PROJECT)/flow/tte_top/port_register_clock.tcl
+export PORT_REGISTER_PORTS     = rx* tx* reg_* mbist_done mbist_fail
+export PORT_REGISTER_SKEW      = 20
+
 # Repair waits for the constraints to be read again behind the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT)/flow/common/cts.tcl
