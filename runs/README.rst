@@ -49,6 +49,16 @@ Run    Level     Stage       WNS (ps)   TNS (ps)    Hold      GR overflow  DRC  
 039    tte_pipe  final       +12.4 SO   0           +9.2 SO   2,163        0     27,419      --
 039    tte_top   final       +17.3 SO   0           +5.3 SO   76           --    168,622     --
 040    tte_top   final       +4.5 SO    0           +4.8 SO   --           --    168,622     --
+041    tte_top   final       +4.5 SO    --          +4.7 SO   --           0     --          72,538
+042a   tte_pipe  clock tree  --         --          --        --           --    --          --
+042b   tte_pipe  final       +13.5 SO   --          +9.6 SO   --           0     --          94,426
+042b   tte_top   final       +17.8 SO   --          +6.8 SO   --           0     --          66,039
+042    tte_pipe  final       +5.4       0           +10.2     --           0     --          94,118
+042    tte_top   final       -1.8       -3.3        +5.4      --           0     --          65,948
+043    tte_pipe  final       +18.6 SO   0           +9.0 SO   299          0     27,419      93,959
+043    tte_top   final       +11.7 SO   0           +3.0 SO   88           0     168,622     69,747
+044    tte_pipe  final       +18.6 SO   0           +9.0 SO   299          0     27,419      93,959
+044    tte_top   final       +10.0 SO   0           +4.2 SO   91           0     168,622     69,722
 =====  ========  ==========  =========  ==========  ========  ===========  ====  ==========  ========
 
 "SO" marks the figures of a whole sign-off run, at the slow corner for
@@ -63,4 +73,10 @@ reserve, and run 032's area is its die area. The record of run 035 covers
 runs 035 to 040; rows 035 and 038 give sign-off's slack check alone, rows
 039 and 040 whole sign-off runs, row 036 the routed repair's last round, and
 row 038 the first of its three tries. Run 039's pipe is that of run 035, and
-the areas of runs 039 and 040 are die areas.
+the areas of runs 039, 040, 043 and 044 are die areas. The record of run 041 covers
+runs 041 to 044. Their cell counts leave out fill, decap and taps; rows
+041, 042b and 043 (top) give sign-off's slack check alone and the other
+rows 043 and 044 whole sign-off runs, the rest the flow's figures on
+extracted routes, and their DRC column is the router's violation count.
+Run 042a tried tree settings at the pipe's tree stage only, and row 044 of
+the pipe is the pipe of run 043 in a second whole run.
