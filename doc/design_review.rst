@@ -17,12 +17,11 @@ No.   Failing case                              Severity  Fix                   
 ====  ========================================  ========  ====================================  ====================================
 R1    The test controls were registered at the  high      ``test_mode``, ``scan_en`` and        Scan shift simulation through every
       boundaries. Those flip-flops are scan               ``mbist_en`` are static nets fixed    chain, with a capture cycle (make
-      flops themselves, so ``scan_en``                    by case analysis in each mode and     scan_sim), passing on the final pipe
-      followed the shifted data from the third            never registered. ``scan_in`` and     netlist of run 016 and on the placed
-      edge and capture came two edges late.               ``scan_out`` go straight to the       top with four placed pipes. It found
-                                                          chain ends (specification, sections   five pipe chains whose scan_out
-                                                          2.4 and 4).                           stayed on a mid-chain flop after the
-                                                                                                reorder, since fixed.
+      flops themselves, so ``scan_en``                    by case analysis in each mode and     scan_sim), passing on the final
+      followed the shifted data from the third            never registered. ``scan_in`` and     netlists of both levels of run 043.
+      edge and capture came two edges late.               ``scan_out`` go straight to the       It found five pipe chains whose
+                                                          chain ends (specification, sections   scan_out stayed on a mid-chain flop
+                                                          2.4 and 4).                           after the reorder, since fixed.
 R2    A core reset during a read cleared the    high      Each reset reaches the other domain   Murphi register port model, run and
       held read data while the acknowledge was            through a synchronizer, and the       passing; its targets fault-reset-
       still crossing, so the read completed               register port follows the rules of    hold, fault-read-data, fault-reack
@@ -72,8 +71,8 @@ R10   The pipe's test ports carried only done   low       ``mbist_result[9:0]`` 
       of the 48 BIST results.                             sections 4 and 12.2).                 identified by its register, passing
                                                                                                 on the RTL. Netlist BIST simulation
                                                                                                 with a stuck bit in one macro (make
-                                                                                                bist_sim), passing on the placed and
-                                                                                                routed pipe and the placed top.
+                                                                                                bist_sim), passing on the final
+                                                                                                netlists of both levels of run 043.
 S1    Outer fragments were decapsulated and     high      An outer fragment gets result         Testbench runs ``test=formats`` and
       checksummed as whole packets. The first             FRAGMENT and is neither looked up     ``test=checksums`` with outer IPv4
       fragment of a VXLAN datagram was                    nor stripped. The L4 check of any     and IPv6 fragments and with inner
@@ -107,11 +106,12 @@ No.   Failing case                              Severity  Fix                   
 ====  ========================================  ========  ====================================  ====================================
 T1    Run 004 meets setup with ideal clocks.    high      Keep the pipe's clock insertion       Top timing with propagated clocks
       With the pipes on the tree at about                 short and the top's alignment delay   and 5% derates. SLVT trees took the
-      640 ps of insertion, a 5% derate on the             in one shared trunk, and give the     pipe's insertion to 315 ps, and the
-      unshared clock takes about 32 ps from               stream inputs that land on the        pipes' clock pins are set back 111
-      the stream inputs (``tx3_tready`` from              ``tx_tready`` register a single flop  to 116 ps; after the tree the stream
-      +29.8 to -2.3 ps) and about 44 ps from              at the pin.                           inputs were at -19 ps (run 020).
-      paths between top units.                                                                  Open.
+      640 ps of insertion, a 5% derate on the             in one shared trunk, and give the     pipe's insertion to 198-273 ps, and
+      unshared clock takes about 32 ps from               stream inputs that land on the        each pipe's clock pin is set back
+      the stream inputs (``tx3_tready`` from              ``tx_tready`` register a single flop  behind one buffer. The whole sign-off
+      +29.8 to -2.3 ps) and about 44 ps from              at the pin.                           run of the top on run 043 meets
+      paths between top units.                                                                  setup and hold with them (records of
+                                                                                                runs 035 and 041).
 T2    ``reg_clk`` registers now stand in the    low       None needed for timing: 2,480 ps      Top placed timing of ``reg_clk``
       centre area, about 200 um from the                  remain after the 2.5 ns port budget   paths, met in run 004.
       south pins, while the plan kept                     and 20 ps uncertainty. The tree of

@@ -410,8 +410,16 @@ worst setup slack into the pipe stays below that out of it by more than the
 last buffer's delay, and while the stream inputs keep a hold slack of 0 ps by
 the tree stage's estimate (``flow/tte_top/block_clock_delay.tcl``). The
 stream inputs pass the top through port buffers only, so the set-back alone
-places their window, and hold buffers on them cost setup. In run 039 the
-pipes stand behind one or two buffers.
+places their window, and hold buffers on them cost setup. In run 043 each
+pipe stands behind one buffer.
+
+The registers at the ports with budgets may lie 5% of the period, 33.9 ps,
+from the mean clock arrival of the top's registers. The buffers on long
+clock wires (section 5.3) left the two BIST result registers 42 ps after
+the mean in run 043. Behind the set-back, a port register more than 20 ps
+after the mean by the tree stage's estimate therefore takes its clock from
+the input net of its leaf buffer, one level up, where that arrival lies
+within 20 ps of the mean (``flow/tte_top/port_register_clock.tcl``).
 
 Long clock wires are buffered after the tree, since one branch ran 300 um
 behind one buffer. Those buffers are ``BUFx12f`` in SLVT. In RVT, two of them
@@ -467,10 +475,11 @@ Run        Pipe                         Top
 040        88.9 ps, 9 pins over 60 ps   91.0 ps, 22 pins over 60 ps
 042        66.6 ps, 2 pins over         95.3 ps, 1 pin over
 043        45.1 ps                      44.3 ps
+044        as run 043                   39.7 ps
 =========  ===========================  ===========================
 
-In run 043 the pipe has 11 buffer copies and 69 larger clock gates, and the
-top 3 copies and 48 larger gates.
+In runs 043 and 044 the pipe has 11 buffer copies and 69 larger clock
+gates, and the top 3 copies and 48 larger gates.
 
 6. Scan
 =======
@@ -569,6 +578,9 @@ Clock tree      Top: pipes on the tree, banks    The pipes are balanced by their
                 stream inputs' hold allows,      window lies between the two
                 long clock wires buffered in     corners' clock arrivals
                 SLVT                             (section 5.2)
+Clock tree      Top: port registers more than    Sign-off's port skew bar of
+                20 ps after the mean arrival     33.9 ps (section 5.2)
+                moved one tree level up
 Clock tree      Top: hold buffers before         The estimates foretold hold
                 routing only for misses beyond   short on the stream inputs
                 10 ps, none on global routes     (section 5.2)
