@@ -13,25 +13,26 @@ macros.
 <img src="doc/images/tte_pipe_final.png" width="180" alt="Final tte_pipe layout">
 <img src="doc/images/tte_top_final.png" width="300" alt="Final tte_top layout">
 
-*The final pipe (run 035, left): payload register files in two rows of four
+*The final pipe (run 043, left): payload register files in two rows of four
 at the south, record register files at the north-east, stream pins on the
-west edge. The final top (run 040, right): four pipes at the corners, the
+west edge. The final top (run 044, right): four pipes at the corners, the
 eight table banks in two columns on the spine, the table logic between the
 bank pairs.*
 
 **Status: pipe and top signed off.** Both levels reach GDS, and the whole
-sign-off run of each ends in SIGNOFF PASS: the pipe of run 039, which is
-that of run 035
-([runs/signoff/tte_pipe_run039_whole.txt](runs/signoff/tte_pipe_run039_whole.txt)),
-the top on run 040 around four copies of it
-([runs/signoff/tte_top_run040_whole.txt](runs/signoff/tte_top_run040_whole.txt)).
-The RTL is frozen at commit `fe10153` (specification, section 1). Since run
-033 the pipe's scan outputs have drivers beside their pins, the top's clock
-wire buffers are SLVT like its tree, the pipes' clock set-back stops where
-the stream inputs would need hold buffers, hold is repaired on extracted
-routes only, and the top's grid has M5 straps at the banks' row ends
-(records of runs 030 and 035). The project's own checks that still miss,
-and the mutants left alive, stand in `signoff/pending` and under Open items.
+sign-off run of each ends in SIGNOFF PASS: the pipe of run 043
+([runs/signoff/tte_pipe_run043_whole.txt](runs/signoff/tte_pipe_run043_whole.txt))
+and the top of run 044 around four copies of it
+([runs/signoff/tte_top_run044_whole.txt](runs/signoff/tte_top_run044_whole.txt)).
+The project's own checks pass on the same layouts: flat timing, scan, reset
+and BIST simulations of the final netlists, clock-tree slew, SLVT share,
+utilization, channels and IR drop from the peak workload's activity. The
+RTL is frozen at commit `fe10153` (specification, section 1). Since run 040
+the nets between clock-tree cells are mended for slew, late port registers
+of the top move one tree level up, and SLVT cells of the top with setup
+slack to spare go to LVT behind the routed repair (record of run 041).
+`signoff/pending` is empty; the mutants left alive and the other open
+points are listed under Open items.
 
 ## Targets and results
 
@@ -41,23 +42,25 @@ are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, slow corner, pipe | 678 ps | setup +12.4 ps; hold +9.2 ps at the fast corner; port skew within its bar | sign-off, run 039 (SIGNOFF PASS) |
-| Clock, slow corner, top | 678 ps | setup +4.5 ps with the pipes by their views; hold +4.8 ps at the fast corner; the pipes' minimum period met | sign-off, run 040 (SIGNOFF PASS) |
-| Clock, flat across both levels | 678 ps | setup +5.2 ps, hold +3.2 ps, in every mode | `make flat_timing`, run 040 |
+| Clock, slow corner, pipe | 678 ps | setup +18.6 ps; hold +9.0 ps at the fast corner; port skew within its bar | sign-off, run 043 (SIGNOFF PASS) |
+| Clock, slow corner, top | 678 ps | setup +10.0 ps with the pipes by their views; hold +4.2 ps at the fast corner; port skew within its bar; the pipes' minimum period met | sign-off, run 044 (SIGNOFF PASS) |
+| Clock, flat across both levels | 678 ps | setup +4.0 ps, hold +7.4 ps, in every mode | `make flat_timing`, run 044 |
+| Clock-tree slew, typical corner | 60 ps at every tree pin | pipe 45.1 ps, top 39.7 ps | `make clock_slew`, runs 043 and 044 |
 | Line rate, four ports, 128-byte tunneled frames | 100% or more | 108.38% | testbench `line_rate` run |
 | Line rate, one pipe, 70-byte frames (three lanes) | 100% or more | 113.76% | testbench `line_rate` run |
 | Lookup latency without contention | 11 cycles at most | 10 cycles | top unit testbench, run 004 |
-| Starting utilization of the pipe | 66% | 65.7% at the floorplan | `make check_layout`, run 040 |
-| Plain top channels | 8 um at most | widest 7.97 um | `make check_layout`, run 040 |
-| SLVT share | 32% at most | pipe 9.6%, top 32.4% (missed), all 13.2% | `make check_layout`, run 040 |
-| Static IR drop at peak | 0.6% in the pipe, 1.8% at the top | pipe 0.56% (VDD), 0.50% (VSS); top 0.89% (VDD), 0.94% (VSS) | sign-off, runs 039 and 040 |
-| Power at the peak workload | -- | pipe 49.5 mW with the memories at the requirements' figures; top 263.4 mW with its four pipes | sign-off, runs 039 and 040 |
+| Starting utilization of the pipe | 66% | 65.7% at the floorplan | `make check_layout`, run 043 |
+| Plain top channels | 8 um at most | widest 7.97 um | `make check_layout`, run 044 |
+| SLVT share | 32% at most | pipe 10.4%, top 8.5%, all 10.1% | `make check_layout`, runs 043 and 044 |
+| Static IR drop at peak | 0.6% in the pipe, 1.8% at the top | pipe 0.51% (VDD), 0.46% (VSS); top 0.92% (VDD), 0.87% (VSS) | sign-off, runs 043 and 044 |
+| Static IR drop at 1.25 times peak, pipes in place | 3% per rail | 1.54% (VDD), 1.34% (VSS), pipe and top drops added, from 1,000 cycles of the peak workload | `make ir_drop`, run 044 |
+| Power at the peak workload | -- | pipe 49.5 mW with the memories at the requirements' figures; top 262.8 mW with its four pipes | sign-off, runs 043 and 044 |
 | Cells, pipe at `NUM_LANES` = 3 | 70,000 planned | 82,502 synthesized (estimate 18% over) | sign-off size, run 026 |
 | Cells, top's own logic | 35,000 planned | 44,183 synthesized (estimate 26% over) | sign-off size, run 029 |
-| Coverage, lines and branches | 90% | 99.5% and 98.2% | sign-off coverage, run 039 |
-| Mutants caught, all and control | 85% and 70% | pipe 100% and 95%, top 93.3% and 95% | sign-off mutants, runs 039 and 040 |
-| BIST on every macro in simulation | all 48 pass | all pass on the final netlists of both levels, and planted faults are named by their result registers | `make bist_sim`, run 040 |
-| Scan shift and capture | every chain | 8 pipe chains and 36 at the top pass on the final netlists | `make scan_sim`, run 040 |
+| Coverage, lines and branches | 90% | 99.5% and 98.2% | sign-off coverage, run 043 |
+| Mutants caught, all and control | 85% and 70% | pipe 100% and 95%, top 93.3% and 95% | sign-off mutants, runs 043 and 044 |
+| BIST on every macro in simulation | all 48 pass | all pass on the final netlists of both levels, and planted faults are named by their result registers | `make bist_sim`, run 044 |
+| Scan shift and capture | every chain | 8 pipe chains and 36 at the top pass on the final netlists | `make scan_sim`, run 044 |
 
 `NUM_LANES` is 3, the smallest setting, because one lane came to about 10,600
 cells and three lanes bring the pipe nearest the planned 70,000 (run 001).
@@ -73,15 +76,19 @@ the steps they run. `build/` holds every result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks, mutants and coverage, the pipe to its final layout and the top placed, the floorplan and slack checks, early sign-off of both placed levels, equivalence of each placed netlist with its RTL, the pipe's netlist simulations and the layout checks |
+| `make ci` | The test command: function checks, mutants and coverage, the pipe to its final layout and the top through detailed routing, the floorplan checks, placed and routed slack and router violations, early sign-off of both placed levels, equivalence of each routed netlist with its RTL, the pipe's netlist simulations and the layout checks |
 | `make signoff` | Both levels from the sources to GDS, a whole `signoff run` of the pipe and then of the top, and the project's own checks |
 | `make final` | Both levels to GDS (`build/LEVEL/final.def`, `final.gds`) |
 | `make place` | Synthesis, floorplan and placement of both levels; the top first needs the pipe's final views |
 | `make check` | The placed layouts and flow settings against the floorplan and scan plan |
-| `make own_checks` | Scan shift with capture, reset and BIST simulations of the layout netlists, utilization, channels, SLVT share, clock-pin slew, flat timing and IR drop, each with a known-bad case |
+| `make own_checks` | Scan shift with capture, reset and BIST simulations of the layout netlists, utilization, channels, SLVT share, clock-tree slew, flat timing and IR drop from the peak workload's activity (`make power_sim`), each with a known-bad case |
 | `make early` | `signoff run --early` on both placed levels |
 | `make model` | The two Murphi protocol models (needs the `rumur` package) |
 | `make test` | The testbench under sign-off's bench check |
+
+Continuous integration (`.ci/run`, which runs `make ci` at eight threads)
+took 29.3 minutes on this machine from a fresh clone with an empty home
+folder, on the settings of run 044.
 
 ## Documents
 
@@ -96,21 +103,17 @@ the steps they run. `build/` holds every result and is never committed.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The main ones are:
+`signoff/pending` is empty: every check of sign-off and every own check
+passes on the pipe of run 043 and the top of run 044. These points stay
+open:
 
-- The top's SLVT share is 32.4% against 32% (`make check_layout`, run 040),
-  because the routed repair takes only SLVT buffers, which cost the stream
-  inputs less setup for their hold (record of run 035). Over the four pipes
-  and the top together it is 13.2%.
-- Clock-tree pins over 60 ps at the typical corner, by the own check: 9 in
-  the pipe, all tree buffer inputs (worst 88.9 ps), and 22 at the top, one of
-  them a clock gate or register pin (worst 91.0 ps at a tree buffer's input).
-  Sign-off's clock slew check, which reads the registers' and gates' clock
-  pins, passes at both levels.
-- The top's own IR estimate, with a flat activity of 0.5 in place of the
-  workload, was 8.4% at 1.25 times peak against 3% (run 029), and has not
-  been run on the current layouts. Sign-off's IR check, which uses the
-  workload, passes.
+- The own IR check takes its power from 1,000 cycles of the workload's
+  steady window on zero-delay netlists, 336 mW for the top with its pipes
+  against sign-off's 262.8 mW over the whole workload run. Glitch power is
+  left out by both, and one pipe stands for all four.
+- The top's routed hold by the flow's own extraction, which continuous
+  integration judges, is only +0.3 ps on run 044 (sign-off reads +4.2 ps),
+  so a small change at the top can take it below zero there.
 - The register file and bank views are run-time copies whose supply stripes
   start 0.1 um from the signal pins, where the kit's views put them 24 nm
   away, within the M4 end-of-line rule (record of run 009). The macros have
@@ -133,9 +136,7 @@ Every miss stands in `signoff/pending` with its figure. The main ones are:
   stall, as the interface notes state.
 - Cells are above the plan: 82,502 in the pipe against 70,000 and 44,183 in
   the top's own logic against 35,000; these were estimates that did not hold.
-- Continuous integration took 34.0 minutes on this machine, with an empty
-  home folder, on the settings of run 040, against the aim of 30.
 
-The equivalence step compares each placed netlist with its RTL with scan held
-off; the scan path and the crossings at the top are not compared by it, and
-the routed and final netlists were proved only by sign-off's own check.
+The equivalence step compares each routed netlist with its RTL with scan
+held off; the scan path and the crossings at the top are not compared by it,
+and the final netlists were proved only by sign-off's own check.
