@@ -21,3 +21,7 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+[[goal]]
+figure = "die_area_um2"             # outline at 66% starting utilization, fixed at RTL freeze
+max = 27500

@@ -54,3 +54,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_line_rate_pct"      # FIGURE line_rate_pct from the line-rate run
 min = 100
+
+[[goal]]
+figure = "die_area_um2"             # four pipe outlines, the spine and plain channels of 8 um at most
+max = 169000
