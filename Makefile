@@ -40,11 +40,6 @@ CELL_LEFS = $(KIT_LEFS)/asap7_tech_1x_201209.lef \
 SYNTH_LEFS = $(KIT_LEFS)/asap7_tech_1x_201209.lef \
     $(foreach vt,$(SYNTH_VT),$(KIT_LEFS)/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef)
 
-# Run-time views whose supply stripes keep clear of the signal pins
-$(BUILD)/lib/fakeregfile_128x64.lef $(BUILD)/lib/fakeram7_256x256.lef: $(BUILD)/lib/%.lef: $(PROJECT)/flow/macro_view.py
-	mkdir -p $(dir $@)
-	python3 $< $(KIT_LEFS)/$*.lef $@ 0.1
-
 # Run-time Liberty views of the memories without power, so that sign-off's
 # power and IR take the requirements' figures alone
 POWER_VIEWS = $(foreach macro,fakeregfile_128x64 fakeregfile_32x46 fakeram7_256x256,$(BUILD)/lib/$(macro).lib)
@@ -78,26 +73,26 @@ FORCE:
 
 tte_pipe_RTL        = $(PIPE_RTL)
 tte_pipe_MACRO_LIBS = $(KIT_LIBS)/fakeregfile_128x64.lib $(KIT_LIBS)/fakeregfile_32x46.lib
-tte_pipe_MACRO_LEFS = $(BUILD)/lib/fakeregfile_128x64.lef $(KIT_LEFS)/fakeregfile_32x46.lef
+tte_pipe_MACRO_LEFS = $(KIT_LEFS)/fakeregfile_128x64.lef $(KIT_LEFS)/fakeregfile_32x46.lef
 tte_pipe_BLACKBOXES =
 tte_pipe_FLOORPLAN  = flow/tte_pipe/outline.tcl flow/tte_pipe/pins.tcl flow/tte_pipe/macros.tcl \
                       flow/tte_pipe/channels.tcl flow/tte_pipe/pdn.tcl flow/common/scan_swap.tcl
 tte_pipe_PLACE      = flow/common/scan_stitch.tcl flow/common/place_repair.tcl flow/common/input_buffers.tcl \
                       flow/tte_pipe/padding.tcl
-tte_pipe_VIEWS      = $(BUILD)/lib/fakeregfile_128x64.lef
+tte_pipe_VIEWS      = $(KIT_LEFS)/fakeregfile_128x64.lef
 tte_pipe_LAYERS     = M2-M5
 tte_pipe_CTS        = flow/common/cts_setup.tcl flow/common/scan_reorder.tcl
-tte_pipe_ROUTE      = flow/tte_pipe/route_layers.tcl flow/common/fill_setup.tcl
+tte_pipe_ROUTE      = flow/tte_pipe/route_layers.tcl flow/common/macro_pin_access.tcl flow/common/fill_setup.tcl
 
 tte_top_RTL        = $(TOP_RTL)
 tte_top_MACRO_LIBS = $(KIT_LIBS)/fakeram7_256x256.lib
-tte_top_MACRO_LEFS = $(BUILD)/lib/fakeram7_256x256.lef
+tte_top_MACRO_LEFS = $(KIT_LEFS)/fakeram7_256x256.lef
 tte_top_BLACKBOXES = tte_pipe
 tte_top_FLOORPLAN  = flow/tte_top/outline.tcl flow/tte_top/floorplan.tcl flow/tte_top/regions.tcl flow/tte_top/pdn.tcl \
                      flow/common/scan_swap.tcl
 tte_top_PLACE      = flow/common/scan_stitch.tcl flow/tte_top/port_buffers.tcl flow/common/place_repair.tcl \
                      flow/common/input_buffers.tcl
-tte_top_VIEWS      = $(BUILD)/lib/fakeram7_256x256.lef \
+tte_top_VIEWS      = $(KIT_LEFS)/fakeram7_256x256.lef \
                      $(BUILD)/tte_pipe/abstract/tte_pipe.lef \
                      $(BUILD)/tte_pipe/abstract/tte_pipe_slow.lib \
                      $(BUILD)/tte_pipe/abstract/tte_pipe_typical.lib \
@@ -220,7 +215,7 @@ $(BUILD)/$(1)/routed.def: $(BUILD)/$(1)/global_route.txt
 # Setup at the slow corner and hold at the fast one on extracted routes, and
 # the router's own violation count
 $(BUILD)/$(1)/routed_timing.txt: $(BUILD)/$(1)/routed.def $(PROJECT)/flow/common/report_routed.tcl
-	ROUTED_ODB=$(call RESULTS,$(1))/5_route.odb ROUTED_SDC=$(call RESULTS,$(1))/5_route.sdc \
+	ROUTED_ODB=$(call RESULTS,$(1))/5_route.odb ROUTED_SDC=$(PROJECT)/constraints/$(1).sdc \
 	  ROUTED_LIBS_SLOW="$$(CORNER_LIBS_slow) $$($(1)_MACRO_LIBS) $$(filter %_slow.lib,$$($(1)_VIEWS))" \
 	  ROUTED_LIBS_FAST="$$(CORNER_LIBS_fast) $$($(1)_MACRO_LIBS) $$(filter %_fast.lib,$$($(1)_VIEWS))" \
 	  ROUTED_RC=$(PLATFORM_HOME)/setRC.tcl ROUTED_RULES=$(PLATFORM_HOME)/rcx_patterns.rules \

@@ -69,11 +69,11 @@ load_ff = 5.0
 # Macros
 # -----------------------------------------------------------------------------
 
-# The layout's view of the register file (flow/macro_view.py)
+# The kit's register file views, with Liberty copies whose power the
+# specification's figures replace
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/sram/fakeregfile_128x64.v"]
-lef   = "build/lib/fakeregfile_128x64.lef"
 lib   = { typical = "build/lib/fakeregfile_128x64.lib" }
 
 [[macro]]

@@ -17,9 +17,7 @@ export SYNTH_NETLIST_FILES = $(VERILOG_FILES)
 export SDC_FILE            = $(PROJECT)/constraints/tte_pipe.sdc
 
 export MACRO_LIBS      = $(KIT_LIBS)/fakeregfile_128x64.lib $(KIT_LIBS)/fakeregfile_32x46.lib
-# The 128x64 register file's view starts its supply stripes at its own M4
-# obstruction, which leaves the router room to reach the pins
-export ADDITIONAL_LEFS = $(PROJECT)/build/lib/fakeregfile_128x64.lef $(KIT_LEFS)/fakeregfile_32x46.lef
+export ADDITIONAL_LEFS = $(KIT_LEFS)/fakeregfile_128x64.lef $(KIT_LEFS)/fakeregfile_32x46.lef
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # -----------------------------------------------------------------------------
@@ -93,6 +91,11 @@ export HOLD_SLACK_MARGIN      = 10
 # -----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/tte_pipe/route_layers.tcl
+
+# The register file pins beside its supply bars are reached along M4 only
+export MACRO_ACCESS_TCL     = $(PROJECT)/flow/common/macro_pin_access.tcl
+export MACRO_ACCESS_MASTERS = fakeregfile_128x64
+export MACRO_ACCESS_LAYERS  = V4 M5
 
 # Repair on the extracted routes, in rounds that are routed and extracted
 # again. The setup margin keeps the block's timing views at the period.

@@ -13,3 +13,6 @@ set_global_routing_layer_adjustment M4-M5 0.15
 if {[info exists ::env(PLACEMENT_PADDING_TCL)] && $::env(PLACEMENT_PADDING_TCL) ne ""} {
     source $::env(PLACEMENT_PADDING_TCL)
 }
+
+# Via blockages over the register file pins beside its supply bars
+source $::env(MACRO_ACCESS_TCL)

@@ -26,8 +26,8 @@ export FAST_LIB_FILES += $(PIPE_VIEWS)/tte_pipe_fast.lib
 export ADDITIONAL_GDS  = $(PROJECT)/build/tte_pipe/final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
-# The banks' view starts its supply stripes 0.1 um from the signal pins
-export ADDITIONAL_LEFS = $(PROJECT)/build/lib/fakeram7_256x256.lef $(PIPE_VIEWS)/tte_pipe.lef
+# The banks as the kit draws them, and the pipe abstract
+export ADDITIONAL_LEFS = $(KIT_LEFS)/fakeram7_256x256.lef $(PIPE_VIEWS)/tte_pipe.lef
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -117,8 +117,14 @@ export POST_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/tte_top/grt_repair.tcl
 # again, the only hold repair after the tree. Its buffers are SLVT, whose
 # delay grows about 1.5 times from the fast corner to the slow one, against
 # 2.6 times in RVT, so that hold buffers on the stream inputs cost their
-# setup less.
-export ROUTED_REPAIR_ROUNDS = 3
+# setup less. The hold margin covers the difference between the flow's
+# extraction and sign-off's: on run 044 sign-off read hold at most 4.2 ps
+# below the flow's figure at any fast-corner endpoint within 30 ps of its
+# limit, and the rest covers the repair's quicker extraction and the timers.
+#
+# On the kit's bank view the third round still gained 4 ps of setup (run
+# 046), so the top takes a fourth.
+export ROUTED_REPAIR_ROUNDS = 4
 export ROUTED_SETUP_MARGIN  = 5
 export ROUTED_HOLD_MARGIN   = 5
 export ROUTED_REPAIR_DESIGN = 1
