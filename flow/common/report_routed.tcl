@@ -10,14 +10,20 @@ foreach library $::env(ROUTED_LIBS_FAST) {
     read_liberty -corner fast $library
 }
 read_db $::env(ROUTED_ODB)
-
-set ::clock_tree_built 1
-read_sdc $::env(ROUTED_SDC)
 source $::env(ROUTED_RC)
-extract_parasitics -for_timing -ext_model_file $::env(ROUTED_RULES)
-set_propagated_clock [all_clocks]
-
 set block [ord::get_db_block]
+
+# Extraction and constraints as the routed repair has them. The constraints
+# that the flow writes keep the port reference registers that the clock tree
+# step chose on placement wires, which left the top's stream inputs 5 ps
+# short of the repair's hold (run 044), so the level's own file is read again.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+extract_parasitics -for_timing -ext_model_file $::env(ROUTED_RULES)
+set ::clock_tree_built 1
+source $::env(ROUTED_SDC)
+set_propagated_clock [all_clocks]
 
 # Cells and the SLVT share, fill, decap and taps aside
 set cells 0

@@ -15,7 +15,11 @@ foreach region [$block getRegions] {
 
 # The port budgets count from the mean clock arrival, which the routed clock
 # wires have moved since the tree was built, so the constraints are read
-# again on extracted wires
+# again on extracted wires. The cuts get the resistance that the kit's
+# setRC.tcl gives them (ohms), since its LEF leaves it at zero.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
