@@ -350,6 +350,7 @@ equiv: $(foreach level,$(LEVELS),$(EQUIV)/$(level)/$(EQUIV_STAGE).pass) $(EQUIV)
 
 include sim/netlist.mk
 include scripts/checks.mk
+include flow/handoff/handoff.mk
 
 # =============================================================================
 # Targets
@@ -380,16 +381,23 @@ test:
 	signoff run signoff/tte_top.toml --only lock,design,bench
 
 # Both levels from the sources to GDS, a whole sign-off run of each, the pipe
-# first, and the project's own checks of the final layouts
+# first, and the project's own checks of the final layouts. SIGNOFF_ARGS may
+# add --record or --release.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff own_checks
 signoff: final abstract $(POWER_VIEWS)
-	signoff run signoff/tte_pipe.toml
-	signoff run signoff/tte_top.toml
-	$(MAKE) own_checks
+	$(MAKE) handoff
+	status=0; \
+	signoff run signoff/tte_pipe.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/tte_top.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own_checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
 
 own_checks:
 	$(MAKE) -k netlist_sims check_layout check_layout_bad clock_slew clock_slew_bad \
-	    flat_timing flat_timing_bad ir_drop ir_drop_bad
+	    flat_timing flat_timing_bad ir_drop ir_drop_bad check_pins_bad
 
 model:
 	$(MAKE) -C murphi
@@ -418,4 +426,4 @@ ci: $(POWER_VIEWS)
 	python3 scripts/check_slack.py --expect-failure --pending /dev/null tte_pipe:tests/cases/slack_bad/routed_timing.txt
 	$(MAKE) equiv
 	$(MAKE) LEVEL=tte_pipe STAGE=final scan_sim xprop_sim bist_sim scan_sim_bad xprop_sim_bad bist_sim_bad
-	$(MAKE) check_layout check_layout_bad
+	$(MAKE) check_layout check_layout_bad check_pins_bad

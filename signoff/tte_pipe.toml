@@ -109,6 +109,59 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # -----------------------------------------------------------------------------
+# Committed hand-off views
+# -----------------------------------------------------------------------------
+
+# Each must equal the view that make handoff writes from the same layout.
+# The excerpts of the IR check and of the sign-off report are not listed,
+# because they are written from a sign-off run and cannot be built before
+# it, and neither is the manifest, which names the commit it was built from.
+
+[[rebuilt]]
+committed = "handoff/tte_pipe.lef"
+built     = "build/handoff/tte_pipe/tte_pipe.lef"
+
+[[rebuilt]]
+committed = "handoff/tte_pipe_slow.lib"
+built     = "build/handoff/tte_pipe/tte_pipe_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/tte_pipe_typical.lib"
+built     = "build/handoff/tte_pipe/tte_pipe_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/tte_pipe_fast.lib"
+built     = "build/handoff/tte_pipe/tte_pipe_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/tte_pipe_func.sdc"
+built     = "build/handoff/tte_pipe/tte_pipe_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/tte_pipe_shift.sdc"
+built     = "build/handoff/tte_pipe/tte_pipe_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/tte_pipe_mbist.sdc"
+built     = "build/handoff/tte_pipe/tte_pipe_mbist.sdc"
+
+[[rebuilt]]
+committed = "handoff/tte_pipe_pins.csv"
+built     = "build/handoff/tte_pipe/tte_pipe_pins.csv"
+
+[[rebuilt]]
+committed = "handoff/tte_pipe_timing.txt"
+built     = "build/handoff/tte_pipe/tte_pipe_timing.txt"
+
+[[rebuilt]]
+committed = "handoff/tte_pipe_area.txt"
+built     = "build/handoff/tte_pipe/tte_pipe_area.txt"
+
+[[rebuilt]]
+committed = "handoff/tte_pipe_scan_chains.txt"
+built     = "build/handoff/tte_pipe/tte_pipe_scan_chains.txt"
+
+# -----------------------------------------------------------------------------
 # Supply
 # -----------------------------------------------------------------------------
 
