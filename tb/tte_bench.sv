@@ -1638,6 +1638,42 @@ package tte_bench_pkg;
             end
         endtask
 
+        // A frame of one block is followed in its lane by a long frame,
+        // which fills the record that the short frame's late stages read.
+        // Two long frames ahead of them keep the other lanes busy. Each
+        // group starts on idle lanes, short frames ahead of it move the
+        // lane, and every group changes the record, so six groups take the
+        // pair over every lane and both of its records.
+        task send_record_overlap();
+            packet_recipe filler;
+            packet_recipe short_frame;
+            packet_recipe deep;
+
+            filler = board.tunnel_recipe(TUNNEL_VXLAN, 1'b0);
+            filler.inner_l4       = L4_UDP;
+            filler.payload_length = 30;
+            short_frame = board.tunnel_recipe(TUNNEL_NONE, 1'b0);
+            short_frame.truncate_to = 16;
+
+            for (int words = 1; words <= 8; words++)
+                for (int group = 0; group < 6; group++) begin
+                    deep = board.tunnel_recipe(TUNNEL_GENEVE, 1'b0, 0, INNER_IPV4);
+                    deep.geneve_words   = words;
+                    deep.payload_length = 40;
+                    for (int p = 0; p < 4; p++) begin
+                        for (int lead = 0; lead < 2 * (group % 3); lead++)
+                            board.send(p, short_frame, "record overlap, frame of 16 bytes ahead");
+                        board.send(p, filler, "record overlap, long frame ahead");
+                        board.send(p, filler, "record overlap, long frame ahead");
+                        board.send(p, short_frame, "record overlap, frame of 16 bytes");
+                        board.send(p, deep, $sformatf("record overlap, Geneve with %0d option words", words));
+                    end
+                    while (!board.streams_sent())
+                        @(posedge control.core_clk);
+                    core_cycles(12);
+                end
+        endtask
+
         // Six copies in a row give every lane two packets, which take its
         // two records in turn
         task test_formats();
@@ -1654,6 +1690,10 @@ package tte_bench_pkg;
             send_tag_formats();
             send_window_sweep();
             send_length_sweep();
+            drain();
+            check_counters();
+
+            send_record_overlap();
             drain();
             check_counters();
         endtask
