@@ -352,6 +352,17 @@ include sim/netlist.mk
 include scripts/checks.mk
 include flow/handoff/handoff.mk
 
+# Lane stage assertions in every testbench run, from a random start. The
+# sign-off bench takes no bind, so they run in a build of their own. Each
+# known-bad case sets one reset value to ones in a copy of the lane.
+.PHONY: lane_checks lane_checks_bad
+lane_checks:
+	python3 tb/lane_checks.py --build $(BUILD)/lane_checks
+
+lane_checks_bad:
+	python3 tb/lane_checks.py --build $(BUILD)/lane_checks --bad long
+	python3 tb/lane_checks.py --build $(BUILD)/lane_checks --bad valid
+
 # =============================================================================
 # Targets
 # =============================================================================
@@ -397,7 +408,7 @@ signoff: final abstract $(POWER_VIEWS)
 
 own_checks:
 	$(MAKE) -k netlist_sims check_layout check_layout_bad clock_slew clock_slew_bad \
-	    flat_timing flat_timing_bad ir_drop ir_drop_bad check_pins_bad
+	    flat_timing flat_timing_bad ir_drop ir_drop_bad check_pins_bad lane_checks lane_checks_bad
 
 model:
 	$(MAKE) -C murphi
