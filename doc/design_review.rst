@@ -119,3 +119,45 @@ T2    ``reg_clk`` registers now stand in the    low       None needed for timing
                                                           to the centre area (implementation
                                                           notes, section 1.4).
 ====  ========================================  ========  ====================================  ====================================
+
+3. Review of the signed-off layouts
+===================================
+
+The signed-off layouts of runs 043 and 044 were reviewed for hand-off to
+chip integration. Its findings are given below.
+
+====  ========================================  ========  ====================================  ====================================
+No.   Failing case                              Severity  Fix                                   Covered by
+====  ========================================  ========  ====================================  ====================================
+C1    The outline was not yet a bound: a        medium    The specification's limits hold the   Sign-off goals check of both levels
+      larger die could have been signed off               outline as a goal on the die area,    in the release run (record of run
+      without a miss.                                     27,500 um2 for the pipe and 169,000   048).
+                                                          um2 for the top.
+C2    Router and sign-off read copies of the    high      Both read the kit's views unchanged.  Detailed route of run 047 with no
+      register file and bank views whose M4               Each pipe register file pin within    violation at both levels, and the
+      supply bars started 0.1 um from the                 24 nm of a bar in y gets a V4 and M5  whole sign-off runs of run 048 with
+      west edge, where the kit draws them                 blockage, so that it is reached       the kit's views (record of run 045).
+      24 nm from the pin ends. A wire passed              along M4 and ends where the pin
+      against the copy could break M4's                   ends. The bank view blocks M4 over
+      end-of-line rule at a real bar.                     the whole macro and needs none.
+C3    Four mutants survived: a lane's           medium    Tests only; the design and the        Sign-off mutants check of run 048,
+      ``stage_valid[4]`` stuck at 1 in its                mutant draw are unchanged. See the    with the assertions named in the
+      key write (top 15), an inverted point               README's open items for each          README beside each survivor.
+      gate clock (top 17), ``stage3_complete``            survivor's test or assertion.
+      never loaded (top 100, control) and a
+      lane's stage valid bits without reset
+      (pipe 105, control).
+C4    The flow's routed report read the top's   medium    The report reads the level's own      Flow's routed report of run 047 at
+      hold at +0.3 ps, where sign-off read                constraints again on the extracted    both levels, judged in continuous
+      +4.2 ps, so continuous integration had              wires, as the repair does; the        integration (record of run 045,
+      no margin.                                          repair holds 5 ps by the flow's       section 3).
+                                                          extraction (implementation notes,
+                                                          section 5.2).
+C5    Clock-tree slew was judged at the         low       The specification states the 60 ps    ``make clock_slew`` of run 048, which
+      typical corner only, and the slow and               limit at the typical corner and the   prints the largest slew of each mode
+      fast corners were not reported.                     slow corner that the trees are built  at all three corners.
+                                                          at (section 2.1).
+C6    No ``make signoff`` had run from a        high      ``make signoff`` builds both levels,  Run 048 from a clean checkout
+      clean checkout, so a result could rest              the hand-off views, the whole         (runs/signoff, record of run 048).
+      on files left in a build folder.                    sign-off runs and every own check.
+====  ========================================  ========  ====================================  ====================================

@@ -25,17 +25,18 @@ die height is a whole number of 0.27 um rows, rounded up to 8k + 4 rows, so
 that the pins of a copy flipped about x land on the same M4 tracks (0.048 um
 pitch, 0.012 um offset) as those of an upright copy.
 
-The derivation for the present netlist is given below.
+The derivation for the present netlist (floorplan of run 047) is given
+below.
 
 ===================================  ==================
 Quantity                             Value
 ===================================  ==================
-Cell area with scan flops            14,298 um2
+Cell area with scan flops            14,438 um2
 Macro area (8 + 2 register files)    2,452 um2
-Tap cells (every 25 um in each row)  174 um2
-Core area (65.4% after rounding)     25,859 um2
-Die                                  131.004 x 208.440 um
-Core                                 126.684 x 204.120 um
+Tap cells (every 25 um in each row)  175 um2
+Core area (65.7% after rounding)     25,969 um2
+Die                                  131.544 x 208.440 um
+Core                                 127.224 x 204.120 um
 ===================================  ==================
 
 1.2 Pipe macros
@@ -118,7 +119,7 @@ pins of a pipe, which repair sizes up, so they are made nearly as wide as the
 limit allows. The die is therefore 2 x (7.968 + pipe width + 6.48) + 91.556 um
 wide, and 15.936 um plus the taller of the pipe stack (two pipe heights and
 6.48 um) and the bank stack (4 x 84 um and a gap of at least 8.64 um) high.
-With the present pipe this gives 382.32 x 439.56 um, against about
+With the present pipe this gives 383.616 x 439.56 um, against about
 320 x 350 um in the plan, which assumed a pipe of 102 x 162 um.
 
 The pipe stack is 423.4 um tall and the bank stack without its gap 336 um, so
@@ -284,11 +285,18 @@ alone, 5.4 um apart, the record register files dropped 20.7 mV in the first
 whole sign-off run. Rows that stop at a register file's halo ran up to 3.7 um
 past the last core strap, where the payload files' large clock buffers drew
 their current through 18 nm rails (8.1 mV in run 026), so a strap pair stands
-0.1 um inside those row ends (record of run 030). The 128x64 register file's view is a run-time copy whose
-M4 supply bars start at its own M4 obstruction, 0.1 um from its west edge
-(``flow/macro_view.py``), because the kit's view puts them 24 nm from the
-signal pins, within the end-of-line rule of the wires that reach those pins.
-The macro has no GDS, so no drawn shape changes.
+0.1 um inside those row ends (record of run 030).
+
+The router and sign-off read the kit's register file views unchanged. The
+128x64 view starts its M4 supply bars 24 nm east of the ends of its signal
+pins on the west edge, so a via dropped onto a pin that lies within 24 nm of
+a bar in y breaks the spacing to it, with its enclosure and the patch that
+the router adds for the minimum area. Each such pin (78 of 210 in each
+register file) gets a blockage on V4 and M5 over its shape before global
+routing (``flow/common/macro_pin_access.tcl``), so that it is reached along
+M4 from the west and the wire ends where the pin ends (record of run 045).
+The bank view at the top blocks M4 over the whole macro and needs no such
+blockage.
 
 4.2 Top
 -------
@@ -431,7 +439,19 @@ Before routing, hold buffers go only where the estimate misses by more than
 10 ps, and the repair on global routes mends setup alone. The tree stage
 foretold the stream inputs' hold 10 to 15 ps short, and the global routes
 put the clock tree 20 to 40% slower than the extracted routes do. Hold is
-repaired on the extracted routes, with SLVT buffers.
+repaired on the extracted routes, with SLVT buffers, to a margin of 5 ps by
+the flow's extraction. Sign-off extracts the final layout again and times
+each corner in a session of its own, where the port reference register is
+the one nearest that corner's mean clock arrival. On run 044 it read hold at
+most 4.2 ps below the flow's figure at any fast-corner endpoint within 30 ps
+of its limit (bank write data and scan shift paths, from the extraction),
+and 0.5 to 1.8 ps below it on the stream inputs, which set the worst slack:
+0.6 ps from the reference register, up to 0.85 ps from the extraction and
+0.1 ps from the timer. The margin is that largest difference, 4.2 ps, and
+0.8 ps for the repair's quicker extraction and for layout changes. The
+flow's routed report reads the level's constraints again on the extracted
+wires, as the repair does, so continuous integration judges the same figure
+(record of run 045).
 
 The pipe is laid out with 30 ps in hand on its stream ports, for setup at
 both edges, because the 5% clock derates of
@@ -593,6 +613,11 @@ Routed repair   Setup and hold on extracted      The flow's extraction read the
 Routed repair   Top: SLVT buffers, 5 ps setup    An SLVT hold buffer costs the
                 margin                           slow corner about 1.5 times
                                                  its fast delay, RVT 2.6 times
+Routed repair   Top: four rounds, 5 ps hold      The third round still gained
+                margin                           4 ps of setup on the kit's
+                                                 bank view (run 046); the
+                                                 margin is derived in section
+                                                 5.2
 Routed repair   Top: SLVT cells off the clock    SLVT share of the
                 network with 60 ps of setup      specification, 32% at most;
                 slack go to LVT, and back        the margin covers the 20 ps
@@ -601,6 +626,9 @@ Routed repair   Top: SLVT cells off the clock    SLVT share of the
 Global route    Pipe: 25% of M2 and M3 and 15%   M4 and M5 hold no cell pins,
                 of M4 and M5 kept in reserve     and the grid's vias on them
                                                  are blockages already
+Global route    Pipe: V4 and M5 blocked over     A via on such a pin reaches
+                the register file pins within    the bar (section 4.1, run
+                24 nm of a supply bar            045)
 Global route    Pipe: may end with overflow      The last edges are a track
                                                  over, inside the reserve, and
                                                  detailed routing judges them

@@ -49,6 +49,14 @@ Name             Description
                  asynchronous to ``core_clk``
 ===============  ==========================================================
 
+Slew at every clock-tree pin (tree buffers, clock gates, register and memory
+clock pins) must stay within 60 ps at the typical corner in every mode. The
+constraints set no clock-path transition, so no other corner is bound. The
+trees are built at the slow corner, to 50 ps at the register clock pins and
+52 ps at any load of a tree net by the placement estimate (44 ps on nets
+between tree cells). The largest slew at the slow and fast corners in each
+mode is reported beside the typical figure.
+
 2.2 Resets
 ----------
 
@@ -1025,7 +1033,7 @@ together.
 Each pipe reports its ten results on ``mbist_result``. The top keeps all 48 in
 ``MBIST_RESULT0`` and ``MBIST_RESULT1``, numbered as in section 9.2, raises
 ``mbist_done`` when every controller has finished, and raises ``mbist_fail`` if
-any macro failed. The banks take the longest, about 2,600 cycles (1.8 us). The
+any macro failed. The banks take the longest, 2,568 cycles (1.74 us). The
 testbench allows 4,096 cycles. A macro's contents are all zero afterwards.
 
 13. Floorplan
@@ -1081,8 +1089,8 @@ The pipes stand two on each side of the spine: ``u_pipe0`` north-west (MX),
 south-east (MY), so that every pipe's lookup pins meet near the horizontal
 centre line. The die-edge strips hold one port buffer for each stream pin,
 which makes them wider than the 8 um plain channels between the pipes and
-beside the spine. With the present pipe outline (130.9 x 208.4 um) the die is
-382.32 x 439.56 um. The derivation is in the implementation notes, section
+beside the spine. With the present pipe outline (131.5 x 208.4 um) the die is
+383.62 x 439.56 um. The derivation is in the implementation notes, section
 1.3.
 
 13.3 Pins and layers
@@ -1115,7 +1123,7 @@ registers and the top's are clocked within the 10 ps allowance of section 4.1.
 14.2 Power grid and IR drop
 ---------------------------
 
-VDD and VSS bumps alternate on a 50 um grid over the whole outline, 7 by 7 on
+VDD and VSS bumps alternate on a 50 um grid over the whole outline, 8 by 9 on
 the top, and are the only sources of the top's grid. Static IR drop is linear
 in current, so the limit of 3% at 1.25 times peak power equals 2.4% at peak.
 The drop is measured at the peak workload's power and is shared as 0.6% in the
