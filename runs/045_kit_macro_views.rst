@@ -116,3 +116,33 @@ the fast corner on the final timing, most of them RVT buffers of the clock
 tree step and LVT buffers that the Vt recovery slowed. They cost area and
 leakage, not timing, and why they were placed where the paths now have
 slack was not established. This is listed as a weakness.
+
+4. Run 047
+==========
+
+Run 047 builds both levels in the main build with the kit's views, the pipe
+blockages of 045 C, no blockage at the top, four repair rounds at the top
+and the new routed report. Both routes ended with no violation. Sign-off's
+slack and electrical checks passed at both levels.
+
+===============================  ==============  ==============
+Figure                           Runs 043, 044   Run 047
+===============================  ==============  ==============
+Pipe setup, sign-off             +18.6 ps        +20.5 ps
+Pipe hold, sign-off              +9.0 ps         +10.0 ps
+Pipe setup and hold, flow        +11.8, +9.4 ps  +12.2, +9.8 ps
+Top setup, sign-off              +10.0 ps        +9.0 ps
+Top hold, sign-off               +4.2 ps         +4.3 ps
+Top setup and hold, flow         +10.5, +0.3 ps  +4.6, +5.1 ps
+Top SLVT share                   8.5%            9.0%
+===============================  ==============  ==============
+
+::
+
+   Round 3 kept: setup slack -3.357, total -9.840, hold slack 6.293, pins at or over limits 2.
+   Round 4 kept: setup slack 4.687, total 0.000, hold slack 5.084, pins at or over limits 3.
+   PASS  slack        63 of 63 items passed, 281 s
+   figures: period_ns=0.678 setup_slack_ns=0.008962 hold_slack_ns=0.004296
+
+The whole sign-off runs of these layouts, built again from a clean checkout,
+are recorded in the record of run 048.

@@ -59,6 +59,14 @@ Run    Level     Stage       WNS (ps)   TNS (ps)    Hold      GR overflow  DRC  
 043    tte_top   final       +11.7 SO   0           +3.0 SO   88           0     168,622     69,747
 044    tte_pipe  final       +18.6 SO   0           +9.0 SO   299          0     27,419      93,959
 044    tte_top   final       +10.0 SO   0           +4.2 SO   91           0     168,622     69,722
+045a   tte_pipe  detail rt.  +5.8       0           +9.5      --           83    --          92,786
+045b   tte_pipe  detail rt.  +5.8       0           +9.5      --           3     --          93,122
+045c   tte_pipe  detail rt.  +12.2      0           +10.4     534          0     --          92,619
+046a   tte_top   detail rt.  -75.1      -1,936      +4.9      --           0     --          74,581
+046b   tte_top   detail rt.  -3.4       -10.1       +6.8      83           0     --          76,986
+046c   tte_top   detail rt.  -9.8       -54.7       +4.6      --           0     --          75,316
+047    tte_pipe  final       +20.5 SO   0           +10.0 SO  534          0     27,419      92,619
+047    tte_top   final       +9.0 SO    0           +4.3 SO   83           0     168,622     77,054
 =====  ========  ==========  =========  ==========  ========  ===========  ====  ==========  ========
 
 "SO" marks the figures of a whole sign-off run, at the slow corner for
@@ -79,4 +87,7 @@ runs 041 to 044. Their cell counts leave out fill, decap and taps; rows
 rows 043 and 044 whole sign-off runs, the rest the flow's figures on
 extracted routes, and their DRC column is the router's violation count.
 Run 042a tried tree settings at the pipe's tree stage only, and row 044 of
-the pipe is the pipe of run 043 in a second whole run.
+the pipe is the pipe of run 043 in a second whole run. The record of run 045 covers runs 045 to 047,
+on the kit's memory views: rows 045 and 046 give the flow's figures from its
+routed report before that report read the level's constraints again, and
+rows 047 sign-off's slack check alone.
