@@ -392,6 +392,14 @@ if {[info exists ::env(BLOCK_CLOCK_DELAY_TCL)] && $::env(BLOCK_CLOCK_DELAY_TCL) 
     set_propagated_clock [all_clocks]
 }
 
+# Port registers far from the mean arrival, against the port skew bar of
+# sign-off, and the budgets read again
+if {[info exists ::env(PORT_REGISTER_CLOCK_TCL)] && $::env(PORT_REGISTER_CLOCK_TCL) ne ""} {
+    source $::env(PORT_REGISTER_CLOCK_TCL)
+    source $::env(LEVEL_SDC)
+    set_propagated_clock [all_clocks]
+}
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

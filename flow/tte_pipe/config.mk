@@ -83,6 +83,16 @@ export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 # Repair waits for the constraints to be read again behind the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT)/flow/common/cts.tcl
+
+# Registers at the ports with budgets may lie 5% of the period, 33.9 ps,
+# from the mean clock arrival. One more than 20 ps before it by the tree
+# stage's estimate gets SLVT buffers of its own on its clock pin. The chain
+# ends have budgets in func and mbist too.
+export PORT_REGISTER_CLOCK_TCL = $(PROJECT)/flow/common/port_register_clock.tcl
+export PORT_REGISTER_PORTS     = rx* tx* lk_* cfg_* ev_* core_rst_n mbist_done mbist_fail mbist_result* scan_in* scan_out*
+export PORT_REGISTER_MOVE_LATE = 0
+export PORT_REGISTER_SKEW      = 20
+export PORT_REGISTER_BUFFER    = BUFx2_ASAP7_75t_SL
 export LEVEL_SDC              = $(PROJECT)/constraints/tte_pipe.sdc
 export HOLD_SLACK_MARGIN      = 10
 

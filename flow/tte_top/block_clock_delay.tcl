@@ -94,8 +94,3 @@ foreach inst [$block getInsts] {
         $name $added $::env(BLOCK_CLOCK_BUFFER) $start_into $into $out $start_hold $hold]
 }
 global_connect
-
-# Late port registers
-if {[info exists ::env(PORT_REGISTER_CLOCK_TCL)] && $::env(PORT_REGISTER_CLOCK_TCL) ne ""} {
-    source $::env(PORT_REGISTER_CLOCK_TCL)
-}

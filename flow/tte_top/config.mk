@@ -89,9 +89,11 @@ export BLOCK_CLOCK_HOLD_MARGIN  = 0
 # mode) may lie 5% of the period, 33.9 ps, from the mean clock arrival. One
 # more than 20 ps after it by the tree stage's estimate is moved one tree
 # level up.
-export PORT_REGISTER_CLOCK_TCL = $(PROJECT)/flow/tte_top/port_register_clock.tcl
+export PORT_REGISTER_CLOCK_TCL = $(PROJECT)/flow/common/port_register_clock.tcl
 export PORT_REGISTER_PORTS     = rx* tx* reg_* mbist_done mbist_fail
 export PORT_REGISTER_SKEW      = 20
+export PORT_REGISTER_BUFFER    = BUFx2_ASAP7_75t_SL
+export PORT_REGISTER_MOVE_LATE = 1
 
 # Repair waits for the constraints to be read again behind the tree
 export SKIP_CTS_REPAIR_TIMING = 1
