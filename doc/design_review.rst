@@ -140,13 +140,15 @@ C2    Router and sign-off read copies of the    high      Both read the kit's vi
       24 nm from the pin ends. A wire passed              along M4 and ends where the pin
       against the copy could break M4's                   ends. The bank view blocks M4 over
       end-of-line rule at a real bar.                     the whole macro and needs none.
-C3    Four mutants survived: a lane's           medium    Tests only; the design and the        Sign-off mutants check of run 048,
-      ``stage_valid[4]`` stuck at 1 in its                mutant draw are unchanged. See the    with the assertions named in the
-      key write (top 15), an inverted point               README's open items for each          README beside each survivor.
-      gate clock (top 17), ``stage3_complete``            survivor's test or assertion.
-      never loaded (top 100, control) and a
-      lane's stage valid bits without reset
-      (pipe 105, control).
+C3    Four mutants survived: a lane's           medium    Tests only; the design and the        Sign-off mutants check of run 048.
+      ``stage_valid[4]`` stuck at 1 in its                mutant draw are unchanged.            Assertions
+      key write (top 15), an inverted point               ``test=formats`` reads a result       ``lane_long_implies_valid`` and
+      gate clock (top 17), ``stage3_complete``            point in the cycle it is written in   ``lane_stages_empty_at_release``
+      never loaded (top 100, control) and a               every lane (160 such reads), and      in every bench run from a random
+      lane's stage valid bits without reset               two assertions bound into every       start (make lane_checks), each
+      (pipe 105, control).                                lane show why 15 and 105 cannot be    failing on its known-bad lane. 17
+                                                          seen. All four still survive, each    and 100 still survive (README,
+                                                          with its reason in the README.        Open items).
 C4    The flow's routed report read the top's   medium    The report reads the level's own      Flow's routed report of run 047 at
       hold at +0.3 ps, where sign-off read                constraints again on the extracted    both levels, judged in continuous
       +4.2 ps, so continuous integration had              wires, as the repair does; the        integration (record of run 045,

@@ -403,6 +403,18 @@ Largest slew at a clock-tree pin (typical)  45.1 ps, at a
 The tree builder holds slew at the registers only, and the nets between tree
 cells are then mended as section 5.3 describes.
 
+The tree builder balances a gated branch against the free ones coarsely. On
+the kit's register file view, the branch behind the clock gate of the
+dispatch's low header half stood about 43 ps before the mean arrival at
+sign-off, and one of its registers, ``header_low_q[131]``, ends a scan chain
+and is a port register, against the bar of 33.9 ps (run 048). A port
+register more than 20 ps before the mean by the tree stage's estimate
+therefore gets ``BUFx2`` SLVT buffers of its own on its clock pin, one at a
+time, until it lies within 20 ps (``flow/common/port_register_clock.tcl``),
+which keeps it behind its own clock gate. Late pipe port registers are not
+moved up a level, as they are at the top: 142 of them moved onto a few
+upper nets, which then ran slow (record of run 048).
+
 5.2 Top clock tree
 ------------------
 
@@ -427,7 +439,8 @@ clock wires (section 5.3) left the two BIST result registers 42 ps after
 the mean in run 043. Behind the set-back, a port register more than 20 ps
 after the mean by the tree stage's estimate therefore takes its clock from
 the input net of its leaf buffer, one level up, where that arrival lies
-within 20 ps of the mean (``flow/tte_top/port_register_clock.tcl``).
+within 20 ps of the mean (``flow/common/port_register_clock.tcl``). The
+pipe applies the same rule (section 5.1).
 
 Long clock wires are buffered after the tree, since one branch ran 300 um
 behind one buffer. Those buffers are ``BUFx12f`` in SLVT. In RVT, two of them
@@ -585,6 +598,9 @@ Clock tree      Pipe: wires on M5, 50 ps slew,   Section 5.1
                 again
 Clock tree      Pipe: chains regrouped by clock  Section 6
                 leaf
+Clock tree      Pipe: port registers more than   Sign-off's port skew bar of
+                20 ps before the mean arrival    33.9 ps (section 5.1)
+                behind buffers of their own
 Clock tree      SLVT buffers at both levels      Shorter insertion delay, so
                                                  less clock derate on port paths
 Clock tree      Drivers of long tree nets        Slew between tree cells, which

@@ -1,0 +1,62 @@
+==============================================================================
+Runs 048 and 049: sign-off from a clean checkout, and the pipe's port skew
+==============================================================================
+
+Run 048 cloned main at commit ``2a72d9a`` into a new folder whose ``build/``
+was an empty link, and ran ``make signoff NUM_CORES=8``. Both levels were
+built from the sources to GDS, and the hand-off views came out byte for byte
+equal to the committed ones, which had been written from the main build of
+run 047. The run then stopped twice.
+
+1. Record and release in one run
+================================
+
+The first try passed ``--record --release`` to both sign-off runs, and
+sign-off refused both at once::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+``make signoff`` was started again in the same folder with ``--record``
+alone, and the release runs follow the recording runs.
+
+2. Port skew in the pipe
+========================
+
+The pipe's whole run failed one check of 29::
+
+   FAIL  clocks       11 of 15 items passed, 1394 s
+         fail port_skew/func/SS/core_clk: 0.043114 ns (at most 0.0339),
+         u_dispatch.header_low_q[131]$_DFF_P_/CLK at 0.2088, mean 0.2519; 1 of 3084 port registers over
+
+``header_low_q[131]`` is the end of a scan chain, so its clock is bound by
+the scan port budget in the functional mode. It stands behind the clock
+gate of the dispatch's low header half, whose branch the tree builder hung
+from a shallow leaf: its registers are clocked at 191 ps (early) and 227 ps
+(late) at the slow corner, against a mean of 252 ps. Runs 043 and 044 had
+the same register within the bar. The kit's register file view and the
+blockages beside it moved the tree enough to take it over.
+
+The top's rule for late port registers (record of run 041) was made common
+to both levels (``flow/common/port_register_clock.tcl``), with a second part
+for early ones: a port register more than 20 ps before the mean by the tree
+stage's estimate gets ``BUFx2`` SLVT buffers of its own on its clock pin, one
+at a time, until it lies within 20 ps. The first try of run 049 also moved
+late pipe port registers up one level, and named every scan port: 142
+lookup request registers then moved onto a few upper nets, which ran slow,
+and 60 came out up to 48 ps late. The scan enable reaches every register,
+so it made all 21,754 of them port registers. The pipe now moves no late
+register, and names the chain ends only.
+
+===============================================  ===========  =============
+Pipe port skew at the slow corner                Run 047      Run 049
+===============================================  ===========  =============
+Worst port register from the mean                -43.1 ps     -20.8 ps
+Port registers over 33.9 ps                      1            0
+Early port registers given buffers               --           17 (18
+                                                              buffers)
+``header_low_q[131]`` from the mean              -43.1 ps     -6.3 ps
+===============================================  ===========  =============
+
+The figures of run 049 are the project's own reading of the flow's
+extraction, with the mean and the registers taken as sign-off takes them;
+on the layout of run 047 that reading gave sign-off's -43.1 ps exactly.
