@@ -131,16 +131,16 @@ No.   Failing case                              Severity  Fix                   
 ====  ========================================  ========  ====================================  ====================================
 C1    The outline was not yet a bound: a        medium    The specification's limits hold the   Sign-off goals check of both levels
       larger die could have been signed off               outline as a goal on the die area,    in the release run (record of run
-      without a miss.                                     27,500 um2 for the pipe and 169,000   048).
+      without a miss.                                     27,500 um2 for the pipe and 169,000   049).
                                                           um2 for the top.
 C2    Router and sign-off read copies of the    high      Both read the kit's views unchanged.  Detailed route of run 047 with no
       register file and bank views whose M4               Each pipe register file pin within    violation at both levels, and the
-      supply bars started 0.1 um from the                 24 nm of a bar in y gets a V4 and M5  whole sign-off runs of run 048 with
+      supply bars started 0.1 um from the                 24 nm of a bar in y gets a V4 and M5  whole sign-off runs of run 049 with
       west edge, where the kit draws them                 blockage, so that it is reached       the kit's views (record of run 045).
       24 nm from the pin ends. A wire passed              along M4 and ends where the pin
       against the copy could break M4's                   ends. The bank view blocks M4 over
       end-of-line rule at a real bar.                     the whole macro and needs none.
-C3    Four mutants survived: a lane's           medium    Tests only; the design and the        Sign-off mutants check of run 048.
+C3    Four mutants survived: a lane's           medium    Tests only; the design and the        Sign-off mutants check of run 049.
       ``stage_valid[4]`` stuck at 1 in its                mutant draw are unchanged.            Assertions
       key write (top 15), an inverted point               ``test=formats`` reads a result       ``lane_long_implies_valid`` and
       gate clock (top 17), ``stage3_complete``            point in the cycle it is written in   ``lane_stages_empty_at_release``
@@ -155,11 +155,12 @@ C4    The flow's routed report read the top's   medium    The report reads the l
       no margin.                                          repair holds 5 ps by the flow's       section 3).
                                                           extraction (implementation notes,
                                                           section 5.2).
-C5    Clock-tree slew was judged at the         low       The specification states the 60 ps    ``make clock_slew`` of run 048, which
+C5    Clock-tree slew was judged at the         low       The specification states the 60 ps    ``make clock_slew`` of run 049, which
       typical corner only, and the slow and               limit at the typical corner and the   prints the largest slew of each mode
       fast corners were not reported.                     slow corner that the trees are built  at all three corners.
                                                           at (section 2.1).
-C6    No ``make signoff`` had run from a        high      ``make signoff`` builds both levels,  Run 048 from a clean checkout
+C6    No ``make signoff`` had run from a        high      ``make signoff`` builds both levels,  Run 049 from a clean checkout
       clean checkout, so a result could rest              the hand-off views, the whole         (runs/signoff, record of run 048).
-      on files left in a build folder.                    sign-off runs and every own check.
+      on files left in a build folder.                    sign-off runs and every own check.    Its first try, run 048, found the
+                                                                                                pipe's early port register.
 ====  ========================================  ========  ====================================  ====================================

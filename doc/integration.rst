@@ -19,23 +19,23 @@ that made it.
 ===========================  ====================================  ==========
 Item                         Value                                 Run
 ===========================  ====================================  ==========
-Outline                      383.616 x 439.560 um (168,622 um2)    044
-Core                         381.456 x 437.400 um, 1.08 um inside  044
+Outline                      383.616 x 439.560 um (168,622 um2)    049
+Core                         381.456 x 437.400 um, 1.08 um inside  049
                              the outline on all sides
-Pipe outline                 131.544 x 208.440 um                  043
+Pipe outline                 131.544 x 208.440 um                  049
 Signal pins                  5,052
 Macros                       8 ``fakeram7_256x256`` at the top,
                              8 ``fakeregfile_128x64`` and
                              2 ``fakeregfile_32x46`` in each pipe
-Synthesized cells            82,502 in each pipe, 44,183 in the    043, 044
+Synthesized cells            82,502 in each pipe, 44,183 in the    049
                              top's own logic, 374,191 in all
-Setup, slow corner           +10.0 ps at the top, with the pipes   044
-                             by their views, +18.6 ps in the pipe  043
-Hold, fast corner            +4.2 ps at the top, +9.0 ps in the    044, 043
+Setup, slow corner           +10.2 ps at the top, with the pipes   049
+                             by their views, +13.8 ps in the pipe
+Hold, fast corner            +3.1 ps at the top, +8.1 ps in the    049
                              pipe
-Flat setup and hold          +4.0 ps and +7.4 ps in all three      044
+Flat setup and hold          +6.4 ps and +2.5 ps in all three      049
                              modes, by the project's check
-Sign-off                     SIGNOFF PASS, pipe and top            043, 044
+Sign-off                     SIGNOFF PASS, pipe and top            049
 ===========================  ====================================  ==========
 
 Timing is signed off at the kit's corners below. Power and IR drop are taken
@@ -145,13 +145,13 @@ is typical only.
 Port budgets count from the mean clock arrival at the block's registers. The
 chip's clock tree must therefore place the edge at the MAC and classifier
 registers against the insertion delays below, measured from the clock pin
-(sign-off, run 044).
+(sign-off, run 049).
 
 ============  ========  ========  ========
 Clock         SS (ps)   TT (ps)   FF (ps)
 ============  ========  ========  ========
-``core_clk``  510       396       335
-``reg_clk``   217       164       137
+``core_clk``  535       417       354
+``reg_clk``   225       171       143
 ============  ========  ========  ========
 
 3.2 Resets
@@ -357,14 +357,14 @@ levels as given below, at 0.7 V, with the drop that sign-off measured at peak.
 ============  ======  =======  ==================  ==================  ====
 Level         Share   Budget   Sign-off, VDD       Sign-off, VSS       Run
 ============  ======  =======  ==================  ==================  ====
-``tte_pipe``  0.6%    4.2 mV   0.51% (3.58 mV)     0.46% (3.21 mV)     043
-``tte_top``   1.8%    12.6 mV  0.92% (6.45 mV)     0.87% (6.09 mV)     044
+``tte_pipe``  0.6%    4.2 mV   0.49% (3.41 mV)     0.50% (3.49 mV)     049
+``tte_top``   1.8%    12.6 mV  0.81% (5.66 mV)     0.84% (5.85 mV)     049
 Both          2.4%    16.8 mV
 ============  ======  =======  ==================  ==================  ====
 
 The project's IR check measures the final top with the pipes in place and
 adds each pipe's internal drop to the drop at its pins. At 1.25 times peak it
-reads 10.8 mV (1.54%) on VDD and 9.4 mV (1.34%) on VSS, against 3% (run 044).
+reads 10.0 mV (1.43%) on VDD and 9.8 mV (1.40%) on VSS, against 3% (run 049).
 The worst point on each rail lies in the top's grid, at a clock leaf buffer.
 
 Both measurements take ideal supplies at the bump sites. The drop in the
@@ -381,10 +381,10 @@ limit. Its power at the typical corner is given below.
 ==================================  ========  ==========  =========================
 Level                               Power     SRAM        Source
 ==================================  ========  ==========  =========================
-``tte_pipe``                        49.5 mW   22.1 mW     Sign-off, run 043
-``tte_top`` with its four pipes     262.8 mW  136 mW      Sign-off, run 044
-``tte_top``, project's IR check     336.2 mW  136 mW      1,000 cycles of the
-                                                          steady window, run 044
+``tte_pipe``                        49.6 mW   22.1 mW     Sign-off, run 049
+``tte_top`` with its four pipes     263.4 mW  136 mW      Sign-off, run 049
+``tte_top``, project's IR check     336.5 mW  136 mW      1,000 cycles of the
+                                                          steady window, run 049
 ==================================  ========  ==========  =========================
 
 Macro power is the specification's figure at one access a cycle (6 mW for
@@ -472,7 +472,7 @@ Over the pipes on M7               No top signals
 Scan is full. All flops are in chains except the stages of the
 synchronizers. Each chain holds flops of one clock domain, and each stage
 inverts, because ``SDFHx1`` has only an inverted output. The chains are given
-below (pipe of run 043, top of run 044).
+below (run 049).
 
 ============  ======================  ============  ===================
 Chains        Pins                    Clock         Flops per chain
@@ -493,7 +493,7 @@ own flops.
 The longest chain sets the shift length, 4,608 cycles or 46.08 us at
 100 MHz. The scan simulation of the final netlists shifts for twice the longest
 chain, captures once and unloads, in 3 x 4,608 + 1 = 13,825 tester cycles, and
-passes through all 36 chains (run 044). The order of each chain is in the
+passes through all 36 chains (run 049). The order of each chain is in the
 scan chain report.
 
 8.2 Memory BIST
@@ -503,7 +503,7 @@ Memory BIST covers all 48 macros through a multiplexer in each macro
 wrapper. The controllers run March C- with a solid background, taking the
 elements up w0, up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0) and up
 r0. All run together at the 678 ps clock. Their run times, from the release
-of ``core_rst_n`` to their done flag on the final netlists (run 044), are
+of ``core_rst_n`` to their done flag on the final netlists (run 049), are
 given below.
 
 ===============  ======  ==============  ===========
@@ -543,7 +543,7 @@ metadata), and macro ``40 + 2w + h`` is the bank of way ``w`` and half
 
 The netlist BIST simulation plants a stuck bit in one macro and finds it
 named by its result bit, for example macro 43 as ``MBIST_RESULT1[11]``
-(run 044).
+(run 049).
 
 9. Limits of the release
 ========================
@@ -572,7 +572,7 @@ LVS                         No device was extracted. Metal and vias were      AS
                             were traced to their pins only, and inside at
                             the pipe level
 DRC                         The deck ran on 59 of the pipe's 294 windows      Sign-off runs the deck on a sample of
-                            (run 043) and 344 of the top's 1,716 (run 044)    windows
+                            (run 049) and 344 of the top's 1,716 (run 049)    windows
 Stock DRC markers           40,634 markers in 12 rules in the pipe and        Rules that stock blocks break too, which
                             781,056 in 17 rules at the top were not judged    sign-off does not judge
 Antennas                    Not checked                                       The kit has no antenna rules
@@ -595,26 +595,28 @@ At-speed capture            No capture mode is timed. Capture runs at         Th
 9.2 Open items
 --------------
 
-The points below stay open on the pipe of run 043 and the top of run 044.
+The points below stay open on the layouts of run 049 (README, Open items).
 
 * The project's IR check takes its power from 1,000 cycles of the workload's
-  steady window on zero-delay netlists, 336 mW for the top with its pipes
-  against sign-off's 262.8 mW over the whole workload run. One pipe's
+  steady window on zero-delay netlists, 336.5 mW for the top with its pipes
+  against sign-off's 263.4 mW over the whole workload run. One pipe's
   activity stands for all four.
-* The top's routed hold by the flow's extraction, which continuous
-  integration judges, is only +0.3 ps (sign-off reads +4.2 ps), so a small
-  change at the top can take it below zero there.
-* The pipe holds 6,664 ``AO33x`` and ``OA33x`` cells, although synthesis was
-  meant to leave out all seven- and eight-input cells. Two of the patterns
-  matched no cell.
-* Four mutants survive, with the reason why no test catches them. At the
+* The top's hold at sign-off is +3.1 ps, and the flat hold of both levels
+  +2.5 ps by the project's check.
+* The pipe holds ``AO33x`` and ``OA33x`` cells, although synthesis was meant
+  to leave out all seven- and eight-input cells. Two of the patterns matched
+  no cell.
+* Four mutants survive, each with the reason why no test catches it. At the
   pipe, a lane's stage valid bits without reset, which empty within ten core
   cycles, well inside the shortest reset. At the top, a stage valid bit stuck
   at 1 where another bit already implies it, an inverted clock at one result
-  slot's point gate whose register then takes its value half a cycle early
-  while no packet reads it, and a lane's ``stage3_complete`` never loaded,
-  which only packets that are never looked up can show from sign-off's
-  all-ones start.
+  slot's point gate whose register then takes its value half a cycle early,
+  which only frames whose pseudo-header sum is discarded can read in that
+  cycle, and a lane's ``stage3_complete`` never loaded, which only packets
+  that are never looked up can show from sign-off's all-ones start.
+* The top's hand-off Liberty leaves out constraints with ``-to`` or
+  ``-through``, and the hand-off SDC takes its port delays from the slow
+  corner's mean clock arrival (section 2).
 * After a long ``txN_tready`` stall, up to three idle cycles may fall within
   the first six cycles of the restart (Zakynthos-TTE interfaces, section 3.2).
 * Cells are above the plan: 82,502 in the pipe against 70,000, and 44,183 in

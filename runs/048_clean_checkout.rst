@@ -60,3 +60,40 @@ Early port registers given buffers               --           17 (18
 The figures of run 049 are the project's own reading of the flow's
 extraction, with the mean and the registers taken as sign-off takes them;
 on the layout of run 047 that reading gave sign-off's -43.1 ps exactly.
+
+3. Run 049
+==========
+
+Run 049 cloned main at commit ``bca9239``, which holds the rule above and
+the hand-off views written from the main build of the same flow, into a new
+folder with an empty build link, and ran ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record``. The layouts were the same as the main build's, the
+final DEFs of both levels equal line for line, and every committed view
+passed sign-off's rebuilt check. Both whole runs ended in SIGNOFF PASS.
+
+::
+
+   SIGNOFF PASS tte_pipe: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS tte_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+======================================  ==============  ==============
+Figure (sign-off)                       Pipe            Top
+======================================  ==============  ==============
+Setup, slow corner                      +13.8 ps        +10.2 ps
+Hold, fast corner                       +8.1 ps         +3.1 ps
+Port registers from the mean (SS)       21.0 ps         25.7 ps
+Clock-tree slew, typical                44.4 ps         38.8 ps
+IR drop at peak, VDD and VSS            0.49%, 0.50%    0.81%, 0.84%
+Power at the peak workload              49.6 mW         263.4 mW
+Mutants, all and control                100%, 95%       93.3%, 95%
+Die area                                27,419 um2      168,622 um2
+======================================  ==============  ==============
+
+The top's hold of +3.1 ps by sign-off stands 3.0 ps below the flow's +6.1
+ps, within the 4.2 ps that the routed hold margin allows for (implementation
+notes, section 5.2). The pipe's setup came out at +13.8 ps, against +20.5 ps
+in run 048, and the flow's own figure fell alike (+12.2 to +6.0 ps); the
+cause was not traced. Continuous integration
+(``.ci/run`` from a fresh clone with an empty home folder) passed on the
+same commit in 50.8 minutes, while run 049's layout and pipe sign-off shared
+the machine.

@@ -67,6 +67,9 @@ Run    Level     Stage       WNS (ps)   TNS (ps)    Hold      GR overflow  DRC  
 046c   tte_top   detail rt.  -9.8       -54.7       +4.6      --           0     --          75,316
 047    tte_pipe  final       +20.5 SO   0           +10.0 SO  534          0     27,419      92,619
 047    tte_top   final       +9.0 SO    0           +4.3 SO   83           0     168,622     77,054
+048    tte_pipe  final       +20.5 SO   0           +10.0 SO  534          0     27,419      92,619
+049    tte_pipe  final       +13.8 SO   0           +8.1 SO   1,869        0     27,419      92,758
+049    tte_top   final       +10.2 SO   0           +3.1 SO   54           0     168,622     72,430
 =====  ========  ==========  =========  ==========  ========  ===========  ====  ==========  ========
 
 "SO" marks the figures of a whole sign-off run, at the slow corner for
@@ -90,4 +93,6 @@ Run 042a tried tree settings at the pipe's tree stage only, and row 044 of
 the pipe is the pipe of run 043 in a second whole run. The record of run 045 covers runs 045 to 047,
 on the kit's memory views: rows 045 and 046 give the flow's figures from its
 routed report before that report read the level's constraints again, and
-rows 047 sign-off's slack check alone.
+rows 047 sign-off's slack check alone. The record of run 048 covers runs
+048 and 049, both from a clean checkout and whole sign-off runs: run 048's
+pipe is that of run 047, and failed sign-off's port skew check.
