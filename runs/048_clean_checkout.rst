@@ -97,3 +97,19 @@ cause was not traced. Continuous integration
 (``.ci/run`` from a fresh clone with an empty home folder) passed on the
 same commit in 50.8 minutes, while run 049's layout and pipe sign-off shared
 the machine.
+
+4. Release runs
+===============
+
+The recording runs wrote their figures to ``runs/signoff.csv`` (commit
+``dda0f8e``). ``signoff run --release`` then ran on the same build, one level
+at a time, the top first, and compared every main figure with that record.
+
+::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tte_top: 31 passed; not applicable: frozen, antenna, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tte_pipe: 30 passed; not applicable: frozen, antenna, levels, faults
+
+A release leaves nothing open; ``signoff/pending`` was empty throughout.

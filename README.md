@@ -10,61 +10,102 @@ Geneve, GRE (NVGRE included) and IP-in-IP over IPv4 and IPv6 are handled. The
 design targets ASAP7 at 1.475 GHz (678 ps) at the SS corner, with 48 SRAM
 macros.
 
-<img src="doc/images/tte_pipe_final.png" width="180" alt="Final tte_pipe layout">
 <img src="doc/images/tte_top_final.png" width="300" alt="Final tte_top layout">
 
-*The final pipe (run 043, left): payload register files in two rows of four
-at the south, record register files at the north-east, stream pins on the
-west edge. The final top (run 044, right): four pipes at the corners, the
-eight table banks in two columns on the spine, the table logic between the
-bank pairs.*
+*The final top (run 049): four pipes at the corners, the eight table banks
+in two columns on the spine, the table logic between the bank pairs.*
 
-**Status: pipe and top signed off.** Both levels reach GDS, and the whole
-sign-off run of each ends in SIGNOFF PASS: the pipe of run 043
-([runs/signoff/tte_pipe_run043_whole.txt](runs/signoff/tte_pipe_run043_whole.txt))
-and the top of run 044 around four copies of it
-([runs/signoff/tte_top_run044_whole.txt](runs/signoff/tte_top_run044_whole.txt)).
-The project's own checks pass on the same layouts: flat timing, scan, reset
-and BIST simulations of the final netlists, clock-tree slew, SLVT share,
-utilization, channels and IR drop from the peak workload's activity. The
-RTL is frozen at commit `fe10153` (specification, section 1). Since run 040
-the nets between clock-tree cells are mended for slew, late port registers
-of the top move one tree level up, and SLVT cells of the top with setup
-slack to spare go to LVT behind the routed repair (record of run 041).
-`signoff/pending` is empty; the mutants left alive and the other open
-points are listed under Open items.
+**Status: release 1.0, both levels signed off from a clean checkout.** One
+`make signoff` from a clean checkout of commit `bca9239` (run 049) built both
+levels from the sources to GDS, wrote the hand-off views, and ended in
+SIGNOFF PASS at the pipe
+([runs/signoff/tte_pipe_run049_whole.txt](runs/signoff/tte_pipe_run049_whole.txt))
+and at the top around four copies of it
+([runs/signoff/tte_top_run049_whole.txt](runs/signoff/tte_top_run049_whole.txt)),
+and every own check of the project passed on the same layouts. The release runs (`signoff run --release`) on the same build also ended in SIGNOFF PASS at both levels, with every figure within 2% of the record.
+Layout and sign-off read the kit's memory views unchanged. The RTL is
+frozen at commit `fe10153` (specification, section 1).
 
 ## Targets and results
 
-The table gives each target of the specification against the measured
-figure, with the run that made it. SRAM figures rest on the fakeram views and
-are estimates.
+The table gives each target of the specification against the figure of the
+release run, run 049, built from a clean checkout of commit `bca9239`. SRAM
+timing and power rest on the kit's fakeram and fakeregfile views and the
+specification's macro figures, so every figure that involves them is an
+estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, slow corner, pipe | 678 ps | setup +18.6 ps; hold +9.0 ps at the fast corner; port skew within its bar | sign-off, run 043 (SIGNOFF PASS) |
-| Clock, slow corner, top | 678 ps | setup +10.0 ps with the pipes by their views; hold +4.2 ps at the fast corner; port skew within its bar; the pipes' minimum period met | sign-off, run 044 (SIGNOFF PASS) |
-| Clock, flat across both levels | 678 ps | setup +4.0 ps, hold +7.4 ps, in every mode | `make flat_timing`, run 044 |
-| Clock-tree slew, typical corner | 60 ps at every tree pin | pipe 45.1 ps, top 39.7 ps | `make clock_slew`, runs 043 and 044 |
-| Line rate, four ports, 128-byte tunneled frames | 100% or more | 108.38% | testbench `line_rate` run |
-| Line rate, one pipe, 70-byte frames (three lanes) | 100% or more | 113.76% | testbench `line_rate` run |
+| Clock, slow corner, pipe | 678 ps | setup +13.8 ps; hold +8.1 ps at the fast corner; port registers within 21.0 ps of the mean (bar 33.9 ps) | sign-off, run 049 (SIGNOFF PASS) |
+| Clock, slow corner, top | 678 ps | setup +10.2 ps with the pipes by their views; hold +3.1 ps at the fast corner; port registers within 25.7 ps of the mean; the pipes' minimum period met | sign-off, run 049 (SIGNOFF PASS) |
+| Clock, flat across both levels | 678 ps | setup +6.4 ps, hold +2.5 ps, in every mode | `make flat_timing`, run 049 |
+| Clock-tree slew, typical corner | 60 ps at every tree pin | pipe 45.4 ps, top 40.9 ps; at the slow corner 56.3 and 57.4 ps, at the fast one 41.5 and 32.6 ps, the same in each mode | `make clock_slew`, run 049 |
+| Line rate, four ports, 128-byte tunneled frames | 100% or more | 108.38% | testbench `line_rate` run, sign-off bench of run 049 |
+| Line rate, one pipe, 70-byte frames (three lanes) | 100% or more | 113.76% | testbench `line_rate` run, sign-off bench of run 049 |
 | Lookup latency without contention | 11 cycles at most | 10 cycles | top unit testbench, run 004 |
-| Starting utilization of the pipe | 66% | 65.7% at the floorplan | `make check_layout`, run 043 |
-| Plain top channels | 8 um at most | widest 7.97 um | `make check_layout`, run 044 |
-| SLVT share | 32% at most | pipe 10.4%, top 8.5%, all 10.1% | `make check_layout`, runs 043 and 044 |
-| Static IR drop at peak | 0.6% in the pipe, 1.8% at the top | pipe 0.51% (VDD), 0.46% (VSS); top 0.92% (VDD), 0.87% (VSS) | sign-off, runs 043 and 044 |
-| Static IR drop at 1.25 times peak, pipes in place | 3% per rail | 1.54% (VDD), 1.34% (VSS), pipe and top drops added, from 1,000 cycles of the peak workload | `make ir_drop`, run 044 |
-| Power at the peak workload | -- | pipe 49.5 mW with the memories at the requirements' figures; top 262.8 mW with its four pipes | sign-off, runs 043 and 044 |
-| Cells, pipe at `NUM_LANES` = 3 | 70,000 planned | 82,502 synthesized (estimate 18% over) | sign-off size, run 026 |
-| Cells, top's own logic | 35,000 planned | 44,183 synthesized (estimate 26% over) | sign-off size, run 029 |
-| Coverage, lines and branches | 90% | 99.5% and 98.2% | sign-off coverage, run 043 |
-| Mutants caught, all and control | 85% and 70% | pipe 100% and 95%, top 93.3% and 95% | sign-off mutants, runs 043 and 044 |
-| BIST on every macro in simulation | all 48 pass | all pass on the final netlists of both levels, and planted faults are named by their result registers | `make bist_sim`, run 044 |
-| Scan shift and capture | every chain | 8 pipe chains and 36 at the top pass on the final netlists | `make scan_sim`, run 044 |
+| Starting utilization of the pipe | 66% | 65.7% at the floorplan | `make check_layout`, run 049 |
+| Pipe outline | 27,500 um2 at most | 27,419 um2 (131.544 x 208.44 um) | sign-off goals, run 049 |
+| Top outline | 169,000 um2 at most | 168,622 um2 (383.616 x 439.56 um) | sign-off goals, run 049 |
+| Plain top channels | 8 um at most | widest 7.97 um | `make check_layout`, run 049 |
+| SLVT share | 32% at most | pipe 8.9%, top 10.3%, all 9.1% | `make check_layout`, run 049 |
+| Static IR drop at peak | 0.6% in the pipe, 1.8% at the top | pipe 0.49% (VDD), 0.50% (VSS); top 0.81% (VDD), 0.84% (VSS) | sign-off, run 049 |
+| Static IR drop at 1.25 times peak, pipes in place | 3% per rail | 1.43% (VDD), 1.40% (VSS), pipe and top drops added, from 1,000 cycles of the peak workload (own power 336.5 mW) | `make ir_drop`, run 049 |
+| Power at the peak workload | -- | pipe 49.6 mW with the memories at the specification's figures; top 263.4 mW with its four pipes (estimates) | sign-off, run 049 |
+| Cells, pipe at `NUM_LANES` = 3 | 70,000 planned | 82,502 synthesized (estimate 18% over) | sign-off size, run 049 |
+| Cells, top's own logic | 35,000 planned | 44,183 synthesized (estimate 26% over) | sign-off size, run 049 |
+| Coverage, lines and branches | 90% | pipe 99.5% and 98.2%, top 99.6% and 98.5% | sign-off coverage, run 049 |
+| Mutants caught, all and control | 85% and 70% | pipe 100% and 95%, top 93.3% and 95% | sign-off mutants, run 049 |
+| BIST on every macro in simulation | all 48 pass | all pass on the final netlists of both levels, and planted faults are named by their result registers | `make bist_sim`, run 049 |
+| Scan shift and capture | every chain | 8 pipe chains and 36 at the top pass shift, load, capture and unload on the final netlists | `make scan_sim`, run 049 |
 
 `NUM_LANES` is 3, the smallest setting, because one lane came to about 10,600
 cells and three lanes bring the pipe nearest the planned 70,000 (run 001).
 The pipe is still above the plan at that setting.
+
+## Release 1.0
+
+Release 1.0 is commit `bca9239`. Its layouts are those of run 049, built
+from a clean checkout by `make signoff NUM_CORES=8`. The main build gave
+the same final DEFs at that thread count. The sign-off figures that the
+release runs compare with are in `runs/signoff.csv` (commit `dda0f8e`, which
+adds them and changes no source).
+
+The release runs (`signoff run --release`, which also compares every main
+figure with `runs/signoff.csv`) ended in SIGNOFF PASS at the top
+([runs/signoff/tte_top_run049_release.txt](runs/signoff/tte_top_run049_release.txt))
+and at the pipe
+([runs/signoff/tte_pipe_run049_release.txt](runs/signoff/tte_pipe_run049_release.txt)),
+on the clean-checkout build of run 049. Nothing is open at sign-off:
+`signoff/pending` is empty.
+
+Closed in this release:
+
+- Outline goals on the die area of both levels are met (27,419 and 168,622
+  um2).
+- Layout and sign-off read the kit's register file and bank views unchanged.
+  The pipe's register file pins beside a supply bar are reached along M4
+  only, and both levels route with no violation (record of run 045).
+- The flow's routed report reads the level's own constraints, and the top's
+  routed hold is repaired to 5 ps by the flow's extraction, with the margin
+  derived in the implementation notes (section 5.2).
+- Early port registers get clock buffers of their own, which cleared the
+  pipe's port skew miss of the first clean-checkout run (record of run 048).
+- Clock-tree slew is reported at all three corners in each mode, against the
+  specification's limit of 60 ps at the typical corner (section 2.1).
+- The hand-off views, pin order and integration notes
+  ([doc/integration.rst](doc/integration.rst)).
+
+The hand-off views are built by `make handoff` from the final layouts into
+`build/handoff/tte_pipe/` and `build/handoff/tte_top/`: routed database,
+DEF, GDS, netlists with and without supply pins, SPEF at SS, TT and FF, LEF,
+Liberty at the slow, typical and fast corners, one SDC for each mode, pin
+order, and reports of timing, power and IR, area, DRC and LVS and scan
+chains. The small ones are committed under [handoff/](handoff), and
+[handoff/MANIFEST.csv](handoff/MANIFEST.csv) lists the large ones with their
+size and SHA-256. SRAM timing and power come from the kit's fakeram and
+fakeregfile views and the specification's macro figures, and are estimates.
+The macros have no GDS, so DRC and LVS take them as their LEF pins. Open
+items are listed below.
 
 ## Building
 
@@ -76,19 +117,22 @@ the steps they run. `build/` holds every result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks, mutants and coverage, the pipe to its final layout and the top through detailed routing, the floorplan checks, placed and routed slack and router violations, early sign-off of both placed levels, equivalence of each routed netlist with its RTL, the pipe's netlist simulations and the layout checks |
-| `make signoff` | Both levels from the sources to GDS, a whole `signoff run` of the pipe and then of the top, and the project's own checks |
+| `make ci` | The test command: function checks, mutants and coverage, the pipe to its final layout and the top through detailed routing, the floorplan checks, placed and routed slack and router violations, early sign-off of both placed levels, equivalence of each routed netlist with its RTL, the pipe's netlist simulations, the layout checks and the pin-order check's known-bad case |
+| `make signoff` | Both levels from the sources to GDS, the hand-off views, a whole `signoff run` of the pipe and then of the top, and the project's own checks; `SIGNOFF_ARGS=--record` or `--release` is passed to the sign-off runs |
+| `make handoff` | The hand-off views of both levels from their final layouts, into `build/handoff/` (doc/integration.rst, section 2); `make handoff_commit` copies the small ones into `handoff/` |
 | `make final` | Both levels to GDS (`build/LEVEL/final.def`, `final.gds`) |
 | `make place` | Synthesis, floorplan and placement of both levels; the top first needs the pipe's final views |
 | `make check` | The placed layouts and flow settings against the floorplan and scan plan |
-| `make own_checks` | Scan shift with capture, reset and BIST simulations of the layout netlists, utilization, channels, SLVT share, clock-tree slew, flat timing and IR drop from the peak workload's activity (`make power_sim`), each with a known-bad case |
+| `make own_checks` | Scan shift with capture, reset and BIST simulations of the layout netlists, utilization, channels, SLVT share, clock-tree slew, flat timing, IR drop from the peak workload's activity (`make power_sim`), the pin order and the lane stage assertions, each with a known-bad case |
 | `make early` | `signoff run --early` on both placed levels |
 | `make model` | The two Murphi protocol models (needs the `rumur` package) |
 | `make test` | The testbench under sign-off's bench check |
 
 Continuous integration (`.ci/run`, which runs `make ci` at eight threads)
-took 29.3 minutes on this machine from a fresh clone with an empty home
-folder, on the settings of run 044.
+passed on the release commit `bca9239` from a fresh clone with an empty home
+folder in 50.8 minutes, while the layouts and sign-off runs of run 049
+shared the machine. Alone it took 29.3 minutes on the settings of run 044;
+the release settings were not timed alone.
 
 ## Documents
 
@@ -96,42 +140,55 @@ folder, on the settings of run 044.
 |---|---|
 | [doc/spec.rst](doc/spec.rst) | Specification: ports, packet rules, table, registers, budgets, floorplan, clocks and power |
 | [doc/interface.rst](doc/interface.rst) | What is seen at the ports and registers, including every race on one resource |
+| [doc/integration.rst](doc/integration.rst) | Integration notes: views, clocks and resets, modes, port budgets, power, layers and pins, scan and BIST, and what was not checked |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings and the test or run that covers each |
 | [doc/protocol_models.rst](doc/protocol_models.rst) | The Murphi models of the register port and of cuckoo moves |
 | [doc/implementation.rst](doc/implementation.rst) | Floorplan, pins, grid, scan, clock and flow settings |
 | [runs/README.rst](runs/README.rst) | The table of runs and their records |
+| [handoff/](handoff) | The committed hand-off views, generated by `make handoff_commit` |
 
 ## Open items
 
-`signoff/pending` is empty: every check of sign-off and every own check
-passes on the pipe of run 043 and the top of run 044. These points stay
-open:
+`signoff/pending` is empty. These points stay open:
 
+- Four mutants are left alive, each with a test that tried to catch it and
+  the reason why none can. At the pipe, a lane's stage valid bits without
+  reset (control draw) empty within ten core cycles once `accept` falls,
+  while the specification's shortest reset is about 59 core cycles; the
+  assertion `lane_stages_empty_at_release` (`tb/tte_lane_checks.sv`) shows
+  in every testbench run, from a random start, that they are low when the
+  shortest reset ends. At the top, a lane's `stage_valid[4]` stuck at 1 in
+  its key write is redundant, since `stage_long[4]` implies it in every
+  cycle (assertion `lane_long_implies_valid`). An inverted clock at one
+  result slot's point gate takes the same value half a cycle early;
+  `test=formats` now reads a point in the cycle in which it is written, 160
+  times over every lane, but only frames of one or two blocks can do so, and
+  their pseudo-header sum is discarded. In the control draw, a lane's
+  `stage3_complete` never loaded fails 11 of 12 testbench runs from a zero
+  start, but sign-off simulates it from an all-ones start, where it matches
+  every packet that is looked up; incomplete packets, whose key it changes,
+  are sent (792 in `test=formats`) and take no lookup.
+- The lane stage assertions run in a Verilator build of their own
+  (`make lane_checks`), because sign-off's bench check refuses a `bind`.
 - The own IR check takes its power from 1,000 cycles of the workload's
-  steady window on zero-delay netlists, 336 mW for the top with its pipes
-  against sign-off's 262.8 mW over the whole workload run. Glitch power is
-  left out by both, and one pipe stands for all four.
-- The top's routed hold by the flow's own extraction, which continuous
-  integration judges, is only +0.3 ps on run 044 (sign-off reads +4.2 ps),
-  so a small change at the top can take it below zero there.
-- The register file and bank views are run-time copies whose supply stripes
-  start 0.1 um from the signal pins, where the kit's views put them 24 nm
-  away, within the M4 end-of-line rule (record of run 009). The macros have
-  no GDS, so no check compares the wires with the kit's views.
+  steady window on zero-delay netlists, against sign-off's power over the
+  whole workload run. Glitch power is left out by both, and one pipe stands
+  for all four.
+- About half of the top's 8,727 hold buffers (run 044) sit on paths with
+  30 ps or more of hold slack on the final timing, most of them RVT buffers
+  of the clock tree step and LVT buffers slowed by the Vt recovery. They
+  cost area and leakage, not timing; why they stayed was not established
+  (record of run 045).
+- The hand-off Liberty of the top leaves out constraints with `-to` or
+  `-through`, as the timing model writer warns, so it can be pessimistic.
+  The hand-off SDC takes its port delays from the slow corner's mean clock
+  arrival; at the fast corner it differs from the project's constraints by
+  up to 6 ps. The hand-off timing report is the layout tool's, and
+  sign-off's figures are the binding ones. The pin check does not judge
+  that `core_clk` sits at the middle of the south edge.
 - Synthesis was meant to leave out all seven- and eight-input cells, but two
-  of the patterns matched no cell (now dropped from the list), and the pipe holds 6,664 `AO33x`/`OA33x`
-  cells (record of run 009).
-- Mutants left alive, with the reason why no test catches them. At the pipe, a lane's stage
-  valid bits without reset: they empty within ten core cycles once `accept`
-  falls, and the specification's shortest reset is 8 `reg_clk` cycles (about
-  59 core cycles). At the top, a lane's `stage_valid[4]` stuck at 1 in its
-  key write, where `stage_long[4]` already implies it from any start state;
-  an inverted clock at one result slot's point gate, whose register then
-  takes the same value half a cycle early, while no packet reads that point
-  in the cycle it is written; and, in the control draw, a lane's
-  `stage3_complete` never loaded, which fails 11 of 12 testbench runs from a
-  zero start but is simulated by sign-off from an all-ones start, where only
-  packets that are never looked up change.
+  of the patterns matched no cell (now dropped from the list), and the pipe
+  holds `AO33x`/`OA33x` cells (record of run 009).
 - The transmit restart check allows up to three idle cycles after a long
   stall, as the interface notes state.
 - Cells are above the plan: 82,502 in the pipe against 70,000 and 44,183 in
