@@ -391,7 +391,7 @@ Macro power is the specification's figure at one access a cycle (6 mW for
 each ``fakeram7_256x256``, 2.5 mW for each ``fakeregfile_128x64`` and 1 mW
 for each ``fakeregfile_32x46``), so all power and IR figures are estimates.
 Activity comes from simulation without cell delays, so glitch power is left
-out. At 0.7 V, 262.8 mW draws 375 mA, about 10.4 mA for each VDD bump if
+out. At 0.7 V, 263.4 mW draws 376 mA, about 10.4 mA for each VDD bump if
 shared evenly. The 336.5 mW of the project's check, taken at 1.25 times, draws 600 mA,
 about 16.7 mA a bump.
 
