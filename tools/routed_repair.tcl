@@ -9,8 +9,12 @@
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(ROUTED_SETUP_TCL)
 
+# Hold is mended only at ends under the margin. By default the repair also
+# pads ends that already meet it and aims past the margin, which left about
+# half of the top's hold buffers on paths with 30 ps or more in hand (run 049).
 set options [list -rounds $::env(ROUTED_REPAIR_ROUNDS) \
     -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+    -hold_args {-hold_missed_only} \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]]
 if {!$::env(ROUTED_REPAIR_DESIGN)} {
     lappend options -skip_design
