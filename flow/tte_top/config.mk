@@ -119,16 +119,19 @@ export POST_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/tte_top/grt_repair.tcl
 # again, the only hold repair after the tree. Its buffers are SLVT, whose
 # delay grows about 1.5 times from the fast corner to the slow one, against
 # 2.6 times in RVT, so that hold buffers on the stream inputs cost their
-# setup less. The hold margin covers the difference between the flow's
-# extraction and sign-off's: on run 044 sign-off read hold at most 4.2 ps
-# below the flow's figure at any fast-corner endpoint within 30 ps of its
-# limit, and the rest covers the repair's quicker extraction and the timers.
+# setup less. Hold is mended only at ends under the margin, so the margin
+# must cover what the flow's figure leaves out: sign-off read hold up to
+# 4.2 ps below the flow's figure (run 044), and flat timing read a stream
+# input of the pipes 5.2 ps below sign-off's figure, which times the pipes
+# by their views (run 049). At 8 ps the top held 6.3 ps by flat timing on a
+# copy of run 049 as the repair found it, and at 10 ps the added buffers
+# cost 2.6 ps of setup.
 #
 # On the kit's bank view the third round still gained 4 ps of setup (run
 # 046), so the top takes a fourth.
 export ROUTED_REPAIR_ROUNDS = 4
 export ROUTED_SETUP_MARGIN  = 5
-export ROUTED_HOLD_MARGIN   = 5
+export ROUTED_HOLD_MARGIN   = 8
 export ROUTED_REPAIR_DESIGN = 1
 export ROUTED_SETUP_TCL     = $(PROJECT)/flow/common/routed_setup.tcl
 export ROUTED_DONT_USE      = BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L
