@@ -352,9 +352,9 @@ include sim/netlist.mk
 include scripts/checks.mk
 include flow/handoff/handoff.mk
 
-# Lane stage assertions in every testbench run, from a random start. The
-# sign-off bench takes no bind, so they run in a build of their own. Each
-# known-bad case sets one reset value to ones in a copy of the lane.
+# Lane assertions in every testbench run, from a random start. The sign-off
+# bench takes no bind, so they run in a build of their own. Each known-bad
+# case edits one line of a copy of the lane's RTL.
 .PHONY: lane_checks lane_checks_bad
 lane_checks:
 	python3 tb/lane_checks.py --build $(BUILD)/lane_checks
@@ -362,6 +362,8 @@ lane_checks:
 lane_checks_bad:
 	python3 tb/lane_checks.py --build $(BUILD)/lane_checks --bad long
 	python3 tb/lane_checks.py --build $(BUILD)/lane_checks --bad valid
+	python3 tb/lane_checks.py --build $(BUILD)/lane_checks --bad point
+	python3 tb/lane_checks.py --build $(BUILD)/lane_checks --bad key
 
 # =============================================================================
 # Targets

@@ -15,20 +15,36 @@ import sys
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECKS  = "tb/tte_lane_checks.sv"
 LANE    = "rtl/pipe/pipe_lane.v"
+PARSE   = "rtl/pipe/lane_parse.v"
+RESULT  = "rtl/pipe/lane_result.v"
 
-# Known-bad cases: a reset value of the lane's stage bits turned to ones, and
-# the assertion that must then fail
+# Known-bad cases: one edit of one RTL file, the assertion that must then
+# fail, and any plusargs the run needs. The point case lets short frames
+# take a record's inner status, and their first reads in a write cycle come
+# after the testbench's usual error limit. The key case is the never-loaded
+# stage3_complete itself, which the random start leaves low in some lanes.
 BAD_CASES = {
-    "long":  ("stage_long  <= {(RESULT_LATENCY-1){1'b0}};", "lane_long_implies_valid"),
-    "valid": ("stage_valid <= {(RESULT_LATENCY-1){1'b0}};", "lane_stages_empty_at_release"),
+    "long":  (LANE, "stage_long  <= {(RESULT_LATENCY-1){1'b0}};",
+                    "stage_long  <= {(RESULT_LATENCY-1){1'b1}};",
+              "lane_long_implies_valid", ""),
+    "valid": (LANE, "stage_valid <= {(RESULT_LATENCY-1){1'b0}};",
+                    "stage_valid <= {(RESULT_LATENCY-1){1'b1}};",
+              "lane_stages_empty_at_release", ""),
+    "point": (RESULT, "wire [1:0]  status      = stage8_long ? slot_inner_status[frame_slot_8] : 2'd0;",
+                      "wire [1:0]  status      = slot_inner_status[frame_slot_8];",
+              "point_read_in_write_cycle_unused", "+error_limit=100000"),
+    "key":   (PARSE, "if (stage3_long)\n            stage3_complete <= complete;",
+                     "if (1'b0)\n            stage3_complete <= complete;",
+              "tunnel_key_written_complete", ""),
 }
 
 
-def sources(design, lane_file):
+def sources(design, patched):
     files = []
     for pattern in design["files"]:
         files += sorted(glob.glob(os.path.join(PROJECT, pattern)))
-    files = [lane_file if f.endswith(LANE) else f for f in files]
+    for original, copy in patched.items():
+        files = [copy if f.endswith(original) else f for f in files]
     files += sorted(glob.glob(os.path.join(PROJECT, "sim/cells/*.v")))
     files += sorted(glob.glob(os.path.join(PROJECT, "sim/sram/*.v")))
     files += [os.path.join(PROJECT, f) for f in design["bench"]["files"]]
@@ -37,22 +53,22 @@ def sources(design, lane_file):
 
 
 def bad_copy(case, folder):
-    text, _ = BAD_CASES[case]
-    with open(os.path.join(PROJECT, LANE)) as source:
+    original, text, replacement, _, _ = BAD_CASES[case]
+    with open(os.path.join(PROJECT, original)) as source:
         lines = source.read()
     if lines.count(text) != 1:
-        sys.exit(f"lane_checks: FAIL the bad case '{case}' matches {lines.count(text)} lines of {LANE}")
-    path = os.path.join(folder, "pipe_lane.v")
+        sys.exit(f"lane_checks: FAIL the bad case '{case}' matches {lines.count(text)} places of {original}")
+    path = os.path.join(folder, os.path.basename(original))
     with open(path, "w") as copy:
-        copy.write(lines.replace(text, text.replace("1'b0", "1'b1")))
-    return path
+        copy.write(lines.replace(text, replacement))
+    return {original: path}
 
 
-def build(design, folder, lane_file):
+def build(design, folder, patched):
     os.makedirs(folder, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
                "--timescale", design["bench"].get("timescale", "1ns/1ps"), "--top-module", design["bench"]["top"],
-               "-o", "bench", "--Mdir", folder, "-j", "4"] + sources(design, lane_file)
+               "-o", "bench", "--Mdir", folder, "-j", "4"] + sources(design, patched)
     with open(os.path.join(folder, "build.log"), "w") as log:
         result = subprocess.run(command, cwd=PROJECT, stdout=log, stderr=subprocess.STDOUT, timeout=1500)
     if result.returncode != 0:
@@ -91,18 +107,18 @@ def main():
         sys.exit(f"lane_checks: FAIL {args.design} lists no bench runs")
     folder = os.path.join(PROJECT, args.build, args.bad or "rtl")
     os.makedirs(folder, exist_ok=True)
-    lane_file = bad_copy(args.bad, folder) if args.bad else os.path.join(PROJECT, LANE)
-    binary = build(design, folder, lane_file)
+    patched = bad_copy(args.bad, folder) if args.bad else {}
+    binary = build(design, folder, patched)
 
     # A bad case needs one run, which must fail on its own assertion
     if args.bad:
-        plusargs = design["bench"]["plusargs"][0]
+        _, _, _, assertion, extra = BAD_CASES[args.bad]
+        plusargs = f"{design['bench']['plusargs'][0]} {extra}"
         passed, output = run(binary, plusargs, period, args.seed, os.path.join(folder, "run.log"))
-        assertion = BAD_CASES[args.bad][1]
         if passed:
             print(f"lane_checks: FAIL the bad case '{args.bad}' passed")
             return 1
-        if assertion not in output:
+        if not re.search(rf"Assertion failed in \S+\.{assertion}:", output):
             print(f"lane_checks: FAIL the bad case '{args.bad}' failed without {assertion}")
             return 1
         print(f"lane_checks: pass the bad case '{args.bad}' fails on {assertion}")
