@@ -11,6 +11,18 @@ import os
 import sys
 
 
+# Paths in the copied lines are given from the project, so that the report
+# reads the same whatever folder the build link points to
+PROJECT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+
+def from_project(text):
+    build = os.path.join(PROJECT, "build")
+    for prefix in (os.path.realpath(build), build):
+        text = text.replace(prefix + os.sep, "build" + os.sep)
+    return text.replace(PROJECT + os.sep, "")
+
+
 def main():
     level, folder, volts, scale, target = sys.argv[1:6]
     volts, scale = float(volts), float(scale)
@@ -49,7 +61,7 @@ def main():
         if os.path.exists(lines_path):
             with open(lines_path) as handle:
                 for line in handle:
-                    report.write("#   " + line)
+                    report.write("#   " + from_project(line))
         else:
             report.write("#   (%s is absent)\n" % os.path.relpath(lines_path))
 

@@ -12,6 +12,18 @@ import sys
 CHECKS = ("drc", "lvs", "antenna")
 
 
+# Paths in the copied lines are given from the project, so that the report
+# reads the same whatever folder the build link points to
+PROJECT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+
+def from_project(text):
+    build = os.path.join(PROJECT, "build")
+    for prefix in (os.path.realpath(build), build):
+        text = text.replace(prefix + os.sep, "build" + os.sep)
+    return text.replace(PROJECT + os.sep, "")
+
+
 def main():
     level, source, target = sys.argv[1:4]
     with open(target, "w") as report:
@@ -34,7 +46,7 @@ def main():
                 continue
             report.write("\n%s: %s\n" % (name, check["status"]))
             for item in check["items"]:
-                report.write("  %-6s %-12s %s\n" % (item["status"], item["name"], item["text"]))
+                report.write("  %-6s %-12s %s\n" % (item["status"], item["name"], from_project(item["text"])))
             for figure, value in sorted(check["figures"].items()):
                 report.write("  figure %s = %s\n" % (figure, value["value"]))
             for note in check["notes"]:
