@@ -21,16 +21,16 @@ tte_top,bench_line_rate_70_pct,113.76
 tte_top,bench_line_rate_pct,108.38
 tte_top,bench_workload_end_ns,6990.5
 tte_top,bench_workload_start_ns,4278.5
-tte_top,cell_area_um2,10506.3
+tte_top,cell_area_um2,9891.6
 tte_top,core_area_um2,166849
 tte_top,die_area_um2,168622
 tte_top,excepted_endpoints,678
 tte_top,exceptions,17
-tte_top,hold_slack_ns,0.003103
+tte_top,hold_slack_ns,0.003584
 tte_top,max_delays_ns,0.678
 tte_top,period_ns,0.678
-tte_top,power_mw,263.408
-tte_top,setup_slack_ns,0.010222
+tte_top,power_mw,263.132
+tte_top,setup_slack_ns,0.007419
 tte_top,synth_cells,44183
 tte_top,timed_endpoints,105654
-tte_top,wire_length_um,1.12777e+06
+tte_top,wire_length_um,1.11925e+06
