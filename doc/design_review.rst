@@ -142,17 +142,18 @@ C2    Router and sign-off read copies of the    high      Both read the kit's vi
       end-of-line rule at a real bar.                     the whole macro and needs none.
 C3    Four mutants survived: a lane's           medium    Tests only; the design and the        Sign-off mutants check of run 049.
       ``stage_valid[4]`` stuck at 1 in its                mutant draw are unchanged.            Assertions
-      key write (top 15), an inverted point               ``test=formats`` reads a result       ``lane_long_implies_valid`` and
-      gate clock (top 17), ``stage3_complete``            point in the cycle it is written in   ``lane_stages_empty_at_release``
-      never loaded (top 100, control) and a               every lane (160 such reads), and      in every bench run from a random
-      lane's stage valid bits without reset               two assertions bound into every       start (make lane_checks), each
-      (pipe 105, control).                                lane show why 15 and 105 cannot be    failing on its known-bad lane. 17
-                                                          seen. All four still survive, each    and 100 still survive (README,
-                                                          with its reason in the README.        Open items).
+      key write (top 15), an inverted point               ``test=formats`` reads a result       ``lane_long_implies_valid``,
+      gate clock (top 17), ``stage3_complete``            point in the cycle it is written in   ``lane_stages_empty_at_release``,
+      never loaded (top 100, control) and a               every lane (160 such reads), and      ``point_read_in_write_cycle_unused``
+      lane's stage valid bits without reset               four assertions bound into every      and ``tunnel_key_written_complete``
+      (pipe 105, control).                                lane show why none of the four can    in every bench run from a random
+                                                          be seen from sign-off's start         start (make lane_checks), each
+                                                          state. All four still survive, each   failing on its known-bad lane.
+                                                          with its reason in the README.
 C4    The flow's routed report read the top's   medium    The report reads the level's own      Flow's routed report of run 047 at
       hold at +0.3 ps, where sign-off read                constraints again on the extracted    both levels, judged in continuous
       +4.2 ps, so continuous integration had              wires, as the repair does; the        integration (record of run 045,
-      no margin.                                          repair holds 5 ps by the flow's       section 3).
+      no margin.                                          repair holds 8 ps by the flow's       section 3), and of run 050.
                                                           extraction (implementation notes,
                                                           section 5.2).
 C5    Clock-tree slew was judged at the         low       The specification states the 60 ps    ``make clock_slew`` of run 049, which
@@ -163,4 +164,9 @@ C6    No ``make signoff`` had run from a        high      ``make signoff`` build
       clean checkout, so a result could rest              the hand-off views, the whole         (runs/signoff, record of run 048).
       on files left in a build folder.                    sign-off runs and every own check.    Its first try, run 048, found the
                                                                                                 pipe's early port register.
+C7    Half of the top's 11,161 hold buffers     low       The routed repair mends hold only     Run 050: 3,484 hold buffers and
+      (run 049) stood on paths with 30 ps or              at ends under the margin, which is    7,794 cells fewer, hold +8.0 ps by
+      more of hold slack, because the repair              raised to 8 ps to cover flat timing   the flow (record of run 050).
+      also padded ends that met its margin.               as well (implementation notes,
+      They cost area and leakage.                         section 5.2).
 ====  ========================================  ========  ====================================  ====================================

@@ -452,19 +452,23 @@ Before routing, hold buffers go only where the estimate misses by more than
 10 ps, and the repair on global routes mends setup alone. The tree stage
 foretold the stream inputs' hold 10 to 15 ps short, and the global routes
 put the clock tree 20 to 40% slower than the extracted routes do. Hold is
-repaired on the extracted routes, with SLVT buffers, to a margin of 5 ps by
-the flow's extraction. Sign-off extracts the final layout again and times
-each corner in a session of its own, where the port reference register is
-the one nearest that corner's mean clock arrival. On run 044 it read hold at
-most 4.2 ps below the flow's figure at any fast-corner endpoint within 30 ps
-of its limit (bank write data and scan shift paths, from the extraction),
-and 0.5 to 1.8 ps below it on the stream inputs, which set the worst slack:
-0.6 ps from the reference register, up to 0.85 ps from the extraction and
-0.1 ps from the timer. The margin is that largest difference, 4.2 ps, and
-0.8 ps for the repair's quicker extraction and for layout changes. The
-flow's routed report reads the level's constraints again on the extracted
-wires, as the repair does, so continuous integration judges the same figure
-(record of run 045).
+repaired on the extracted routes, with SLVT buffers, and only at ends under
+the margin. By default the repair also padded ends that already met it, and
+half of the top's 11,161 hold buffers of run 049 stood on paths with 30 ps
+or more in hand (record of run 050). The margin of 8 ps by the flow's
+extraction covers two differences. Sign-off extracts the final layout again
+and times each corner in a session of its own, where the port reference
+register is the one nearest that corner's mean clock arrival. On run 044 it
+read hold at most 4.2 ps below the flow's figure at any fast-corner endpoint
+within 30 ps of its limit (bank write data and scan shift paths, from the
+extraction), and 0.5 to 1.8 ps below it on the stream inputs (record of run
+045). Sign-off times the pipes by their views, and flat timing read the
+stream input ``rx1_tvalid`` 5.2 ps below sign-off on run 049. A margin of
+6 ps could leave a stream input near zero by flat timing, and one of 10 ps
+cost 2.6 ps of setup in the stream window, so 8 ps is taken, which held
+6.3 ps by flat timing on a copy of run 049. The flow's routed report reads
+the level's constraints again on the extracted wires, as the repair does,
+so continuous integration judges the same figure (record of run 045).
 
 The pipe is laid out with 30 ps in hand on its stream ports, for setup at
 both edges, because the 5% clock derates of
@@ -629,11 +633,16 @@ Routed repair   Setup and hold on extracted      The flow's extraction read the
 Routed repair   Top: SLVT buffers, 5 ps setup    An SLVT hold buffer costs the
                 margin                           slow corner about 1.5 times
                                                  its fast delay, RVT 2.6 times
-Routed repair   Top: four rounds, 5 ps hold      The third round still gained
+Routed repair   Top: four rounds, 8 ps hold      The third round still gained
                 margin                           4 ps of setup on the kit's
                                                  bank view (run 046); the
                                                  margin is derived in section
                                                  5.2
+Routed repair   Hold mended only at ends under   The default padded ends that
+                the margin                       met it, which left 5,009 of
+                                                 the top's hold buffers on
+                                                 paths with 30 ps or more in
+                                                 hand (record of run 050)
 Routed repair   Top: SLVT cells off the clock    SLVT share of the
                 network with 60 ps of setup      specification, 32% at most;
                 slack go to LVT, and back        the margin covers the 20 ps

@@ -19,23 +19,23 @@ that made it.
 ===========================  ====================================  ==========
 Item                         Value                                 Run
 ===========================  ====================================  ==========
-Outline                      383.616 x 439.560 um (168,622 um2)    049
-Core                         381.456 x 437.400 um, 1.08 um inside  049
+Outline                      383.616 x 439.560 um (168,622 um2)    050
+Core                         381.456 x 437.400 um, 1.08 um inside  050
                              the outline on all sides
-Pipe outline                 131.544 x 208.440 um                  049
+Pipe outline                 131.544 x 208.440 um                  050
 Signal pins                  5,052
 Macros                       8 ``fakeram7_256x256`` at the top,
                              8 ``fakeregfile_128x64`` and
                              2 ``fakeregfile_32x46`` in each pipe
-Synthesized cells            82,502 in each pipe, 44,183 in the    049
+Synthesized cells            82,502 in each pipe, 44,183 in the    050
                              top's own logic, 374,191 in all
-Setup, slow corner           +10.2 ps at the top, with the pipes   049
+Setup, slow corner           +7.4 ps at the top, with the pipes    050
                              by their views, +13.8 ps in the pipe
-Hold, fast corner            +3.1 ps at the top, +8.1 ps in the    049
+Hold, fast corner            +3.6 ps at the top, +8.1 ps in the    050
                              pipe
-Flat setup and hold          +6.4 ps and +2.5 ps in all three      049
+Flat setup and hold          +1.4 ps and +4.3 ps in all three      050
                              modes, by the project's check
-Sign-off                     SIGNOFF PASS, pipe and top            049
+Sign-off                     SIGNOFF PASS, pipe and top            050
 ===========================  ====================================  ==========
 
 Timing is signed off at the kit's corners below. Power and IR drop are taken
@@ -83,9 +83,14 @@ The kit's extraction rules hold one RC corner, so the three SPEF files are
 equal. They are written under each corner's name so that a setup of three
 corners finds one for each. Each Liberty corner is written in a session of
 its own, because with several corners loaded each arc of the timing model
-took the slow corner's clock-to-output delay. The SDC of each mode is a plain
-file with that mode's case analysis written in, and it is read without any
-script or setting of the project.
+took the slow corner's clock-to-output delay. The models are written from
+the constraints without ``set_driving_cell``, which the model writer would
+count into every arc. Hold read through the pipe's views can still lie
+above flat timing. On run 049 the top's stream input ``rx1_tvalid`` had
+7.7 ps of hold slack through the view and 2.5 ps by flat timing, so hold
+across the pipe's boundary should be judged flat. The SDC of each mode is a
+plain file with that mode's case analysis written in, and it is read without
+any script or setting of the project.
 
 The top's GDS contains the layout of the pipes. The 48 macros are empty
 cells in it (section 9.1). The top's netlist instantiates ``tte_pipe``, so
@@ -145,7 +150,7 @@ is typical only.
 Port budgets count from the mean clock arrival at the block's registers. The
 chip's clock tree must therefore place the edge at the MAC and classifier
 registers against the insertion delays below, measured from the clock pin
-(sign-off, run 049).
+(sign-off, run 050).
 
 ============  ========  ========  ========
 Clock         SS (ps)   TT (ps)   FF (ps)
@@ -357,14 +362,14 @@ levels as given below, at 0.7 V, with the drop that sign-off measured at peak.
 ============  ======  =======  ==================  ==================  ====
 Level         Share   Budget   Sign-off, VDD       Sign-off, VSS       Run
 ============  ======  =======  ==================  ==================  ====
-``tte_pipe``  0.6%    4.2 mV   0.49% (3.41 mV)     0.50% (3.49 mV)     049
-``tte_top``   1.8%    12.6 mV  0.81% (5.66 mV)     0.84% (5.85 mV)     049
+``tte_pipe``  0.6%    4.2 mV   0.49% (3.41 mV)     0.50% (3.49 mV)     050
+``tte_top``   1.8%    12.6 mV  0.81% (5.66 mV)     0.84% (5.86 mV)     050
 Both          2.4%    16.8 mV
 ============  ======  =======  ==================  ==================  ====
 
 The project's IR check measures the final top with the pipes in place and
 adds each pipe's internal drop to the drop at its pins. At 1.25 times peak it
-reads 10.0 mV (1.43%) on VDD and 9.8 mV (1.40%) on VSS, against 3% (run 049).
+reads 10.0 mV (1.42%) on VDD and 9.7 mV (1.39%) on VSS, against 3% (run 050).
 The worst point on each rail lies in the top's grid, at a clock leaf buffer.
 
 Both measurements take ideal supplies at the bump sites. The drop in the
@@ -381,18 +386,18 @@ limit. Its power at the typical corner is given below.
 ==================================  ========  ==========  =========================
 Level                               Power     SRAM        Source
 ==================================  ========  ==========  =========================
-``tte_pipe``                        49.6 mW   22.1 mW     Sign-off, run 049
-``tte_top`` with its four pipes     263.4 mW  136 mW      Sign-off, run 049
-``tte_top``, project's IR check     336.5 mW  136 mW      1,000 cycles of the
-                                                          steady window, run 049
+``tte_pipe``                        49.6 mW   22.1 mW     Sign-off, run 050
+``tte_top`` with its four pipes     263.1 mW  136 mW      Sign-off, run 050
+``tte_top``, project's IR check     335.8 mW  136 mW      1,000 cycles of the
+                                                          steady window, run 050
 ==================================  ========  ==========  =========================
 
 Macro power is the specification's figure at one access a cycle (6 mW for
 each ``fakeram7_256x256``, 2.5 mW for each ``fakeregfile_128x64`` and 1 mW
 for each ``fakeregfile_32x46``), so all power and IR figures are estimates.
 Activity comes from simulation without cell delays, so glitch power is left
-out. At 0.7 V, 263.4 mW draws 376 mA, about 10.4 mA for each VDD bump if
-shared evenly. The 336.5 mW of the project's check, taken at 1.25 times, draws 600 mA,
+out. At 0.7 V, 263.1 mW draws 376 mA, about 10.4 mA for each VDD bump if
+shared evenly. The 335.8 mW of the project's check, taken at 1.25 times, draws 600 mA,
 about 16.7 mA a bump.
 
 7. Routing and keep-outs
@@ -472,7 +477,7 @@ Over the pipes on M7               No top signals
 Scan is full. All flops are in chains except the stages of the
 synchronizers. Each chain holds flops of one clock domain, and each stage
 inverts, because ``SDFHx1`` has only an inverted output. The chains are given
-below (run 049).
+below (run 050).
 
 ============  ======================  ============  ===================
 Chains        Pins                    Clock         Flops per chain
@@ -493,7 +498,7 @@ own flops.
 The longest chain sets the shift length, 4,608 cycles or 46.08 us at
 100 MHz. The scan simulation of the final netlists shifts for twice the longest
 chain, captures once and unloads, in 3 x 4,608 + 1 = 13,825 tester cycles, and
-passes through all 36 chains (run 049). The order of each chain is in the
+passes through all 36 chains (run 050). The order of each chain is in the
 scan chain report.
 
 8.2 Memory BIST
@@ -503,7 +508,7 @@ Memory BIST covers all 48 macros through a multiplexer in each macro
 wrapper. The controllers run March C- with a solid background, taking the
 elements up w0, up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0) and up
 r0. All run together at the 678 ps clock. Their run times, from the release
-of ``core_rst_n`` to their done flag on the final netlists (run 049), are
+of ``core_rst_n`` to their done flag on the final netlists (run 050), are
 given below.
 
 ===============  ======  ==============  ===========
@@ -543,7 +548,7 @@ metadata), and macro ``40 + 2w + h`` is the bank of way ``w`` and half
 
 The netlist BIST simulation plants a stuck bit in one macro and finds it
 named by its result bit, for example macro 43 as ``MBIST_RESULT1[11]``
-(run 049).
+(run 050).
 
 9. Limits of the release
 ========================
@@ -572,9 +577,9 @@ LVS                         No device was extracted. Metal and vias were      AS
                             were traced to their pins only, and inside at
                             the pipe level
 DRC                         The deck ran on 59 of the pipe's 294 windows      Sign-off runs the deck on a sample of
-                            (run 049) and 344 of the top's 1,716 (run 049)    windows
-Stock DRC markers           40,634 markers in 12 rules in the pipe and        Rules that stock blocks break too, which
-                            781,056 in 17 rules at the top were not judged    sign-off does not judge
+                            (run 050) and 344 of the top's 1,716 (run 050)    windows
+Stock DRC markers           41,163 markers in 11 rules in the pipe and        Rules that stock blocks break too, which
+                            764,502 in 16 rules at the top were not judged    sign-off does not judge
 Antennas                    Not checked                                       The kit has no antenna rules
 Glitch power                Left out of all power figures                     Activity comes from zero-delay simulation
 Dynamic drop, EM            Not analysed                                      Sign-off and the project's check compute
@@ -595,14 +600,15 @@ At-speed capture            No capture mode is timed. Capture runs at         Th
 9.2 Open items
 --------------
 
-The points below stay open on the layouts of run 049 (README, Open items).
+The points below stay open on the layouts of run 050 (README, Open items).
 
 * The project's IR check takes its power from 1,000 cycles of the workload's
-  steady window on zero-delay netlists, 336.5 mW for the top with its pipes
-  against sign-off's 263.4 mW over the whole workload run. One pipe's
+  steady window on zero-delay netlists, 335.8 mW for the top with its pipes
+  against sign-off's 263.1 mW over the whole workload run. One pipe's
   activity stands for all four.
-* The top's hold at sign-off is +3.1 ps, and the flat hold of both levels
-  +2.5 ps by the project's check.
+* The top's hold at sign-off is +3.6 ps. By the project's flat check, setup
+  is +1.4 ps at the top's ``mbist_done`` output, whose reference is the mean
+  clock arrival of the whole design, and hold is +4.3 ps.
 * The pipe holds ``AO33x`` and ``OA33x`` cells, although synthesis was meant
   to leave out all seven- and eight-input cells. Two of the patterns matched
   no cell.

@@ -70,6 +70,8 @@ Run    Level     Stage       WNS (ps)   TNS (ps)    Hold      GR overflow  DRC  
 048    tte_pipe  final       +20.5 SO   0           +10.0 SO  534          0     27,419      92,619
 049    tte_pipe  final       +13.8 SO   0           +8.1 SO   1,869        0     27,419      92,758
 049    tte_top   final       +10.2 SO   0           +3.1 SO   54           0     168,622     72,430
+050    tte_pipe  final       +13.8 SO   0           +8.1 SO   1,869        0     27,419      92,758
+050    tte_top   final       +7.4 SO    0           +3.6 SO   54           0     168,622     64,636
 =====  ========  ==========  =========  ==========  ========  ===========  ====  ==========  ========
 
 "SO" marks the figures of a whole sign-off run, at the slow corner for
@@ -95,4 +97,7 @@ on the kit's memory views: rows 045 and 046 give the flow's figures from its
 routed report before that report read the level's constraints again, and
 rows 047 sign-off's slack check alone. The record of run 048 covers runs
 048 and 049, both from a clean checkout and whole sign-off runs: run 048's
-pipe is that of run 047, and failed sign-off's port skew check.
+pipe is that of run 047, and failed sign-off's port skew check. Rows 050
+are the whole sign-off runs of a clean checkout with the routed repair
+mending hold only under its margin (record of run 050); the pipe's layout
+is that of run 049.
