@@ -11,7 +11,9 @@ NUM_LANES      Cells     Registers   Area (um2)     Estimated setup
 =============  ========  ==========  =============  ==========================
 3              77,169    21,180      14,385         missed by 135 ps
 4              88,177    23,548      16,073         missed by 69 ps
-6 (plan)       about 112,000 (from the unit counts below)
+6 (plan)       112,000   --          --             not synthesized; cells
+                                                    estimated from the unit
+                                                    counts below
 =============  ========  ==========  =============  ==========================
 
 One lane is 10,641 cells, the strip and egress 18,234, and the other units
