@@ -41,7 +41,9 @@ The top's layout was taken back to the state that the routed repair found:
 the routed repair's buffers removed, the Vt recovery's cells made SLVT again,
 and the changed nets routed and extracted. This copy read worst hold -22.5
 ps and total -1,150 ps, against -23.0 and -1,126 in the repair log of run
-049. Hold repair alone at the 5 ps margin then gave these figures.
+049. The copy is close but not exact, since 10,888 cells were made SLVT
+again against the 13,193 that the Vt recovery's log counts, and the
+repair's 878 resized cells were kept. Hold repair alone at the 5 ps margin then gave these figures.
 
 ==================================  ==========  ===========  ================
 Hold repair at 5 ps on the copy     Buffers     Worst hold   Median after, at

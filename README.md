@@ -142,10 +142,10 @@ the steps they run. `build/` holds every result and is never committed.
 | `make test` | The testbench under sign-off's bench check |
 
 Continuous integration (`.ci/run`, which runs `make ci` at eight threads)
-passed on the release commit `bca9239` from a fresh clone with an empty home
-folder in 50.8 minutes, while the layouts and sign-off runs of run 049
-shared the machine. Alone it took 29.3 minutes on the settings of run 044;
-the release settings were not timed alone.
+passed on commit `f9e2f2d` of release 1.1 from a fresh clone with an empty
+home folder in 30.7 minutes, alone on the machine. It routes the top to
++7.5 ps of setup and +8.0 ps of hold by the flow's extraction, with no
+router violation.
 
 ## Documents
 
