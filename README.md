@@ -186,6 +186,13 @@ router violation.
   register is read from the RTL and not asserted.
 - The lane assertions run in a Verilator build of their own
   (`make lane_checks`), because sign-off's bench check refuses a `bind`.
+  Reads of a point in its write cycle occur only in `test=formats`, in
+  lanes 0 to 2 of each pipe, and never at the outer L4 prefix, so
+  `point_read_in_write_cycle_unused` is exercised there alone. It takes
+  point writes from the write enables and ignores `scan_en`, which the
+  testbench holds low. The known-bad case of `tunnel_key_written_complete`
+  relies on the random start of seed 5 leaving the flag low in at least one
+  lane; if it did not, the case would report a failure, not a pass.
 - The own IR check takes its power from 1,000 cycles of the workload's
   steady window on zero-delay netlists, against sign-off's power over the
   whole workload run. Glitch power is left out by both, and one pipe stands
