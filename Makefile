@@ -406,7 +406,19 @@ signoff: final abstract $(POWER_VIEWS)
 	signoff run signoff/tte_top.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) power_breakdown || status=1; \
 	exit $$status
+
+# Standard-cell power by class and unit, from sign-off's per-instance table
+# of the peak workload and the final layout's clock nets
+.PHONY: power_breakdown
+power_breakdown: $(foreach level,$(LEVELS),$(BUILD)/power/$(level)_breakdown.txt)
+
+$(BUILD)/power/%_breakdown.txt: $(BUILD)/signoff/%/power/instances.tsv $(PROJECT)/scripts/power_breakdown.py
+	mkdir -p $(dir $@)
+	python3 $(PROJECT)/scripts/power_breakdown.py $< $(BUILD)/$*/final.def $(CELL_LEFS) $($*_MACRO_LEFS) > $@.new
+	mv $@.new $@
+	@cat $@
 
 own_checks:
 	$(MAKE) -k netlist_sims check_layout check_layout_bad clock_slew clock_slew_bad \

@@ -568,10 +568,9 @@ SRAM timing                 Paths through a macro are estimates, timed on     Th
 SRAM power                  Power is the specification's figure at one        The kit's fake memory views model no real
                             access a cycle, so power and IR drop are          memory
                             estimates
-Macro views                 The run-time copies start their supply bars       No GDS of the macros to compare with
-                            0.1 um from the west edge, where the kit's view
-                            has 24 nm. No check compares the wires with the
-                            kit's views
+Macro views                 Layout and sign-off read the kit's LEF views of   No GDS of the macros to compare with
+                            the macros unchanged (from run 045 on). Their
+                            wires were checked against those views only
 LVS                         No device was extracted. Metal and vias were      ASAP7 has no LVS deck
                             traced to the cells' pins. At the top the pipes
                             were traced to their pins only, and inside at

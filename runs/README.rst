@@ -101,3 +101,6 @@ pipe is that of run 047, and failed sign-off's port skew check. Rows 050
 are the whole sign-off runs of a clean checkout with the routed repair
 mending hold only under its margin (record of run 050); the pipe's layout
 is that of run 049.
+
+Run 051 made no layout: its record splits the power, area and cells of run
+050 by class, unit and placing step, from sign-off's power check.
