@@ -364,6 +364,7 @@ lane_checks_bad:
 	python3 tb/lane_checks.py --build $(BUILD)/lane_checks --bad valid
 	python3 tb/lane_checks.py --build $(BUILD)/lane_checks --bad point
 	python3 tb/lane_checks.py --build $(BUILD)/lane_checks --bad key
+	python3 tb/lane_checks.py --build $(BUILD)/lane_checks --bad latency
 
 # =============================================================================
 # Targets

@@ -892,7 +892,10 @@ A lookup returns within 11 cycles of leaving the pipe's port register, without
 contention. The pipeline, given below, uses ten. The first placement showed
 that a 166-bit compare and the banks' read data cannot cross the spine in one
 cycle, so the compares take two cycles at the bank pins (run 004). One cycle
-is kept for a wire stage.
+is kept for a wire stage. The lane checks measure this latency in every
+testbench run, from the request port register to the response port register
+of each pipe, and fail any lookup without contention that takes more than 11
+cycles. On the current RTL every such lookup takes 10 cycles.
 
 =====  ============================================  ==========================
 Cycle  Register stage                                Place

@@ -13,16 +13,77 @@ import subprocess
 import sys
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CHECKS  = "tb/tte_lane_checks.sv"
+CHECKS  = ["tb/tte_lane_checks.sv", "tb/tte_lookup_latency.sv"]
 LANE    = "rtl/pipe/pipe_lane.v"
 PARSE   = "rtl/pipe/lane_parse.v"
 RESULT  = "rtl/pipe/lane_result.v"
+MERGE   = "rtl/top/tbl_merge.v"
+
+# Memory BIST holds the table, so its run sends no lookup
+NO_LOOKUPS = {"+test=mbist"}
+
+# Every run prints this line once, from the latency check's final block
+LATENCY_LINE = "lookup latency: "
+
+MERGE_RESPONSE = """    // Response register
+    always @(posedge core_clk) begin
+        if (!merge_rst_n)
+            response_valid_q <= 2'b00;
+        else
+            response_valid_q <= valid_next;
+    end
+
+    always @(posedge core_clk) begin
+        response_pipe_q   <= pipe_next;
+        response_hit_q    <= hit_next;
+        response_action_q <= action_next;
+        response_error_q  <= error_next;
+    end
+"""
+
+MERGE_RESPONSE_LATE = """    // Response register
+    reg  [1:0]  late_valid_q  [0:1];
+    reg  [3:0]  late_pipe_q   [0:1];
+    reg  [1:0]  late_hit_q    [0:1];
+    reg  [63:0] late_action_q [0:1];
+    reg  [1:0]  late_error_q  [0:1];
+
+    always @(posedge core_clk) begin
+        if (!merge_rst_n) begin
+            late_valid_q[0]  <= 2'b00;
+            late_valid_q[1]  <= 2'b00;
+            response_valid_q <= 2'b00;
+        end else begin
+            late_valid_q[0]  <= valid_next;
+            late_valid_q[1]  <= late_valid_q[0];
+            response_valid_q <= late_valid_q[1];
+        end
+    end
+
+    always @(posedge core_clk) begin
+        late_pipe_q[0]    <= pipe_next;
+        late_hit_q[0]     <= hit_next;
+        late_action_q[0]  <= action_next;
+        late_error_q[0]   <= error_next;
+        late_pipe_q[1]    <= late_pipe_q[0];
+        late_hit_q[1]     <= late_hit_q[0];
+        late_action_q[1]  <= late_action_q[0];
+        late_error_q[1]   <= late_error_q[0];
+        response_pipe_q   <= late_pipe_q[1];
+        response_hit_q    <= late_hit_q[1];
+        response_action_q <= late_action_q[1];
+        response_error_q  <= late_error_q[1];
+    end
+"""
 
 # Known-bad cases: one edit of one RTL file, the assertion that must then
 # fail, and any plusargs the run needs. The point case lets short frames
 # take a record's inner status, and their first reads in a write cycle come
 # after the testbench's usual error limit. The key case is the never-loaded
 # stage3_complete itself, which the random start leaves low in some lanes.
+# The latency case puts two registers ahead of the merge's response
+# register, so every lookup takes two cycles more and its answer stays right.
+# One register alone gives 11 cycles, which the limit allows.
 BAD_CASES = {
     "long":  (LANE, "stage_long  <= {(RESULT_LATENCY-1){1'b0}};",
                     "stage_long  <= {(RESULT_LATENCY-1){1'b1}};",
@@ -36,6 +97,13 @@ BAD_CASES = {
     "key":   (PARSE, "if (stage3_long)\n            stage3_complete <= complete;",
                      "if (1'b0)\n            stage3_complete <= complete;",
               "tunnel_key_written_complete", ""),
+    "latency": (MERGE, MERGE_RESPONSE, MERGE_RESPONSE_LATE,
+                "lookup_latency_without_contention", ""),
+}
+
+# Text that a bad case's failure message must also hold
+BAD_MESSAGES = {
+    "latency": "without contention took 12 cycles",
 }
 
 
@@ -48,7 +116,7 @@ def sources(design, patched):
     files += sorted(glob.glob(os.path.join(PROJECT, "sim/cells/*.v")))
     files += sorted(glob.glob(os.path.join(PROJECT, "sim/sram/*.v")))
     files += [os.path.join(PROJECT, f) for f in design["bench"]["files"]]
-    files.append(os.path.join(PROJECT, CHECKS))
+    files += [os.path.join(PROJECT, f) for f in CHECKS]
     return files
 
 
@@ -87,7 +155,8 @@ def run(binary, plusargs, period, seed, log_path):
         output, status = "time-out after 300 s\n", -1
     with open(log_path, "w") as log:
         log.write(output)
-    lines = [line for line in output.splitlines() if not line.startswith("- ")]
+    lines = [line for line in output.splitlines()
+             if not line.startswith("- ") and not line.startswith(LATENCY_LINE)]
     passed = status == 0 and bool(lines) and lines[-1] == "BENCH PASS" and "%Error" not in output
     return passed, output
 
@@ -121,20 +190,30 @@ def main():
         if not re.search(rf"Assertion failed in \S+\.{assertion}:", output):
             print(f"lane_checks: FAIL the bad case '{args.bad}' failed without {assertion}")
             return 1
+        message = BAD_MESSAGES.get(args.bad, "")
+        if message not in output:
+            print(f"lane_checks: FAIL the bad case '{args.bad}' failed on {assertion} without '{message}'")
+            return 1
         print(f"lane_checks: pass the bad case '{args.bad}' fails on {assertion}")
         return 0
 
     failures = 0
     for index, plusargs in enumerate(design["bench"]["plusargs"]):
-        name = re.sub(r"[^A-Za-z0-9_=,.-]", "", plusargs.split()[0].lstrip("+"))
+        test = plusargs.split()[0]
+        name = re.sub(r"[^A-Za-z0-9_=,.-]", "", test.lstrip("+"))
+        if test in NO_LOOKUPS:
+            plusargs += " +no_lookups_expected"
         passed, output = run(binary, plusargs, period, args.seed + index,
                              os.path.join(folder, f"{index:02d}_{name}.log"))
-        if passed:
-            print(f"lane_checks: pass {plusargs.split()[0]}")
+        latency = [line for line in output.splitlines() if line.startswith(LATENCY_LINE)]
+        if passed and len(latency) == 1:
+            print(f"lane_checks: pass {test}, {latency[0]}")
         else:
             failures += 1
             errors = [line for line in output.splitlines() if "%Error" in line or line.startswith("ERROR")]
-            print(f"lane_checks: FAIL {plusargs.split()[0]}: {errors[0] if errors else 'no BENCH PASS'}")
+            if not errors and passed:
+                errors = [f"{len(latency)} lookup latency lines"]
+            print(f"lane_checks: FAIL {test}: {errors[0] if errors else 'no BENCH PASS'}")
     print(f"lane_checks: {len(design['bench']['plusargs']) - failures} of {len(design['bench']['plusargs'])} runs pass")
     return 1 if failures else 0
 

@@ -44,7 +44,7 @@ estimate.
 | Clock-tree slew, typical corner | 60 ps at every tree pin | pipe 45.4 ps, top 41.1 ps; at the slow corner 56.3 and 57.7 ps, at the fast one 41.5 and 32.8 ps, the same in each mode | `make clock_slew`, run 050 |
 | Line rate, four ports, 128-byte tunneled frames | 100% or more | 108.38% | testbench `line_rate` run, sign-off bench of run 050 |
 | Line rate, one pipe, 70-byte frames (three lanes) | 100% or more | 113.76% | testbench `line_rate` run, sign-off bench of run 050 |
-| Lookup latency without contention | 11 cycles at most | 10 cycles | top unit testbench, run 004 |
+| Lookup latency without contention | 11 cycles at most | 10 cycles (every one of 30,699 lookups without contention in the 12 testbench runs, all four pipes) | lane checks (`make lane_checks`), on the current RTL |
 | Starting utilization of the pipe | 66% | 65.7% at the floorplan | `make check_layout`, run 050 |
 | Pipe outline | 27,500 um2 at most | 27,419 um2 (131.544 x 208.44 um) | sign-off goals, run 050 |
 | Top outline | 169,000 um2 at most | 168,622 um2 (383.616 x 439.56 um) | sign-off goals, run 050 |
