@@ -68,7 +68,8 @@ supply pins
 SPEF                               SS, TT, FF           no         ``flow/handoff/parasitics.tcl``
 LEF abstract                       --                   yes        ``flow/handoff/lef.tcl``
 Liberty                            slow, typical, fast  yes        ``flow/handoff/liberty.tcl``
-SDC                                func, shift, mbist   yes        ``flow/handoff/constraints.tcl``
+SDC                                func, shift, mbist   yes        ``flow/handoff/constraints.tcl``,
+                                                                   ``min_delays.py``
 Pin-order tables                   --                   yes        ``flow/handoff/pin_order.py``
 Timing summary                     by mode and corner   yes        ``flow/handoff/timing.tcl``,
                                                                    ``timing_report.py``
@@ -91,6 +92,22 @@ above flat timing. On run 049 the top's stream input ``rx1_tvalid`` had
 across the pipe's boundary should be judged flat. The SDC of each mode is a
 plain file with that mode's case analysis written in, and it is read without
 any script or setting of the project.
+
+The SDC is written from the final layout at the slow corner. Each port delay
+counts from the clock pin of the register nearest that corner's mean clock
+arrival (``-reference_pin``), so the maximum delays give the budgets of
+section 5 exactly at the slow corner. At the fast corner another register is
+nearest the mean. Counted from the slow corner's register, the pipe's inputs
+would read 5.2 ps and the top's outputs 1.0 ps more hold slack there than
+the project's constraints give (run 050). Each minimum delay is therefore
+lowered by what its port reads above the project's constraints at the fast
+corner, plus 1 ps for the difference between timers. On run 050 that gave
+minimum delays of 0 to -7.6 ps in the pipe and 0 to -2.0 ps at the top.
+``make handoff`` then times every port with both files at both corners and
+fails where the hand-off SDC reads more hold slack at either corner, or more
+setup slack at the slow one, than the project's constraints
+(``flow/handoff/port_slack_check.py``). Setup at the fast corner can read up
+to 18.1 ps more, on ports with 148 ps or more in hand, and is not judged.
 
 The top's GDS contains the layout of the pipes. The 48 macros are empty
 cells in it (section 9.1). The top's netlist instantiates ``tte_pipe``, so
@@ -288,7 +305,8 @@ are read first.
 ===============
 
 The budgets count from the mean clock arrival at the block's registers
-(section 3.1), and all minimum delays are 0. Inputs are taken as driven by
+(section 3.1), and all minimum delays are 0 in the project's constraints
+(the hand-off SDC lowers them, section 2.1). Inputs are taken as driven by
 ``BUFx4_ASAP7_75t_R`` and outputs as loaded with 5 fF. The budgets are
 given below.
 
@@ -620,8 +638,11 @@ The points below stay open on the layouts of run 050 (README, Open items).
   cycle, and a lane's ``stage3_complete`` never loaded, which only packets
   that are never looked up can show from sign-off's all-ones start.
 * The top's hand-off Liberty leaves out constraints with ``-to`` or
-  ``-through``, and the hand-off SDC takes its port delays from the slow
-  corner's mean clock arrival (section 2).
+  ``-through``. The hand-off SDC is not optimistic for hold at either corner
+  or for setup at the slow one, by the layout tool's timing. OpenSTA picks
+  another reference register at the slow corner and reads the pipe's inputs
+  up to 1.1 ps and the top's outputs up to 0.8 ps more setup slack with it
+  than the layout tool does (section 2.1).
 * After a long ``txN_tready`` stall, up to three idle cycles may fall within
   the first six cycles of the restart (Zakynthos-TTE interfaces, section 3.2).
 * Cells are above the plan: 82,502 in the pipe against 70,000, and 44,183 in

@@ -10,7 +10,7 @@ HANDOFF_MODES          = func shift mbist
 HANDOFF_CORNERS        = slow typical fast
 HANDOFF_TIMING_CORNERS = slow fast
 
-.PHONY: handoff handoff_commit check_pins check_pins_bad
+.PHONY: handoff handoff_commit check_pins check_pins_bad check_handoff_sdc check_handoff_sdc_bad
 
 # The views are read from the flow's final results, which have no rule, so
 # that the hand-off never starts the layout again
@@ -108,6 +108,10 @@ endef
 # Constraints of one mode, written at the slow corner and timed again at each
 # -----------------------------------------------------------------------------
 
+# Libraries, layout and parasitics of $(1) level at $(2) corner
+handoff_design = HANDOFF_LIBS="$(call handoff_libs,$(1),$(2))" HANDOFF_ODB=$(HANDOFF)/$(1)/$(1).odb \
+    HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef
+
 # $(1) level, $(2) mode, $(3) corner
 define handoff_mode_rules
 
@@ -124,6 +128,16 @@ $(HANDOFF)/$(1)/work/$(1)_$(2)_$(3).handoff: $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HAN
 	HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" HANDOFF_ODB=$(HANDOFF)/$(1)/$(1).odb \
 	HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc HANDOFF_FIGURES=$$@ \
 	  $$(call layout_session,$(HANDOFF_SCRIPTS)/timing.tcl,$(HANDOFF)/$(1)/work/timing_$(2)_$(3).log)
+
+$(HANDOFF)/$(1)/work/$(1)_$(2)_$(3).source_ports: $(HANDOFF)/$(1)/$(1).odb $(HANDOFF)/$(1)/$(1)_$(3).spef \
+        $(call handoff_libs,$(1),$(3)) $(PROJECT)/constraints/$(1).sdc $(HANDOFF_SCRIPTS)/port_slack.tcl
+	$(call handoff_design,$(1),$(3)) HANDOFF_SDC=$(PROJECT)/constraints/$(1).sdc HANDOFF_MODE=$(2) HANDOFF_PORTS=$$@ \
+	  $$(call layout_session,$(HANDOFF_SCRIPTS)/port_slack.tcl,$(HANDOFF)/$(1)/work/source_ports_$(2)_$(3).log)
+
+$(HANDOFF)/$(1)/work/$(1)_$(2)_$(3).handoff_ports: $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF)/$(1)/$(1)_$(3).spef \
+        $(call handoff_libs,$(1),$(3)) $(HANDOFF_SCRIPTS)/port_slack.tcl
+	$(call handoff_design,$(1),$(3)) HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc HANDOFF_PORTS=$$@ \
+	  $$(call layout_session,$(HANDOFF_SCRIPTS)/port_slack.tcl,$(HANDOFF)/$(1)/work/handoff_ports_$(2)_$(3).log)
 
 endef
 
@@ -142,12 +156,28 @@ $(HANDOFF)/$(1)/$(1)_$(2).lib: $(HANDOFF)/$(1)/$(1).odb $(HANDOFF)/$(1)/$(1)_$(2
 	  "with propagated clocks and a clock source latency of 0."
 endef
 
+# The reference register nearest the slow corner's mean clock arrival is
+# another register at the fast corner. Counted from it there, some ports would
+# read more hold slack than the project's constraints give, so their minimum
+# delays are lowered by that much and a guard (min_delays.py). The maximum
+# delays stay as written, exact at the slow corner.
 define handoff_sdc_rule
-$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF)/$(1)/work/$(1)_$(2)_slow.sdc $(HANDOFF_SCRIPTS)/header.py
+$(HANDOFF)/$(1)/work/$(1)_$(2)_fast.slow_sdc_ports: $(HANDOFF)/$(1)/work/$(1)_$(2)_slow.sdc \
+        $(HANDOFF)/$(1)/$(1)_fast.spef $(call handoff_libs,$(1),fast) $(HANDOFF_SCRIPTS)/port_slack.tcl
+	$(call handoff_design,$(1),fast) HANDOFF_SDC=$(HANDOFF)/$(1)/work/$(1)_$(2)_slow.sdc HANDOFF_PORTS=$$@ \
+	  $$(call layout_session,$(HANDOFF_SCRIPTS)/port_slack.tcl,$(HANDOFF)/$(1)/work/slow_sdc_ports_$(2)_fast.log)
+
+$(HANDOFF)/$(1)/work/$(1)_$(2).sdc: $(HANDOFF)/$(1)/work/$(1)_$(2)_slow.sdc $(HANDOFF)/$(1)/work/$(1)_$(2)_fast.source_ports \
+        $(HANDOFF)/$(1)/work/$(1)_$(2)_fast.slow_sdc_ports $(HANDOFF_SCRIPTS)/min_delays.py
+	python3 $(HANDOFF_SCRIPTS)/min_delays.py $(HANDOFF)/$(1)/work/$(1)_$(2)_slow.sdc \
+	  $(HANDOFF)/$(1)/work/$(1)_$(2)_fast.source_ports $(HANDOFF)/$(1)/work/$(1)_$(2)_fast.slow_sdc_ports $$@
+
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF)/$(1)/work/$(1)_$(2).sdc $(HANDOFF_SCRIPTS)/header.py
 	python3 $(HANDOFF_SCRIPTS)/header.py $$< $$@ \
-	  $$(call handoff_header,constraints.tcl,constraints/$(1).sdc in mode $(2)) \
+	  $$(call handoff_header,constraints.tcl and min_delays.py,constraints/$(1).sdc in mode $(2)) \
 	  "Read on the final layout with propagated clocks at the slow corner, so port delays count from the" \
-	  "reference pin of that corner's mean clock arrival."
+	  "reference pin of that corner's mean clock arrival. Minimum delays are lowered so that hold at the" \
+	  "fast corner reads less slack at every port than the project's constraints give there."
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
@@ -191,7 +221,7 @@ $(HANDOFF)/MANIFEST.csv: $(HANDOFF_LARGE) $(HANDOFF_SCRIPTS)/manifest.py
 # =============================================================================
 
 handoff: $(HANDOFF_SMALL) $(HANDOFF)/MANIFEST.csv
-	$(MAKE) --no-print-directory check_pins
+	$(MAKE) --no-print-directory check_pins check_handoff_sdc
 
 # The small views go into the repository, the large ones stay in the build
 # folder and are listed in the manifest
@@ -220,3 +250,32 @@ check_pins_bad:
 	grep -q '^tte_top_pins_stream_edges ' $(CHECKS)/pins_bad_top.txt
 	grep -q '^tte_top_pins_facing ' $(CHECKS)/pins_bad_top.txt
 	grep -q '^tte_top_pins_south_order ' $(CHECKS)/pins_bad_top.txt
+
+# -----------------------------------------------------------------------------
+# Hand-off SDC against the project's constraints, port by port
+# -----------------------------------------------------------------------------
+
+# Hold binds at both corners and setup at the slow one. Setup at the fast
+# corner is noted only, because there every port has well over 100 ps in hand.
+handoff_port_items = $(foreach mode,$(HANDOFF_MODES), \
+    $(1)_$(mode)_slow:setup+hold:$(HANDOFF)/$(1)/work/$(1)_$(mode)_slow.source_ports:$(HANDOFF)/$(1)/work/$(1)_$(mode)_slow.$(2) \
+    $(1)_$(mode)_fast:hold:$(HANDOFF)/$(1)/work/$(1)_$(mode)_fast.source_ports:$(HANDOFF)/$(1)/work/$(1)_$(mode)_fast.$(2))
+handoff_port_files = $(foreach item,$(call handoff_port_items,$(1),$(2)),$(wordlist 3,4,$(subst :, ,$(item))))
+
+check_handoff_sdc: $(foreach level,$(LEVELS),$(call handoff_port_files,$(level),handoff_ports))
+	status=0; \
+	$(foreach level,$(LEVELS),python3 $(HANDOFF_SCRIPTS)/port_slack_check.py $(HANDOFF)/$(level)/work/$(level)_port_slack.txt \
+	  $(call handoff_port_items,$(level),handoff_ports) || status=1;) \
+	exit $$status
+
+# The SDC as written at the slow corner, before its minimum delays are
+# lowered, timed at the fast corner
+HANDOFF_BAD_ITEMS = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+    $(level)_$(mode)_fast:hold:$(HANDOFF)/$(level)/work/$(level)_$(mode)_fast.source_ports:$(HANDOFF)/$(level)/work/$(level)_$(mode)_fast.slow_sdc_ports))
+
+check_handoff_sdc_bad: $(foreach item,$(HANDOFF_BAD_ITEMS),$(wordlist 3,4,$(subst :, ,$(item))))
+	@mkdir -p $(CHECKS)
+	@python3 $(HANDOFF_SCRIPTS)/port_slack_check.py $(CHECKS)/handoff_sdc_bad.txt $(HANDOFF_BAD_ITEMS) > /dev/null; \
+	  status=$$?; cat $(CHECKS)/handoff_sdc_bad.txt; test $$status -eq 1
+	grep -q '^tte_pipe_func_fast_hold ' $(CHECKS)/handoff_sdc_bad.txt
+	grep -q '^tte_top_func_fast_hold ' $(CHECKS)/handoff_sdc_bad.txt

@@ -208,9 +208,12 @@ router violation.
   measurement, not by a corrected view.
 - The hand-off Liberty of the top leaves out constraints with `-to` or
   `-through`, as the timing model writer warns, so it can be pessimistic.
-  The hand-off SDC takes its port delays from the slow corner's mean clock
-  arrival; at the fast corner it differs from the project's constraints by
-  up to 6 ps. The hand-off timing report is the layout tool's, and
+  The hand-off SDC's minimum delays are lowered so that no port reads more
+  hold slack from it at the fast corner than the project's constraints give
+  (checked by `make handoff`); setup at the fast corner can still read up to
+  18 ps more on ports with 148 ps in hand, and OpenSTA reads the pipe's
+  inputs up to 1.1 ps more setup slack at the slow corner than the layout
+  tool does, because it picks another reference register. The hand-off timing report is the layout tool's, and
   sign-off's figures are the binding ones. The pin check does not judge
   that `core_clk` sits at the middle of the south edge.
 - Synthesis was meant to leave out all seven- and eight-input cells, but two
