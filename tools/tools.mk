@@ -30,7 +30,13 @@ endef
 # The flow of the open tools runs on the layout tool, which reads their
 # commands and scripts. The routed layout is repaired on extracted wires by
 # the layout tool's own command, in the hook after detailed routing.
-ORFS_TOOLS = OPENROAD_EXE=$(LAYOUT_TOOL) POST_DETAIL_ROUTE_TCL=$(PROJECT)/tools/routed_repair.tcl
+# The repair's option that mends hold only at ends under the margin, which
+# a level may ask for behind the tree (TREE_HOLD_MISSED_ONLY). By default the
+# repair also pads ends that meet the margin.
+HOLD_MISSED_ONLY_ARGS = -hold_missed_only
+
+ORFS_TOOLS = OPENROAD_EXE=$(LAYOUT_TOOL) POST_DETAIL_ROUTE_TCL=$(PROJECT)/tools/routed_repair.tcl \
+    HOLD_MISSED_ONLY_ARGS=$(HOLD_MISSED_ONLY_ARGS)
 
 # $(1) script, $(2) log, with the settings in the environment
 define layout_session
