@@ -82,7 +82,8 @@ tte_pipe_PLACE      = flow/common/scan_stitch.tcl flow/common/place_repair.tcl f
 tte_pipe_VIEWS      = $(KIT_LEFS)/fakeregfile_128x64.lef
 tte_pipe_LAYERS     = M2-M5
 tte_pipe_CTS        = flow/common/cts_setup.tcl flow/common/scan_reorder.tcl flow/common/port_register_clock.tcl
-tte_pipe_ROUTE      = flow/tte_pipe/route_layers.tcl flow/common/macro_pin_access.tcl flow/common/fill_setup.tcl
+tte_pipe_ROUTE      = flow/tte_pipe/route_layers.tcl flow/common/macro_pin_access.tcl flow/common/fill_setup.tcl \
+                      flow/common/grt_repair.tcl flow/common/vt_recover.tcl
 
 tte_top_RTL        = $(TOP_RTL)
 tte_top_MACRO_LIBS = $(KIT_LIBS)/fakeram7_256x256.lib
@@ -99,7 +100,7 @@ tte_top_VIEWS      = $(KIT_LEFS)/fakeram7_256x256.lef \
                      $(BUILD)/tte_pipe/abstract/tte_pipe_fast.lib
 tte_top_LAYERS     = M2-M7
 tte_top_CTS        = flow/common/cts_setup.tcl flow/tte_top/block_clock_delay.tcl flow/common/port_register_clock.tcl
-tte_top_ROUTE      = flow/tte_top/route_layers.tcl flow/tte_top/grt_repair.tcl flow/common/fill_setup.tcl \
+tte_top_ROUTE      = flow/tte_top/route_layers.tcl flow/common/grt_repair.tcl flow/common/fill_setup.tcl \
                      flow/common/vt_recover.tcl
 
 COMMON_INPUTS = $(PROJECT)/tools/tools.mk $(PROJECT)/flow/common/platform.mk

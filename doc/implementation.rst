@@ -371,8 +371,14 @@ aims at 50 ps of slew at the registers, under the sign-off limit of 60 ps at
 the typical corner, and its skew is held within the 30 ps that a port
 register may lie from the mean arrival. The port budgets of section 3 count
 from that mean, so the constraints are read again once the tree stands, and
-setup and hold are repaired behind it at the slow and fast corners, with a
-hold margin of 10 ps.
+setup and hold are repaired behind it at the slow and fast corners. Hold is
+mended there only at ends that the estimate puts under 6 ps, without padding
+ends that meet it. Sign-off's extraction read the pipe's hold at most 1.4 ps
+better than the placement estimate at 95% of the ends under 30 ps, so such
+an end would miss the routed repair's margin of 8 ps anyway (record of run
+052). The repair on global routes mends slew and setup only. At its former
+margin of 10 ps it put 840 hold buffers on 66 ends, which the routed repair
+reaches as well.
 
 The register files are taken off the clock net before the tree is built,
 because the tree builder would give them a tree of their own, clocked well
@@ -450,7 +456,8 @@ stream inputs lost the difference from their window (record of run 035).
 
 Before routing, hold buffers go only where the estimate misses by more than
 10 ps, and the repair on global routes mends setup alone. The tree stage
-foretold the stream inputs' hold 10 to 15 ps short, and the global routes
+foretold the stream inputs' hold 10 to 15 ps short (9.3 ps at the median on
+run 050), and the global routes
 put the clock tree 20 to 40% slower than the extracted routes do. Hold is
 repaired on the extracted routes, with SLVT buffers, and only at ends under
 the margin. By default the repair also padded ends that already met it, and
@@ -469,6 +476,11 @@ cost 2.6 ps of setup in the stream window, so 8 ps is taken, which held
 6.3 ps by flat timing on a copy of run 049. The flow's routed report reads
 the level's constraints again on the extracted wires, as the repair does,
 so continuous integration judges the same figure (record of run 045).
+
+The tree stage of the top still pads the ends that it mends past its
+margin, in RVT. Mended only to the margin, it left more ends to the routed
+repair, whose SLVT buffers give less hold each, and the top took 3,856 hold
+buffers against 3,484 (record of run 052).
 
 The pipe is laid out with 30 ps in hand on its stream ports, for setup at
 both edges, because the 5% clock derates of
@@ -623,7 +635,12 @@ Clock tree      Top: port registers more than    Sign-off's port skew bar of
                 moved one tree level up
 Clock tree      Top: hold buffers before         The estimates foretold hold
                 routing only for misses beyond   short on the stream inputs
-                10 ps, none on global routes     (section 5.2)
+                10 ps, padded past it, none on   (section 5.2); mended only to
+                global routes                    the margin, more ends went to
+                                                 the routed repair (run 052)
+Clock tree      Pipe: hold mended only at ends   The routed repair would mend
+                under 6 ps, none on global       them anyway (section 5.1)
+                routes
 Routing layers  M2 to M5 in the pipe, M2 to M7   The specification's layers
                 at the top
 Routed repair   Setup and hold on extracted      The flow's extraction read the
@@ -643,11 +660,12 @@ Routed repair   Hold mended only at ends under   The default padded ends that
                                                  the top's hold buffers on
                                                  paths with 30 ps or more in
                                                  hand (record of run 050)
-Routed repair   Top: SLVT cells off the clock    SLVT share of the
-                network with 60 ps of setup      specification, 32% at most;
-                slack go to LVT, and back        the margin covers the 20 ps
-                where their paths fall under     between the flow's extraction
-                30 ps                            and sign-off's
+Routed repair   Cells off the clock network      SLVT share of the
+                with 60 ps of setup slack step   specification, 32% at most,
+                one Vt slower, twice (SLVT to    and leakage; the margin covers
+                LVT, LVT to RVT), and back       the 20 ps between the flow's
+                where their paths fall under     extraction and sign-off's
+                30 ps
 Global route    Pipe: 25% of M2 and M3 and 15%   M4 and M5 hold no cell pins,
                 of M4 and M5 kept in reserve     and the grid's vias on them
                                                  are blockages already

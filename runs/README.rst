@@ -72,6 +72,10 @@ Run    Level     Stage       WNS (ps)   TNS (ps)    Hold      GR overflow  DRC  
 049    tte_top   final       +10.2 SO   0           +3.1 SO   54           0     168,622     72,430
 050    tte_pipe  final       +13.8 SO   0           +8.1 SO   1,869        0     27,419      92,758
 050    tte_top   final       +7.4 SO    0           +3.6 SO   54           0     168,622     64,636
+052a   tte_pipe  detail rt.  +6.9       0           +8.1      --           0     --          91,579
+052b   tte_top   detail rt.  +1.9       0           +7.9      --           0     --          65,888
+052c   tte_top   detail rt.  +10.2      0           +7.2      --           0     --          65,038
+052d   tte_top   detail rt.  -0.5       -0.5        +8.0      --           0     --          66,506
 =====  ========  ==========  =========  ==========  ========  ===========  ====  ==========  ========
 
 "SO" marks the figures of a whole sign-off run, at the slow corner for
@@ -104,3 +108,7 @@ is that of run 049.
 
 Run 051 made no layout: its record splits the power, area and cells of run
 050 by class, unit and placing step, from sign-off's power check.
+
+Rows 052 give the flow's figures on extracted routes of the RTL of release
+1.1 with hold repaired before routing only under derived margins, two Vt
+steps, and (052b) no top buffer on the stream ports (record of run 052).

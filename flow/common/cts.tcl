@@ -400,8 +400,14 @@ if {[info exists ::env(PORT_REGISTER_CLOCK_TCL)] && $::env(PORT_REGISTER_CLOCK_T
     set_propagated_clock [all_clocks]
 }
 
+# A level may have hold mended only at ends under its margin, with the
+# layout tool's option for it
+set repair_args {}
+if {$::env(TREE_HOLD_MISSED_ONLY)} {
+    set repair_args $::env(HOLD_MISSED_ONLY_ARGS)
+}
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper {*}$repair_args
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,12 +1,14 @@
 # =============================================================================
-# vt_recover.tcl : SLVT cells with setup slack to spare go to LVT
+# vt_recover.tcl : cells with setup slack to spare go to a slower Vt
 # =============================================================================
 
-# The routed repair works in SLVT, and its hold buffers sit mostly on short
-# paths with setup slack to spare. Those cells go to LVT, which has the same
-# outline and pins, so the routes stand. The LVT cell is slower at every
-# corner, which only helps hold. Cells of the clock network stay SLVT,
-# because their delay sets the trees' balance across corners.
+# Repair works in SLVT and LVT where setup is short, and the routed repair's
+# hold buffers sit mostly on short paths with setup slack to spare. Such
+# cells step to the next slower Vt (SLVT to LVT, LVT to RVT), which has the
+# same outline and pins, so the routes stand. The slower cell leaks and
+# switches less and is slower at every corner, which only helps hold. Cells
+# of the clock network keep their Vt, because their delay sets the trees'
+# balance across corners.
 set block       [ord::get_db_block]
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -48,61 +50,68 @@ lassign [cell_count] slvt total
 puts [format "Vt recovery: SLVT %d of %d cells (%.1f%%) before" $slvt $total [expr {100.0 * $slvt / $total}]]
 
 # =============================================================================
-# Candidates
+# Candidates, one Vt step at a time
 # =============================================================================
 
-set candidates {}
-foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_SL $master_name] || [$inst isDoNotTouch]} {
-        continue
-    }
-    set lvt_name [regsub {_SL$} $master_name {_L}]
-    if {[[ord::get_db] findMaster $lvt_name] eq "NULL"} {
-        continue
-    }
-    set name [$inst getName]
-    set clocked 0
-    foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
-        if {[llength [get_property $pin clocks]]} {
-            set clocked 1
-            break
+set ::vt_slower {_SL _L _L _R}
+
+proc candidates {slack_limit} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {[$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t)(_SL|_L)$} $master_name -> stem flavor]} {
+            continue
+        }
+        set target_name $stem[dict get $::vt_slower $flavor]
+        if {[[ord::get_db] findMaster $target_name] eq "NULL"} {
+            continue
+        }
+        set name [$inst getName]
+        set clocked 0
+        foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
+            if {[llength [get_property $pin clocks]]} {
+                set clocked 1
+                break
+            }
+        }
+        if {$clocked} {
+            continue
+        }
+        set slack [cell_slack $name]
+        if {$slack ne "" && $slack >= $slack_limit} {
+            lappend found [list $name $master_name $target_name]
         }
     }
-    if {$clocked} {
-        continue
-    }
-    set slack [cell_slack $name]
-    if {$slack ne "" && $slack >= $slack_limit} {
-        lappend candidates [list $name $master_name $lvt_name]
-    }
+    return $found
 }
 
 # =============================================================================
 # Swap, then take back cells whose paths came too close
 # =============================================================================
 
-set swapped {}
-foreach entry $candidates {
-    lassign $entry name master_name lvt_name
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$lvt_name] 0]
-    dict set swapped $name $master_name
-}
-puts "Vt recovery: [dict size $swapped] cells with setup slack of $slack_limit or more go to LVT"
-
-for {set round 1} {$round <= 5} {incr round} {
-    set restored 0
-    dict for {name master_name} $swapped {
-        set slack [cell_slack $name]
-        if {$slack ne "" && $slack < $slack_keep} {
-            replace_cell [get_cells $name] [lindex [get_lib_cells */$master_name] 0]
-            dict unset swapped $name
-            incr restored
-        }
+for {set step 1} {$step <= 2} {incr step} {
+    set swapped {}
+    foreach entry [candidates $slack_limit] {
+        lassign $entry name master_name target_name
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$target_name] 0]
+        dict set swapped $name $master_name
     }
-    puts "Vt recovery: round $round takes $restored cells back to SLVT"
-    if {!$restored} {
-        break
+    puts "Vt recovery: step $step moves [dict size $swapped] cells with setup slack of $slack_limit or more one Vt slower"
+
+    for {set round 1} {$round <= 5} {incr round} {
+        set restored 0
+        dict for {name master_name} $swapped {
+            set slack [cell_slack $name]
+            if {$slack ne "" && $slack < $slack_keep} {
+                replace_cell [get_cells $name] [lindex [get_lib_cells */$master_name] 0]
+                dict unset swapped $name
+                incr restored
+            }
+        }
+        puts "Vt recovery: step $step round $round takes $restored cells back"
+        if {!$restored} {
+            break
+        }
     }
 }
 

@@ -94,13 +94,27 @@ export PORT_REGISTER_MOVE_LATE = 0
 export PORT_REGISTER_SKEW      = 20
 export PORT_REGISTER_BUFFER    = BUFx2_ASAP7_75t_SL
 export LEVEL_SDC              = $(PROJECT)/constraints/tte_pipe.sdc
-export HOLD_SLACK_MARGIN      = 10
+
+# Behind the tree, hold is mended only at ends that the routed repair would
+# have to mend anyway. On the final layout of run 050 sign-off's extraction
+# read hold at most 1.4 ps better than the placement estimate at 95% of the
+# ends under 30 ps, so an end that the estimate puts under the routed margin
+# less 1.4 ps misses it after routing (record of run 051). At 10 ps, with
+# the ends that met it padded too, the tree stage took 1,656 hold buffers.
+export HOLD_SLACK_MARGIN      = 6
+export TREE_HOLD_MISSED_ONLY  = 1
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/tte_pipe/route_layers.tcl
+
+# Slew and setup are repaired on the global routes, hold on the extracted
+# routes only
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/common/grt_repair.tcl
+export GRT_REPAIR_DESIGN       = 1
 
 # The register file pins beside its supply bars are reached along M4 only
 export MACRO_ACCESS_TCL     = $(PROJECT)/flow/common/macro_pin_access.tcl
@@ -114,6 +128,13 @@ export ROUTED_SETUP_MARGIN  = 5
 export ROUTED_HOLD_MARGIN   = 8
 export ROUTED_REPAIR_DESIGN = 1
 export ROUTED_SETUP_TCL     = $(PROJECT)/flow/common/routed_setup.tcl
+
+# Behind the repair, cells off the clock network with 60 ps of setup slack
+# step one Vt slower, as at the top, and any whose paths then fall under
+# 30 ps go back
+export VT_RECOVER_TCL   = $(PROJECT)/flow/common/vt_recover.tcl
+export VT_RECOVER_SLACK = 60
+export VT_RECOVER_KEEP  = 30
 
 # Fillers fill every row, blockages included
 export PRE_FILLCELL_TCL = $(PROJECT)/flow/common/fill_setup.tcl

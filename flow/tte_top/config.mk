@@ -102,8 +102,12 @@ export LEVEL_SDC              = $(PROJECT)/constraints/tte_top.sdc
 
 # Placement wires foretold the stream inputs' hold 10 to 15 ps worse than
 # the extracted routes gave it, so only clear misses get hold buffers before
-# routing (runs 035 and 036)
+# routing (runs 035 and 036). Those ends are padded past the margin, in RVT.
+# Mending them only to the margin left more ends to the routed repair, whose
+# SLVT buffers give less hold each: 3,856 hold buffers at -10 ps and 5,453
+# at -3 ps, against 3,484 with the padding (record of run 052).
 export HOLD_SLACK_MARGIN      = -10
+export TREE_HOLD_MISSED_ONLY  = 0
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -113,7 +117,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/tte_top/route_layers.tcl
 
 # Setup is repaired on the global routes without the design repair
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/tte_top/grt_repair.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(PROJECT)/flow/common/grt_repair.tcl
+export GRT_REPAIR_DESIGN       = 0
 
 # Repair on the extracted routes, in rounds that are routed and extracted
 # again, the only hold repair after the tree. Its buffers are SLVT, whose
@@ -137,7 +142,8 @@ export ROUTED_SETUP_TCL     = $(PROJECT)/flow/common/routed_setup.tcl
 export ROUTED_DONT_USE      = BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L
 
 # Behind the repair, cells off the clock network with 60 ps of setup slack
-# go from SLVT to LVT, and any whose paths then fall under 30 ps go back.
+# step one Vt slower (SLVT to LVT, LVT to RVT, in two steps), and any whose
+# paths then fall under 30 ps go back.
 # The margins cover the difference between the flow's extraction and
 # sign-off's on the stream inputs, up to 20 ps.
 export VT_RECOVER_TCL   = $(PROJECT)/flow/common/vt_recover.tcl
