@@ -170,3 +170,36 @@ C7    Half of the top's 11,161 hold buffers     low       The routed repair mend
       also padded ends that met its margin.               as well (implementation notes,
       They cost area and leakage.                         section 5.2).
 ====  ========================================  ========  ====================================  ====================================
+
+4. Review of release 1.1
+========================
+
+Release 1.1 (run 050) was reviewed for its claims and hand-off views. Its
+findings are given below.
+
+====  ========================================  ========  ====================================  ====================================
+No.   Failing case                              Severity  Fix                                   Covered by
+====  ========================================  ========  ====================================  ====================================
+R1    The lookup latency of 10 cycles was       medium    The lane checks measure the latency   ``make lane_checks``: 10 cycles for
+      claimed from an early unit testbench                of every lookup without contention    each of 30,699 lookups without
+      that the repository no longer holds, and            in every testbench run, from the      contention. The known-bad case (two
+      no current run measured it.                         pipe's request port register to its   registers more, since one more gives
+                                                          response port register, and fail      11, which the limit allows) fails
+                                                          above 11 cycles.                      with 12 cycles.
+R2    The hand-off SDC counts its port delays   medium    Each minimum delay is lowered by      ``make handoff`` times every port
+      from the slow corner's reference                    what its port reads above the         with both files at both corners.
+      register. At the fast corner the pipe's             project's constraints at the fast     ``check_handoff_sdc_bad`` fails on
+      inputs read 5.2 ps and the top's outputs            corner, plus 1 ps. Maximum delays     the SDC as written before.
+      1.0 ps more hold slack from it than from            stay exact at the slow corner
+      the project's constraints, while the                (integration notes, section 2.1).
+      top's hold at sign-off was +3.6 ps.
+      Setup at the slow corner was exact.
+R3    The integration notes still said that     low       Row corrected: layout and sign-off    Integration notes, section 9.1.
+      run-time copies of the macro views move             read the kit's views unchanged since
+      the supply bars to 0.1 um.                          run 045.
+R4    Sign-off's DRC ran on 59 of the pipe's    low       For release 1.2, sign-off's drc       Pending: the layouts of release 1.2
+      294 windows and 344 of the top's 1,716.             check runs alone at ten further       do not stand yet.
+                                                          seeds at each level, and a record
+                                                          gives the windows covered and every
+                                                          marker.
+====  ========================================  ========  ====================================  ====================================
