@@ -47,3 +47,54 @@ define mutate_netlist
 	mkdir -p $(dir $(2))
 	tclsh $(PROJECT)/tools/equiv_mutant.tcl $(1) $(2) $(3)
 endef
+
+# -----------------------------------------------------------------------------
+# RTL against the frozen RTL
+# -----------------------------------------------------------------------------
+
+# The RTL of a level is proved equal to that of the RTL freeze, with every
+# clock gate taken as the enable of its registers and scan held off. Yosys
+# writes the present RTL as generic gates for the checker.
+EQUIV_FROZEN         ?= b2d3807
+EQUIV_ELABORATE_TOOL  = yosys
+EQUIV_RTL_SCRIPTS     = $(PROJECT)/tools/equiv.mk $(PROJECT)/tools/equiv_rtl.tcl
+EQUIV_RTL_LEVELS      = $(or $(LEVEL),$(LEVELS))
+
+# Known-bad case: the egress output gate opens whenever the output entry is
+# free, rather than only when a beat loads into it
+EQUIV_RTL_BAD_FILE = rtl/pipe/pipe_egress.v
+EQUIV_RTL_BAD_FROM = .enable      (output_load)
+EQUIV_RTL_BAD_TO   = .enable      (output_free)
+
+# $(1) level, $(2) RTL files, $(3) Liberty files, $(4) black boxes,
+# $(5) clocks, $(6) work folder, $(7) case name, $(8) expected verdict,
+# $(9) edited file, $(10) text replaced, $(11) its replacement
+define run_rtl_equivalence
+	EQUIV_TOP=$(1) EQUIV_RTL="$(2)" EQUIV_LIBS="$(3)" EQUIV_BLACKBOXES="$(4)" \
+	EQUIV_CLOCKS="$(5)" EQUIV_DIR=$(6) EQUIV_CASE=$(7) EQUIV_EXPECT=$(8) \
+	EQUIV_EDIT_FILE="$(9)" EQUIV_EDIT_FROM="$(10)" EQUIV_EDIT_TO="$(11)" \
+	EQUIV_PROJECT=$(PROJECT) EQUIV_FROZEN=$(EQUIV_FROZEN) EQUIV_SCAN_ENABLE="$(SCAN_ENABLE)" \
+	EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_THREADS=$(NUM_CORES) \
+	EQUIV_TOOL=$(EQUIV_TOOL) EQUIV_REF_TOOL=$(SYNTH_TOOL) EQUIV_ELABORATE_TOOL=$(EQUIV_ELABORATE_TOOL) \
+	  tclsh $(PROJECT)/tools/equiv_rtl.tcl
+endef
+
+define equiv_rtl_rules
+$(BUILD)/equiv_rtl/$(1)/rtl.pass: $$($(1)_RTL) $(EQUIV_RTL_SCRIPTS) FORCE
+	$$(call run_rtl_equivalence,$(1),$$($(1)_RTL),$$(CORNER_LIBS_slow) $$($(1)_MACRO_LIBS),$$($(1)_BLACKBOXES), \
+	    $$($(1)_CLOCKS),$(BUILD)/equiv_rtl/$(1)/rtl,rtl,equivalent)
+	touch $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call equiv_rtl_rules,$(level))))
+
+$(BUILD)/equiv_rtl/tte_pipe/bad.fail: $(tte_pipe_RTL) $(EQUIV_RTL_SCRIPTS) FORCE
+	$(call run_rtl_equivalence,tte_pipe,$(tte_pipe_RTL),$(CORNER_LIBS_slow) $(tte_pipe_MACRO_LIBS),, \
+	    $(tte_pipe_CLOCKS),$(BUILD)/equiv_rtl/tte_pipe/bad,bad,different, \
+	    $(EQUIV_RTL_BAD_FILE),$(EQUIV_RTL_BAD_FROM),$(EQUIV_RTL_BAD_TO))
+	touch $@
+
+.PHONY: equiv_rtl equiv_rtl_bad
+equiv_rtl: $(foreach level,$(EQUIV_RTL_LEVELS),$(BUILD)/equiv_rtl/$(level)/rtl.pass)
+
+equiv_rtl_bad: $(BUILD)/equiv_rtl/tte_pipe/bad.fail
