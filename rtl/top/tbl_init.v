@@ -5,6 +5,7 @@
 module tbl_init (
     input  wire       core_clk,
     input  wire       rst_n,
+    input  wire       scan_en,
     output wire       clear_valid,
     output wire [7:0] clear_row,
     output reg        table_ready
@@ -19,7 +20,18 @@ module tbl_init (
 
     reg [7:0] row_q;
 
-    always @(posedge core_clk) begin
+    // Clocked through the clear and in reset, from table_ready and the local
+    // reset register
+    wire clear_clk;
+
+    tte_clock_gate u_clear_gate (
+        .clk         (core_clk),
+        .enable      (~table_ready | ~init_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (clear_clk)
+    );
+
+    always @(posedge clear_clk) begin
         if (!init_rst_n) begin
             row_q       <= 8'd0;
             table_ready <= 1'b0;

@@ -372,6 +372,10 @@ module tbl_insert (
 
     wire path_load       = start_accept | walk_push | move_pop;
 
+    // The sequence registers hold in S_IDLE until a command starts. Their
+    // gate takes state_q and cmd_start, a register of tbl_regs.
+    wire sequence_load   = (state_q != S_IDLE) | cmd_start;
+
     // ------------------------------------------------------------------------
     // Clock gates
     // ------------------------------------------------------------------------
@@ -382,6 +386,7 @@ module tbl_insert (
     wire path_clk;
     wire result_clk;
     wire result_key_clk;
+    wire sequence_clk;
 
     tte_clock_gate u_command_gate (
         .clk         (core_clk),
@@ -423,6 +428,13 @@ module tbl_insert (
         .enable      (in_entry_done | ~insert_rst_n),
         .test_enable (scan_en),
         .gated_clk   (result_key_clk)
+    );
+
+    tte_clock_gate u_sequence_gate (
+        .clk         (core_clk),
+        .enable      (sequence_load | ~insert_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (sequence_clk)
     );
 
     // ------------------------------------------------------------------------
@@ -497,7 +509,7 @@ module tbl_insert (
     // Command sequence
     // ------------------------------------------------------------------------
 
-    always @(posedge core_clk) begin
+    always @(posedge sequence_clk) begin
         if (!insert_rst_n) begin
             state_q       <= S_IDLE;
             phase_q       <= PH_PROBE;
@@ -797,7 +809,7 @@ module tbl_insert (
 
     // A read entry's flags are taken in the finish cycle, one cycle after
     // the entry, because the parity of the entry is registered first.
-    always @(posedge core_clk) begin
+    always @(posedge sequence_clk) begin
         if (!insert_rst_n)
             res_flags <= 2'd0;
         else if (in_finish & op_read_entry)

@@ -250,6 +250,7 @@ module tbl_regs (
     tbl_regs_counters u_counters (
         .core_clk           (core_clk),
         .rst_n              (regs_rst_n),
+        .scan_en            (scan_en),
         .ev_pkt             (ev_pkt),
         .ev_decap           (ev_decap),
         .ev_miss            (ev_miss),

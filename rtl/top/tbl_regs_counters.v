@@ -5,6 +5,7 @@
 module tbl_regs_counters (
     input  wire        core_clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire [3:0]  ev_pkt,
     input  wire [3:0]  ev_decap,
@@ -58,20 +59,34 @@ module tbl_regs_counters (
 
     wire [1023:0] count_flat;
 
-    // Counter c of pipe p sits at slot 8p+c, and slot 8p+7 reads 0
+    // Counter c of pipe p sits at slot 8p+c, and slot 8p+7 reads 0. A counter
+    // is clocked only in the cycles of its event and of reset. Its enable is
+    // taken straight from the event register, because the gate's latch
+    // samples it against an early clock.
     genvar slot;
     generate
         for (slot = 0; slot < 32; slot = slot + 1) begin : g_counter
             if ((slot % 8) == 7) begin : g_none
                 assign count_flat[32*slot +: 32] = 32'd0;
             end else begin : g_count
+                wire       count_event;
+                wire       count_clk;
                 reg [31:0] count_q;
 
-                always @(posedge core_clk) begin
+                assign count_event = event_q[7*(slot/8) + (slot%8)];
+
+                tte_clock_gate u_gate (
+                    .clk         (core_clk),
+                    .enable      (count_event | ~rst_n),
+                    .test_enable (scan_en),
+                    .gated_clk   (count_clk)
+                );
+
+                always @(posedge count_clk) begin
                     if (!rst_n)
                         count_q <= 32'd0;
                     else
-                        count_q <= count_q + {31'd0, event_q[7*(slot/8) + (slot%8)]};
+                        count_q <= count_q + 32'd1;
                 end
 
                 assign count_flat[32*slot +: 32] = count_q;
@@ -79,7 +94,17 @@ module tbl_regs_counters (
         end
     endgenerate
 
-    always @(posedge core_clk) begin
+    // Lookup error counter, enabled by its registered error count
+    wire error_clk;
+
+    tte_clock_gate u_error_gate (
+        .clk         (core_clk),
+        .enable      ((|lookup_errors_q) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (error_clk)
+    );
+
+    always @(posedge error_clk) begin
         if (!rst_n)
             lookup_error_count <= 32'd0;
         else

@@ -5,6 +5,7 @@
 module top_mbist (
     input  wire        core_clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        mbist_en,
 
     // Broadcast to the banks
@@ -46,6 +47,8 @@ module top_mbist (
     wire access_read;
     wire access_write;
     wire address_done;
+    wire draining;
+    wire sequence_clk;
 
     assign running      = mbist_en & ~finished_q;
     assign two_accesses = (element_q != 3'd0) & (element_q != 3'd5);
@@ -54,8 +57,19 @@ module top_mbist (
     assign access_read  = (element_q == 3'd5) | (two_accesses & ~second_q);
     assign access_write = (element_q == 3'd0) | (two_accesses & second_q);
     assign address_done = ~two_accesses | second_q;
+    assign draining     = finished_q & ~banks_done_q;
 
-    always @(posedge core_clk) begin
+    // Sequence and drain clock, on while the test runs or drains and in
+    // reset. Besides the local registers the enable takes mbist_en, a mode
+    // pin held constant in every timing mode.
+    tte_clock_gate u_sequence_gate (
+        .clk         (core_clk),
+        .enable      (running | draining | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (sequence_clk)
+    );
+
+    always @(posedge sequence_clk) begin
         if (!rst_n) begin
             element_q  <= 3'd0;
             second_q   <= 1'b0;
@@ -95,11 +109,11 @@ module top_mbist (
 
     // The last read reaches the bank fail flags five cycles after it leaves
     // here, and the result registers one cycle later.
-    always @(posedge core_clk) begin
+    always @(posedge sequence_clk) begin
         if (!rst_n) begin
             drain_q      <= 3'd0;
             banks_done_q <= 1'b0;
-        end else if (finished_q & ~banks_done_q) begin
+        end else if (draining) begin
             drain_q      <= drain_q + 3'd1;
             banks_done_q <= (drain_q == 3'd5);
         end

@@ -316,6 +316,7 @@ module tte_top (
     tbl_init u_init (
         .core_clk    (core_clk),
         .rst_n       (core_rst_sync_n),
+        .scan_en     (scan_en),
         .clear_valid (clear_valid),
         .clear_row   (clear_row),
         .table_ready (table_ready)
@@ -599,6 +600,7 @@ module tte_top (
     top_mbist u_mbist (
         .core_clk     (core_clk),
         .rst_n        (core_rst_sync_n),
+        .scan_en      (scan_en),
         .mbist_en     (mbist_en),
         .bist_ce      (bist_ce),
         .bist_we      (bist_we),
