@@ -101,9 +101,20 @@ module pipe_beat_sum (
     reg [7:0]  record_tail_q;
     reg        commit_q;
 
+    wire sum_clk;
+
+    tte_clock_gate u_sum_gate (
+        .clk         (core_clk),
+        .enable      (sum_valid),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always @(posedge sum_clk) begin
+        packet_sum_q <= frame_sum;
+    end
+
     always @(posedge core_clk) begin
-        if (sum_valid)
-            packet_sum_q <= frame_sum;
         record_tail_q <= {error_q[LATENCY-1], count_q[LATENCY-1]};
     end
 

@@ -5,6 +5,7 @@
 module pipe_buffer (
     input  wire         core_clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     // Payload, one beat a cycle in each direction
     input  wire         payload_write_enable,
@@ -77,11 +78,20 @@ module pipe_buffer (
     // Last-beat flags
     reg [127:0] last_flag_q;
 
+    wire flag_clk;
+
+    tte_clock_gate u_flag_gate (
+        .clk         (core_clk),
+        .enable      (payload_write_enable),
+        .test_enable (scan_en),
+        .gated_clk   (flag_clk)
+    );
+
     integer beat;
 
-    always @(posedge core_clk) begin
+    always @(posedge flag_clk) begin
         for (beat = 0; beat < 128; beat = beat + 1) begin
-            if (payload_write_enable & (write_pointer_q == beat[6:0]))
+            if (write_pointer_q == beat[6:0])
                 last_flag_q[beat] <= payload_write_last;
         end
     end

@@ -5,6 +5,7 @@
 module pipe_csum (
     input  wire         core_clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     // Beat entering the strip
     input  wire         beat_valid,
@@ -142,11 +143,18 @@ module pipe_csum (
         .sum (inner_tail)
     );
 
-    always @(posedge core_clk) begin
-        if (sum_valid) begin
-            outer_tail_q <= outer_tail;
-            inner_tail_q <= inner_tail;
-        end
+    wire tail_clk;
+
+    tte_clock_gate u_tail_gate (
+        .clk         (core_clk),
+        .enable      (sum_valid),
+        .test_enable (scan_en),
+        .gated_clk   (tail_clk)
+    );
+
+    always @(posedge tail_clk) begin
+        outer_tail_q <= outer_tail;
+        inner_tail_q <= inner_tail;
     end
 
     // ------------------------------------------------------------------------
@@ -231,9 +239,17 @@ module pipe_csum (
 
     wire [3:0] packets_next = packets_q + {3'd0, packet_in} - {3'd0, status_pop};
 
-    always @(posedge core_clk) begin
-        if (final_valid)
-            status_q[status_write_q] <= {inner_status, outer_status};
+    wire status_clk;
+
+    tte_clock_gate u_status_gate (
+        .clk         (core_clk),
+        .enable      (final_valid),
+        .test_enable (scan_en),
+        .gated_clk   (status_clk)
+    );
+
+    always @(posedge status_clk) begin
+        status_q[status_write_q] <= {inner_status, outer_status};
     end
 
     always @(posedge core_clk) begin

@@ -152,11 +152,21 @@ module pipe_dispatch #(
     end
 
     // Length of at most 128 bytes, and whether the frame goes on
-    always @(posedge core_clk) begin
-        if (header_done | take_second) begin
-            length_q <= beat_first ? {1'b0, beat_count} : 8'd64 + {1'b0, beat_count};
-            more_q   <= ~beat_first & ~beat_last;
-        end
+    wire length_load;
+    wire length_clk;
+
+    assign length_load = header_done | take_second;
+
+    tte_clock_gate u_length_gate (
+        .clk         (core_clk),
+        .enable      (length_load),
+        .test_enable (scan_en),
+        .gated_clk   (length_clk)
+    );
+
+    always @(posedge length_clk) begin
+        length_q <= beat_first ? {1'b0, beat_count} : 8'd64 + {1'b0, beat_count};
+        more_q   <= ~beat_first & ~beat_last;
     end
 
     assign hdr_data = {header_high_q, header_low_q};

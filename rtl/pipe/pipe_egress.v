@@ -5,6 +5,7 @@
 module pipe_egress (
     input  wire         core_clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         in_valid,
     output wire         in_ready,
@@ -51,13 +52,20 @@ module pipe_egress (
             skid_valid <= 1'b0;
     end
 
-    always @(posedge core_clk) begin
-        if (skid_load) begin
-            skid_data <= in_data;
-            skid_keep <= in_keep;
-            skid_last <= in_last;
-            skid_user <= in_user;
-        end
+    wire skid_clk;
+
+    tte_clock_gate u_skid_gate (
+        .clk         (core_clk),
+        .enable      (skid_load),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
+    always @(posedge skid_clk) begin
+        skid_data <= in_data;
+        skid_keep <= in_keep;
+        skid_last <= in_last;
+        skid_user <= in_user;
     end
 
     // ------------------------------------------------------------------------
@@ -76,7 +84,9 @@ module pipe_egress (
     end
 
     // Last and keep are reset so that no control output is unknown before
-    // the first beat.
+    // the first beat. They stay on the free clock, because their gate would
+    // need core_rst_n in its enable, and the gate's early clock leaves that
+    // port too little of its half-period budget.
     always @(posedge core_clk) begin
         if (!rst_n) begin
             tx_tkeep <= 64'd0;
@@ -87,11 +97,18 @@ module pipe_egress (
         end
     end
 
-    always @(posedge core_clk) begin
-        if (output_load) begin
-            tx_tdata <= skid_valid ? skid_data : in_data;
-            tx_tuser <= skid_valid ? skid_user : in_user;
-        end
+    wire output_clk;
+
+    tte_clock_gate u_output_gate (
+        .clk         (core_clk),
+        .enable      (output_load),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    always @(posedge output_clk) begin
+        tx_tdata <= skid_valid ? skid_data : in_data;
+        tx_tuser <= skid_valid ? skid_user : in_user;
     end
 
 endmodule

@@ -81,11 +81,18 @@ module pipe_lookup (
             cfg_valid_q <= cfg_valid;
     end
 
-    always @(posedge core_clk) begin
-        if (cfg_valid) begin
-            cfg_addr_q  <= cfg_addr;
-            cfg_wdata_q <= cfg_wdata;
-        end
+    wire cfg_clk;
+
+    tte_clock_gate u_cfg_gate (
+        .clk         (core_clk),
+        .enable      (cfg_valid),
+        .test_enable (scan_en),
+        .gated_clk   (cfg_clk)
+    );
+
+    always @(posedge cfg_clk) begin
+        cfg_addr_q  <= cfg_addr;
+        cfg_wdata_q <= cfg_wdata;
     end
 
     wire endpoint_write = cfg_valid_q & (cfg_addr_q[7:6] == 2'b00);
@@ -406,9 +413,17 @@ module pipe_lookup (
             response_valid_q <= lk_rsp_valid;
     end
 
-    always @(posedge core_clk) begin
-        if (lk_rsp_valid)
-            response_q <= {lk_rsp_error, lk_rsp_hit, lk_rsp_action};
+    wire response_clk;
+
+    tte_clock_gate u_response_gate (
+        .clk         (core_clk),
+        .enable      (lk_rsp_valid),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    always @(posedge response_clk) begin
+        response_q <= {lk_rsp_error, lk_rsp_hit, lk_rsp_action};
     end
 
     // Responses wait until their packet starts to leave. A packet holds its

@@ -5,6 +5,7 @@
 module pipe_strip (
     input  wire         core_clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         in_valid,
     output wire         in_ready,
@@ -148,18 +149,47 @@ module pipe_strip (
         end
     end
 
-    always @(posedge core_clk) begin
-        if (accept) begin
-            newest_last      <= in_last;
-            newest_short     <= in_short;
-            newest_tail      <= in_tail;
-            newest_index     <= next_index;
-            newest_user      <= in_user;
-            newest_data      <= in_data;
-            newest_length    <= strip_len;
-            newest_start     <= keep_start;
-            newest_ethertype <= in_ethertype;
-        end
+    // Stage clock gates
+    wire middle_load;
+    wire oldest_load;
+    wire newest_clk;
+    wire middle_clk;
+    wire oldest_clk;
+
+    assign middle_load = step & newest_valid;
+    assign oldest_load = step & middle_valid;
+
+    tte_clock_gate u_newest_gate (
+        .clk         (core_clk),
+        .enable      (accept),
+        .test_enable (scan_en),
+        .gated_clk   (newest_clk)
+    );
+
+    tte_clock_gate u_middle_gate (
+        .clk         (core_clk),
+        .enable      (middle_load),
+        .test_enable (scan_en),
+        .gated_clk   (middle_clk)
+    );
+
+    tte_clock_gate u_oldest_gate (
+        .clk         (core_clk),
+        .enable      (oldest_load),
+        .test_enable (scan_en),
+        .gated_clk   (oldest_clk)
+    );
+
+    always @(posedge newest_clk) begin
+        newest_last      <= in_last;
+        newest_short     <= in_short;
+        newest_tail      <= in_tail;
+        newest_index     <= next_index;
+        newest_user      <= in_user;
+        newest_data      <= in_data;
+        newest_length    <= strip_len;
+        newest_start     <= keep_start;
+        newest_ethertype <= in_ethertype;
     end
 
     // EtherType rewrite
@@ -194,30 +224,26 @@ module pipe_strip (
         end
     endgenerate
 
-    always @(posedge core_clk) begin
-        if (step & newest_valid) begin
-            middle_last   <= newest_last;
-            middle_short  <= newest_short;
-            middle_tail   <= newest_tail;
-            middle_index  <= newest_index;
-            middle_user   <= newest_user;
-            middle_data   <= rewrite_data;
-            middle_length <= newest_length;
-            middle_start  <= newest_start;
-        end
+    always @(posedge middle_clk) begin
+        middle_last   <= newest_last;
+        middle_short  <= newest_short;
+        middle_tail   <= newest_tail;
+        middle_index  <= newest_index;
+        middle_user   <= newest_user;
+        middle_data   <= rewrite_data;
+        middle_length <= newest_length;
+        middle_start  <= newest_start;
     end
 
-    always @(posedge core_clk) begin
-        if (step & middle_valid) begin
-            oldest_last   <= middle_last;
-            oldest_short  <= middle_short;
-            oldest_tail   <= middle_tail;
-            oldest_index  <= middle_index;
-            oldest_user   <= middle_user;
-            oldest_data   <= middle_data;
-            oldest_length <= middle_length;
-            oldest_start  <= middle_start;
-        end
+    always @(posedge oldest_clk) begin
+        oldest_last   <= middle_last;
+        oldest_short  <= middle_short;
+        oldest_tail   <= middle_tail;
+        oldest_index  <= middle_index;
+        oldest_user   <= middle_user;
+        oldest_data   <= middle_data;
+        oldest_length <= middle_length;
+        oldest_start  <= middle_start;
     end
 
     // ------------------------------------------------------------------------
@@ -328,16 +354,26 @@ module pipe_strip (
             coarse_valid <= 1'b0;
     end
 
-    always @(posedge core_clk) begin
-        if (step & oldest_valid) begin
-            coarse_last          <= emit_last;
-            coarse_count         <= emit_count;
-            coarse_user          <= emit_user;
-            coarse_window        <= coarse_8;
-            coarse_offset        <= offset[2:0];
-            coarse_prefix        <= oldest_data;
-            coarse_prefix_length <= prefix_length;
-        end
+    wire coarse_load;
+    wire coarse_clk;
+
+    assign coarse_load = step & oldest_valid;
+
+    tte_clock_gate u_coarse_gate (
+        .clk         (core_clk),
+        .enable      (coarse_load),
+        .test_enable (scan_en),
+        .gated_clk   (coarse_clk)
+    );
+
+    always @(posedge coarse_clk) begin
+        coarse_last          <= emit_last;
+        coarse_count         <= emit_count;
+        coarse_user          <= emit_user;
+        coarse_window        <= coarse_8;
+        coarse_offset        <= offset[2:0];
+        coarse_prefix        <= oldest_data;
+        coarse_prefix_length <= prefix_length;
     end
 
     // ------------------------------------------------------------------------

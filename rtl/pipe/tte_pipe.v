@@ -350,6 +350,7 @@ module tte_pipe #(
     pipe_buffer u_buffer (
         .core_clk                  (core_clk),
         .rst_n                     (rst_n),
+        .scan_en                   (scan_en),
         .payload_write_enable      (beat_valid),
         .payload_write_data        (beat_data),
         .payload_write_last        (beat_last),
@@ -491,6 +492,7 @@ module tte_pipe #(
     pipe_csum u_csum (
         .core_clk        (core_clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .beat_valid      (in_valid & in_ready),
         .beat_first      (check_first),
         .beat_last       (in_last),
@@ -519,6 +521,7 @@ module tte_pipe #(
     pipe_strip u_strip (
         .core_clk       (core_clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .in_valid       (in_valid),
         .in_ready       (in_ready),
         .in_data        (in_data),
@@ -540,6 +543,7 @@ module tte_pipe #(
     pipe_egress u_egress (
         .core_clk  (core_clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .in_valid  (egress_in_valid),
         .in_ready  (egress_in_ready),
         .in_data   (strip_out_data),
