@@ -423,7 +423,7 @@ $(BUILD)/power/%_breakdown.txt: $(BUILD)/signoff/%/power/instances.tsv $(PROJECT
 	@cat $@
 
 own_checks:
-	$(MAKE) -k netlist_sims check_layout check_layout_bad clock_slew clock_slew_bad \
+	$(MAKE) -k equiv_rtl equiv_rtl_bad netlist_sims check_layout check_layout_bad clock_slew clock_slew_bad \
 	    flat_timing flat_timing_bad ir_drop ir_drop_bad check_pins_bad check_handoff_sdc_bad \
 	    lane_checks lane_checks_bad
 

@@ -372,11 +372,13 @@ the typical corner, and its skew is held within the 30 ps that a port
 register may lie from the mean arrival. The port budgets of section 3 count
 from that mean, so the constraints are read again once the tree stands, and
 setup and hold are repaired behind it at the slow and fast corners. Hold is
-mended there only at ends that the estimate puts under 6 ps, without padding
-ends that meet it. Sign-off's extraction read the pipe's hold at most 1.4 ps
-better than the placement estimate at 95% of the ends under 30 ps, so such
-an end would miss the routed repair's margin of 8 ps anyway (record of run
-052). The repair on global routes mends slew and setup only. At its former
+mended there only at ends that the estimate puts under the routed repair's
+margin of 8 ps, without padding ends that meet it. The placement estimate
+read the pipe's hold within 2.2 ps of sign-off's extraction at 90% of the
+ends under 30 ps (record of run 052). At 6 ps the routed repair of the
+clock-gated pipe fell short of its margin and left router violations at a
+register file pin (record of run 053). The repair on global routes mends
+slew and setup only. At its former
 margin of 10 ps it put 840 hold buffers on 66 ends, which the routed repair
 reaches as well.
 
@@ -639,7 +641,7 @@ Clock tree      Top: hold buffers before         The estimates foretold hold
                 global routes                    the margin, more ends went to
                                                  the routed repair (run 052)
 Clock tree      Pipe: hold mended only at ends   The routed repair would mend
-                under 6 ps, none on global       them anyway (section 5.1)
+                under 8 ps, none on global       them anyway (section 5.1)
                 routes
 Routing layers  M2 to M5 in the pipe, M2 to M7   The specification's layers
                 at the top

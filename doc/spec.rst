@@ -1039,6 +1039,91 @@ Each pipe reports its ten results on ``mbist_result``. The top keeps all 48 in
 any macro failed. The banks take the longest, 2,568 cycles (1.74 us). The
 testbench allows 4,096 cycles. A macro's contents are all zero afterwards.
 
+12.3 Clock gating
+-----------------
+
+A register that keeps its value while its enable is low is clocked through a
+clock gate (``tte_clock_gate``) instead of feeding its output back through a
+multiplexer. One gate serves all registers of one enable condition, and these
+registers load on every edge of the gated clock. Free-running registers, the
+valid flags of the pipeline stages and small control registers with a reset
+(counters, pointers, BIST state) take ``core_clk`` directly.
+
+The gate latches its enable while ``core_clk`` is low, and the gate's clock
+arrives ahead of that of its registers. Every enable is therefore a few gates
+from registers or comes straight from a port register at the top. No enable
+holds ``core_rst_n``, because its budget of half a period (section 4.1) leaves
+too little time at a gate, and registers with a synchronous reset keep the
+free clock.
+
+The pipe's flip-flops behind a clock gate are counted by unit in the table
+below, from the synthesized netlist.
+
+==================================  ======  ======  ======
+Unit                                Flops   Gated   Share
+==================================  ======  ======  ======
+Parse lanes (``g_lane[*].u_lane``)   7,614   6,459   84.8%
+``u_lookup``                         4,524   4,434   98.0%
+``u_strip``                          2,910   2,904   99.8%
+``u_egress``                         1,252   1,185   94.6%
+``u_ingress``                        1,181   1,156   97.9%
+``u_readout``                        1,159   1,103   95.2%
+``u_dispatch``                       1,056   1,033   97.8%
+``u_beat_sum``                         997     784   78.6%
+``u_csum``                             454      64   14.1%
+``u_result_select``                    432     431   99.8%
+``u_buffer``                           135     128   94.8%
+``u_mbist``                             40       0    0.0%
+Pipe                                21,754  19,681   90.5%
+==================================  ======  ======  ======
+
+Most ungated flip-flops of ``u_csum`` and ``u_beat_sum`` are stages of their
+sum trees and of the terms that travel beside them, which load on every
+cycle. The gates of the strip, the egress register slice, the buffer flags,
+the checksum unit, the beat sum, the dispatch length and the lookup's
+configuration and response registers are listed below. The synthesized
+netlist holds 221 clock gates.
+
+==============  ===================  ===================================  =====
+Unit            Gate                 Registers                            Flops
+==============  ===================  ===================================  =====
+``u_strip``     ``u_newest_gate``    Newest beat of the history             598
+``u_strip``     ``u_middle_gate``    Middle beat                            582
+``u_strip``     ``u_oldest_gate``    Oldest beat                            582
+``u_strip``     ``u_coarse_gate``    Coarse shift stage                   1,142
+``u_egress``    ``u_skid_gate``      Skid entry                             625
+``u_egress``    ``u_output_gate``    ``tx_tdata``, ``tx_tuser``             560
+``u_buffer``    ``u_flag_gate``      Last-beat flags                        128
+``u_csum``      ``u_tail_gate``      Outer and inner packet sums             32
+``u_csum``      ``u_status_gate``    Status queue                            32
+``u_beat_sum``  ``u_sum_gate``       Packet sum                              16
+``u_dispatch``  ``u_length_gate``    Header length and continuation flag      9
+``u_lookup``    ``u_cfg_gate``       Configuration address and data          40
+``u_lookup``    ``u_response_gate``  Response port register                  34
+==============  ===================  ===================================  =====
+
+The newest beat of the strip loads on an accepted input beat (``in_valid`` from
+the readout's output register while the coarse stage has room). The middle
+beat, the oldest beat and the coarse stage load when the slots step while the
+stage before them holds a beat. The skid entry of the egress loads only when a
+beat arrives while ``tx_tready`` holds the output entry. The output entry loads
+when it is free and a beat is waiting, so both egress gates take ``tx_tready``
+within that port's budget (section 4.1). Its keep and last fields are reset to
+0 and keep the free clock. The last-beat flags are clocked on every payload
+write, and the write pointer selects the flag that changes. The packet sums of
+the checksum unit load with each beat that leaves its sum trees, and its status
+queue with each last beat, with the write pointer selecting the entry. The
+packet sum of the beat sum loads with each beat that leaves its tree. The
+header length of the dispatch loads when a header completes or takes its second
+beat. The lookup's configuration register loads on ``cfg_valid`` and its
+response register on ``lk_rsp_valid``, both straight from the top's port
+registers.
+
+In the 4,000 cycles of the peak workload (section 14.2) the enables that
+follow the beats are high in 43% of the cycles, and in 16% over the whole run
+of that test. The skid entry and the configuration register are not loaded
+there.
+
 13. Floorplan
 =============
 
@@ -1152,6 +1237,68 @@ Total                      48                    136
 =========================  ======  ============  ==============
 
 A pipe's macros take 22 mW and the top's 48 mW.
+
+14.4 Clock gating at the top
+----------------------------
+
+A group of the top's registers that loads on a condition and holds otherwise is
+clocked through a clock gate (``tte_clock_gate``) whose enable is that
+condition, or a wider one, joined with the unit's reset where the registers are
+reset. The enable is low only in cycles in which the registers would hold
+anyway, so gating changes no register's sequence. The gate's latch samples the
+enable against the clock at the gate, which arrives ahead of the registers'
+clock, so each enable is a short function of registers and mode pins. The test
+enable of every gate is ``scan_en``.
+
+Registers that load every cycle are not gated, because their next value can
+differ from the present one in any cycle. These are the pipelines of the banks,
+the stash, the merge and the lookup ports' responses, the arbiter's grant
+registers and its copy of the insert engine's request, the event and read data
+registers of ``tbl_regs``, and the BIST broadcast and result registers. Groups
+of fewer than eight flip-flops keep their enable multiplexers, and so do the
+arbiter's priority registers, which load in almost every cycle of the peak
+workload. The queue pointers and counts of each lookup port (13 flip-flops) are
+not gated either, because their load condition depends on the grant of the same
+cycle, which would then have to reach a gate's latch.
+
+The share of gated flip-flops in each unit, counted in the synthesized netlist,
+is given below.
+
+=====================================  =======  =======  =======
+Unit                                   Flops    Gated    Share
+=====================================  =======  =======  =======
+Banks (``g_bank``, 8)                  4,312    3,376    78.3%
+Lookup ports (``g_port``, 4)           3,384    3,184    94.1%
+Merge (``u_merge``)                    1,482    1,368    92.3%
+Stash (``u_stash``)                    1,171    920      78.6%
+Arbiter (``u_arbiter``)                1,061    920      86.7%
+Counters (``u_regs.u_counters``)       958      928      96.9%
+Insert engine (``u_insert``)           945      866      91.6%
+Registers (rest of ``u_regs``)         504      415      82.3%
+BIST (``u_mbist``)                     88       17       19.3%
+Table clear (``u_init``)               10       9        90.0%
+Reset synchronizers                    4        0        0%
+Total                                  13,919   12,003   86.2%
+=====================================  =======  =======  =======
+
+The gates of the counters, the insert engine's sequence, the BIST sequence and
+the table clear take their enables as follows:
+
+* Each of the 28 pipe counters (section 9.3) has a gate of its own, enabled by
+  its event register in ``tbl_regs_counters`` or by reset. The lookup error
+  counter's gate is enabled by a nonzero registered error count or by reset. In
+  the peak workload the packet and decapsulation counters are clocked in 43% of
+  cycles and the other counters in none.
+* The insert engine's command sequence (state, phase, command status, request,
+  way, row, depth and walk registers and ``res_flags``, 55 flip-flops) shares
+  one gate. It is enabled when the state is not idle, when ``cmd_start`` from
+  the register file is high, or in reset, which in the peak workload is 9% of
+  cycles.
+* The March C- element, address and drain registers of ``top_mbist``
+  (17 flip-flops) are enabled while BIST runs or drains, and in reset. They take
+  no clock in functional mode.
+* The table clear's row counter and ``table_ready`` (9 flip-flops) are enabled
+  until the clear ends, and in reset.
 
 15. Protocol models
 ===================

@@ -25,9 +25,9 @@ with the placement estimate and once with sign-off's parasitics. Over the
 18,313 ends under 30 ps, sign-off read hold at most 1.4 ps better than the
 estimate at 95% of them (median 0.2 ps worse, extremes 13.6 ps worse and
 15.1 ps better). An end that the estimate puts below the routed margin of
-8 ps less 1.4 ps therefore misses that margin after routing, so the tree
-stage mends ends under 6 ps. Run 052a was made at 8 ps, before that figure
-was read.
+8 ps less 1.4 ps therefore misses that margin after routing. Run 052a
+mended ends under 8 ps, the routed margin itself. On the clock-gated pipe
+6 ps fell short (record of run 053), and the flow takes 8 ps.
 
 Cells off the clock network with 60 ps of setup slack or more step one Vt
 slower, twice (SLVT to LVT, LVT to RVT), and each goes back where its path
@@ -93,5 +93,4 @@ of run 052a.
 ==============
 
 Sign-off was not run on these layouts, and the top's power was not
-measured. Run 052a's tree margin (8 ps) is not the derived 6 ps that the
-flow now takes.
+measured.

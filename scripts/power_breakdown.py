@@ -293,6 +293,51 @@ def main():
     print(rule)
     print()
 
+    # Clock tree: buffers by size, above or below a clock gate, and the
+    # number of tree cells between the root and each register
+    def tree_path(name):
+        depth = 0
+        gated_below = False
+        driver = name
+        while depth < 64:
+            nets_in = [net for net, pin in input_nets[driver] if pin in ("A", "CLK")]
+            if not nets_in or nets_in[0] not in driver_of_net:
+                break
+            driver = driver_of_net[nets_in[0]]
+            cell = base_cell(masters.get(driver, ""))
+            if CLOCK_GATE.match(cell):
+                gated_below = True
+            elif not BUFFER.match(cell):
+                break
+            depth += 1
+        return depth, gated_below
+
+    tree = collections.defaultdict(lambda: [0, 0.0])
+    for name, master in cells.items():
+        if kind[name] == "Clock tree buffers":
+            _, below = tree_path(name)
+            entry = tree[(base_cell(master), "below a gate" if below else "free")]
+            entry[0] += 1
+            entry[1] += power[name] * 1e3
+    depths = [tree_path(name)[0] for name in cells if kind[name] == "Flip-flops"]
+    tree_mw = sum(entry[1] for entry in tree.values())
+    below_mw = sum(entry[1] for key, entry in tree.items() if key[1] == "below a gate")
+    print("Clock tree buffers by cell and by place, above or below a clock gate. Tree power is "
+          "%.3f mW, %.3f uW for each of %d registers, and %.0f%% of it lies below clock gates. "
+          "Registers stand %d to %d tree cells below the root, %.1f on average."
+          % (tree_mw, tree_mw * 1e3 / max(len(depths), 1), len(depths),
+             100.0 * below_mw / max(tree_mw, 1e-12), min(depths or [0]), max(depths or [0]),
+             sum(depths) / max(len(depths), 1)))
+    print()
+    rule = "=" * 24 + " " + "=" * 14 + " " + "=" * 7 + " " + "=" * 8
+    print(rule)
+    print("%-24s %-14s %7s %8s" % ("Cell", "Place", "Cells", "mW"))
+    print(rule)
+    for (cell, place), (count, mw) in sorted(tree.items(), key=lambda item: (item[0][1], item[0][0])):
+        print("%-24s %-14s %7d %8.3f" % (cell, place, count, mw))
+    print(rule)
+    print()
+
     prefixes = collections.defaultdict(lambda: [0, 0.0, 0.0])
     for name, master in cells.items():
         if kind[name] != "Other buffers and inverters":

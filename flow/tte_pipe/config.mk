@@ -95,13 +95,15 @@ export PORT_REGISTER_SKEW      = 20
 export PORT_REGISTER_BUFFER    = BUFx2_ASAP7_75t_SL
 export LEVEL_SDC              = $(PROJECT)/constraints/tte_pipe.sdc
 
-# Behind the tree, hold is mended only at ends that the routed repair would
-# have to mend anyway. On the final layout of run 050 sign-off's extraction
-# read hold at most 1.4 ps better than the placement estimate at 95% of the
-# ends under 30 ps, so an end that the estimate puts under the routed margin
-# less 1.4 ps misses it after routing (record of run 051). At 10 ps, with
-# the ends that met it padded too, the tree stage took 1,656 hold buffers.
-export HOLD_SLACK_MARGIN      = 6
+# Behind the tree, hold is mended only at ends under the routed repair's
+# margin, without padding ends that meet it. On the final layout of run 050
+# the placement estimate read hold within 2.2 ps of sign-off's extraction at
+# 90% of the ends under 30 ps, so the estimate is taken at that margin. At
+# 6 ps (the margin less the 1.4 ps by which extraction read hold better at
+# 95% of the ends) the routed repair of the clock-gated pipe ended at 5.9 ps
+# and left five router violations at a register file pin, and at 10 ps with
+# padding it took 375 more hold buffers (record of run 053).
+export HOLD_SLACK_MARGIN      = 8
 export TREE_HOLD_MISSED_ONLY  = 1
 
 # -----------------------------------------------------------------------------
