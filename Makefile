@@ -366,6 +366,7 @@ lane_checks_bad:
 	python3 tb/lane_checks.py --build $(BUILD)/lane_checks --bad point
 	python3 tb/lane_checks.py --build $(BUILD)/lane_checks --bad key
 	python3 tb/lane_checks.py --build $(BUILD)/lane_checks --bad latency
+	python3 tb/lane_checks.py --build $(BUILD)/lane_checks --bad flag
 
 # =============================================================================
 # Targets

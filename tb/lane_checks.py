@@ -13,17 +13,19 @@ import subprocess
 import sys
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CHECKS  = ["tb/tte_lane_checks.sv", "tb/tte_lookup_latency.sv"]
+CHECKS  = ["tb/tte_lane_checks.sv", "tb/tte_lookup_latency.sv", "tb/tte_buffer_checks.sv"]
 LANE    = "rtl/pipe/pipe_lane.v"
 PARSE   = "rtl/pipe/lane_parse.v"
 RESULT  = "rtl/pipe/lane_result.v"
 MERGE   = "rtl/top/tbl_merge.v"
+BUFFER  = "rtl/pipe/pipe_buffer.v"
 
 # Memory BIST holds the table, so its run sends no lookup
 NO_LOOKUPS = {"+test=mbist"}
 
 # Every run prints this line once, from the latency check's final block
 LATENCY_LINE = "lookup latency: "
+
 
 MERGE_RESPONSE = """    // Response register
     always @(posedge core_clk) begin
@@ -83,7 +85,8 @@ MERGE_RESPONSE_LATE = """    // Response register
 # stage3_complete itself, which the random start leaves low in some lanes.
 # The latency case puts two registers ahead of the merge's response
 # register, so every lookup takes two cycles more and its answer stays right.
-# One register alone gives 11 cycles, which the limit allows.
+# One register alone gives 11 cycles, which the limit allows. The flag case
+# is sign-off's mutant 14: the flag of entry 5 is also written at entry 4.
 BAD_CASES = {
     "long":  (LANE, "stage_long  <= {(RESULT_LATENCY-1){1'b0}};",
                     "stage_long  <= {(RESULT_LATENCY-1){1'b1}};",
@@ -99,6 +102,9 @@ BAD_CASES = {
               "tunnel_key_written_complete", ""),
     "latency": (MERGE, MERGE_RESPONSE, MERGE_RESPONSE_LATE,
                 "lookup_latency_without_contention", ""),
+    "flag":    (BUFFER, "if (write_pointer_q == beat[6:0])",
+                        "if ({write_pointer_q[6:1], (beat == 5) | write_pointer_q[0]} == beat[6:0])",
+                "last_flags_written_at_pointer_only", ""),
 }
 
 # Text that a bad case's failure message must also hold
@@ -156,7 +162,7 @@ def run(binary, plusargs, period, seed, log_path):
     with open(log_path, "w") as log:
         log.write(output)
     lines = [line for line in output.splitlines()
-             if not line.startswith("- ") and not line.startswith(LATENCY_LINE)]
+             if not line.startswith(("- ", LATENCY_LINE))]
     passed = status == 0 and bool(lines) and lines[-1] == "BENCH PASS" and "%Error" not in output
     return passed, output
 
