@@ -26,14 +26,21 @@ def main(path):
     die = [int(value) / scale for value in
            re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
 
-    # Vertical M9 straps of each net
-    straps = {"VDD": set(), "VSS": set()}
+    # Vertical M9 straps of each net, with the span of each along y
+    straps = {"VDD": {}, "VSS": {}}
     special = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.S | re.M).group(0)
     for net, body in re.findall(r"^\s*- (VDD|VSS)\b(.*?);\s*$", special, re.S | re.M):
         for x1, y1, x2, y2 in re.findall(
                 r"(?:ROUTED|NEW) M9 \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)", body):
-            if x2 in ("*", x1):
-                straps[net].add(int(x1) / scale)
+            if x2 in ("*", x1) and y2 != "*":
+                low, high = sorted((int(y1) / scale, int(y2) / scale))
+                spans = straps[net].setdefault(int(x1) / scale, [])
+                spans.append((low, high))
+
+    # A point's box must lie on its strap, since sign-off takes a source
+    # beside the strap's end as lying on no wire
+    def on_strap(spans, y):
+        return any(low <= y - BOX / 2 and y + BOX / 2 <= high for low, high in spans)
 
     # Points under each bump
     points = {"VDD": [], "VSS": []}
@@ -45,10 +52,12 @@ def main(path):
         y = die[1] + OFFSET
         while y < die[3]:
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
-            for strap in sorted(straps[net]):
+            for strap, spans in sorted(straps[net].items()):
                 if abs(strap - x) <= reach + 1e-6:
                     for step in range(ALONG):
-                        points[net].append((strap, y - reach + step * (PAD - BOX) / (ALONG - 1)))
+                        point = y - reach + step * (PAD - BOX) / (ALONG - 1)
+                        if on_strap(spans, point):
+                            points[net].append((strap, point))
             row += 1
             y += PITCH
         column += 1
