@@ -167,13 +167,13 @@ is typical only.
 Port budgets count from the mean clock arrival at the block's registers. The
 chip's clock tree must therefore place the edge at the MAC and classifier
 registers against the insertion delays below, measured from the clock pin
-(sign-off, run 050).
+(sign-off, run 053).
 
 ============  ========  ========  ========
 Clock         SS (ps)   TT (ps)   FF (ps)
 ============  ========  ========  ========
-``core_clk``  535       417       354
-``reg_clk``   225       171       143
+``core_clk``  551       428       362
+``reg_clk``   247       188       158
 ============  ========  ========  ========
 
 3.2 Resets
@@ -380,14 +380,14 @@ levels as given below, at 0.7 V, with the drop that sign-off measured at peak.
 ============  ======  =======  ==================  ==================  ====
 Level         Share   Budget   Sign-off, VDD       Sign-off, VSS       Run
 ============  ======  =======  ==================  ==================  ====
-``tte_pipe``  0.6%    4.2 mV   0.49% (3.41 mV)     0.50% (3.49 mV)     050
-``tte_top``   1.8%    12.6 mV  0.81% (5.66 mV)     0.84% (5.86 mV)     050
+``tte_pipe``  0.6%    4.2 mV   0.37% (2.58 mV)     0.57% (3.97 mV)     053
+``tte_top``   1.8%    12.6 mV  1.05% (7.33 mV)     0.66% (4.61 mV)     053
 Both          2.4%    16.8 mV
 ============  ======  =======  ==================  ==================  ====
 
 The project's IR check measures the final top with the pipes in place and
 adds each pipe's internal drop to the drop at its pins. At 1.25 times peak it
-reads 10.0 mV (1.42%) on VDD and 9.7 mV (1.39%) on VSS, against 3% (run 050).
+reads 13.2 mV (1.89%) on VDD and 8.2 mV (1.17%) on VSS, against 3% (run 053).
 The worst point on each rail lies in the top's grid, at a clock leaf buffer.
 
 Both measurements take ideal supplies at the bump sites. The drop in the
@@ -404,19 +404,18 @@ limit. Its power at the typical corner is given below.
 ==================================  ========  ==========  =========================
 Level                               Power     SRAM        Source
 ==================================  ========  ==========  =========================
-``tte_pipe``                        49.6 mW   22.1 mW     Sign-off, run 050
-``tte_top`` with its four pipes     263.1 mW  136 mW      Sign-off, run 050
-``tte_top``, project's IR check     335.8 mW  136 mW      1,000 cycles of the
-                                                          steady window, run 050
+``tte_pipe``                        40.7 mW   22.1 mW     Sign-off, run 053
+``tte_top`` with its four pipes     225.9 mW  136 mW      Sign-off, run 053
+``tte_top``, project's IR check     304.8 mW  136 mW      1,000 cycles of the
+                                                          steady window, run 053
 ==================================  ========  ==========  =========================
 
 Macro power is the specification's figure at one access a cycle (6 mW for
 each ``fakeram7_256x256``, 2.5 mW for each ``fakeregfile_128x64`` and 1 mW
 for each ``fakeregfile_32x46``), so all power and IR figures are estimates.
 Activity comes from simulation without cell delays, so glitch power is left
-out. At 0.7 V, 263.1 mW draws 376 mA, about 10.4 mA for each VDD bump if
-shared evenly. The 335.8 mW of the project's check, taken at 1.25 times, draws 600 mA,
-about 16.7 mA a bump.
+out. At 0.7 V, 225.9 mW draws 323 mA. The 304.8 mW of the project's
+check, taken at 1.25 times, draws 544 mA.
 
 7. Routing and keep-outs
 ========================
@@ -495,7 +494,7 @@ Over the pipes on M7               No top signals
 Scan is full. All flops are in chains except the stages of the
 synchronizers. Each chain holds flops of one clock domain, and each stage
 inverts, because ``SDFHx1`` has only an inverted output. The chains are given
-below (run 050).
+below (run 053).
 
 ============  ======================  ============  ===================
 Chains        Pins                    Clock         Flops per chain
@@ -516,7 +515,7 @@ own flops.
 The longest chain sets the shift length, 4,608 cycles or 46.08 us at
 100 MHz. The scan simulation of the final netlists shifts for twice the longest
 chain, captures once and unloads, in 3 x 4,608 + 1 = 13,825 tester cycles, and
-passes through all 36 chains (run 050). The order of each chain is in the
+passes through all 36 chains (run 053). The order of each chain is in the
 scan chain report.
 
 8.2 Memory BIST
@@ -526,7 +525,7 @@ Memory BIST covers all 48 macros through a multiplexer in each macro
 wrapper. The controllers run March C- with a solid background, taking the
 elements up w0, up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0) and up
 r0. All run together at the 678 ps clock. Their run times, from the release
-of ``core_rst_n`` to their done flag on the final netlists (run 050), are
+of ``core_rst_n`` to their done flag on the final netlists (run 053), are
 given below.
 
 ===============  ======  ==============  ===========
@@ -566,7 +565,7 @@ metadata), and macro ``40 + 2w + h`` is the bank of way ``w`` and half
 
 The netlist BIST simulation plants a stuck bit in one macro and finds it
 named by its result bit, for example macro 43 as ``MBIST_RESULT1[11]``
-(run 050).
+(run 053).
 
 9. Limits of the release
 ========================
@@ -593,10 +592,11 @@ LVS                         No device was extracted. Metal and vias were      AS
                             traced to the cells' pins. At the top the pipes
                             were traced to their pins only, and inside at
                             the pipe level
-DRC                         The deck ran on 59 of the pipe's 294 windows      Sign-off runs the deck on a sample of
-                            (run 050) and 344 of the top's 1,716 (run 050)    windows
-Stock DRC markers           41,163 markers in 11 rules in the pipe and        Rules that stock blocks break too, which
-                            764,502 in 16 rules at the top were not judged    sign-off does not judge
+DRC                         The deck ran on 55 of the pipe's 273 windows      Sign-off runs the deck on a sample of
+                            and 335 of the top's 1,672 (run 053)              windows
+Stock DRC markers           40,175 markers in 12 rules in the pipe and        Rules that stock blocks break too, which
+                            748,841 in 17 rules at the top were not judged    sign-off does not judge
+                            (run 053)
 Antennas                    Not checked                                       The kit has no antenna rules
 Glitch power                Left out of all power figures                     Activity comes from zero-delay simulation
 Dynamic drop, EM            Not analysed                                      Sign-off and the project's check compute
@@ -617,7 +617,7 @@ At-speed capture            No capture mode is timed. Capture runs at         Th
 9.2 Open items
 --------------
 
-The points below stay open on the layouts of run 050 (README, Open items).
+The points below stay open on the layouts of run 053 (README, Open items).
 
 * The project's IR check takes its power from 1,000 cycles of the workload's
   steady window on zero-delay netlists, 335.8 mW for the top with its pipes

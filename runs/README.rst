@@ -76,6 +76,8 @@ Run    Level     Stage       WNS (ps)   TNS (ps)    Hold      GR overflow  DRC  
 052b   tte_top   detail rt.  +1.9       0           +7.9      --           0     --          65,888
 052c   tte_top   detail rt.  +10.2      0           +7.2      --           0     --          65,038
 052d   tte_top   detail rt.  -0.5       -0.5        +8.0      --           0     --          66,506
+053    tte_pipe  final       +10.8 SO   0           +5.8 SO   --           0     26,712      90,249
+053    tte_top   final       +4.9 SO    0           +4.8 SO   --           0     165,180     62,386
 =====  ========  ==========  =========  ==========  ========  ===========  ====  ==========  ========
 
 "SO" marks the figures of a whole sign-off run, at the slow corner for
@@ -112,3 +114,9 @@ Run 051 made no layout: its record splits the power, area and cells of run
 Rows 052 give the flow's figures on extracted routes of the RTL of release
 1.1 with hold repaired before routing only under derived margins, two Vt
 steps, and (052b) no top buffer on the stream ports (record of run 052).
+
+Rows 053 are release 1.2's candidate, with clock gates on the registers
+that release 1.1 held by enables: a whole sign-off run of each level on one
+clean-checkout build, the top's after its bump feed points were written
+again (record of run 053). Their areas are die areas, and their cell counts
+leave out fill, decap and taps.
