@@ -72,11 +72,13 @@ set_load 5.0 [all_outputs]
 
 set outside [at_mean_arrival core_clk]
 
-# Streams, the top's budgets plus one port buffer and its channel wire. The
-# layout keeps 30 ps of setup in hand on them, which the top spends on the
-# clock derates of the pipes' latency. Hold of the inputs is the top's to
-# mend, in its channels: a 30 ps hold share here met no room beside the
-# input registers, and its buffers undid the hold repair of the whole pipe.
+# Streams, the top's budgets plus what lies between the die pin and the
+# pipe's pin (specification, section 4.1): the top's port buffer (45 ps), its
+# channel wire (2 ps) and the clock allowance (10 ps). The layout keeps 30 ps
+# of setup in hand on them, which the top spends on the clock derates of the
+# pipes' latency. Hold of the inputs is the top's to mend, in its channels: a
+# 30 ps hold share here met no room beside the input registers, and its
+# buffers undid the hold repair of the whole pipe.
 if {$mode eq "build"} {
     set stream_margin 30.0
 } else {
@@ -85,14 +87,14 @@ if {$mode eq "build"} {
 set rx_inputs  [get_ports {rx_tdata[*] rx_tkeep[*] rx_tlast rx_tuser[*] rx_tvalid}]
 set tx_outputs [get_ports {tx_tdata[*] tx_tkeep[*] tx_tlast tx_tuser[*] tx_tvalid}]
 
-set_input_delay  {*}$outside -max [expr {330.0 + $stream_margin}] $rx_inputs
+set_input_delay  {*}$outside -max [expr {365.0 + $stream_margin}] $rx_inputs
 set_input_delay  {*}$outside -min 0.0   $rx_inputs
-set_output_delay {*}$outside -max [expr {330.0 + $stream_margin}] [get_ports rx_tready]
+set_output_delay {*}$outside -max [expr {365.0 + $stream_margin}] [get_ports rx_tready]
 set_output_delay {*}$outside -min 0.0   [get_ports rx_tready]
 
-set_output_delay {*}$outside -max [expr {295.0 + $stream_margin}] $tx_outputs
+set_output_delay {*}$outside -max [expr {330.0 + $stream_margin}] $tx_outputs
 set_output_delay {*}$outside -min 0.0   $tx_outputs
-set_input_delay  {*}$outside -max [expr {295.0 + $stream_margin}] [get_ports tx_tready]
+set_input_delay  {*}$outside -max [expr {330.0 + $stream_margin}] [get_ports tx_tready]
 set_input_delay  {*}$outside -min 0.0   [get_ports tx_tready]
 
 # Lookup, configuration, events and BIST, registered on both sides

@@ -232,20 +232,24 @@ back beside their pins before repair, and detailed placement legalizes them.
 3. Port budgets
 ===============
 
-The top's budgets are the specification's. The pipe's budgets are derived from
-them. A stream passes the top through one port buffer (``BUFx4``, about 20 ps
-at the slow corner with the channel load) and at most 8 um of channel wire, so
-25 ps is added to the top's budget on every stream port. The lookup,
-configuration, event and BIST ports are registered on both sides, and each
-side gets half the period. Port delays count from the mean clock arrival at
-the registers, and the top's tree balances the pipes' insertion delay, so no
-clock term enters. The budgets of the pipe are given below.
+The top's budgets are the specification's. A stream budget of the pipe is the
+top's budget plus what lies between the die pin and the pipe's pin
+(specification, section 4.1). The top's port buffer is ``BUFx4_ASAP7_75t_R``
+at the slow corner driving 2.5 fF, 42 ps by its Liberty table and taken as
+45 ps. The channel wire is at most 16 um of M4 (2 ps). The clock allowance of
+10 ps covers the difference between the clock arrival at the pipe's port
+registers and the top's mean arrival, which the top holds by setting the
+pipes' clock pins back behind its tree (section 5.2). The sum, 57 ps, is
+rounded up to 5 ps with the top's budget. The lookup, configuration, event
+and BIST ports are registered on both sides, and each side gets half the
+period. Port delays count from the mean clock arrival at the registers. The
+budgets of the pipe are given below.
 
 ==============================  ========  ========  ===================
 Ports                           Input     Output    Source
 ==============================  ========  ========  ===================
-``rx_*``                        330 ps    330 ps    305 ps + 25 ps
-``tx_*``                        295 ps    295 ps    270 ps + 25 ps
+``rx_*``                        365 ps    365 ps    305 ps + 57 ps
+``tx_*``                        330 ps    330 ps    270 ps + 57 ps
 Lookup, configuration, events,  339 ps    339 ps    half of 678 ps
 BIST, ``core_rst_n``
 ``scan_in``, ``scan_out``       half      half      half the period of

@@ -297,7 +297,7 @@ port registers and the top's mean. The buffer delay is that of
 ``BUFx4_ASAP7_75t_R`` at SS driving 2.5 fF, read from its Liberty table (42 ps,
 taken as 45). The channel wire is at most 16 um on M4 (2 ps). The clock
 allowance is 10 ps. Ports registered on both sides get half the period each.
-Minimum delays are 0. The first numbers, rounded up to 5 ps, are given below.
+Minimum delays are 0. The sums, rounded up to 5 ps, are given below.
 
 ===================================  =====  =========  ======  =========
 Ports                                Dir    Top (ps)   Added   Pipe (ps)
@@ -311,9 +311,7 @@ Lookup, configuration, events, BIST  both   --         --      339
 
 The pipe then keeps 293 ps (678 - 20 - 365) from an ``rx`` pin to its ingress
 register, and 328 ps from its egress register to a ``tx`` pin, enough for its
-own port buffer and the register's setup or clock-to-output delay. The numbers
-are checked against the placed top, and the buffer delay is replaced by the
-top's measured one.
+own port buffer and the register's setup or clock-to-output delay.
 
 5. Packet processing
 ====================

@@ -30,16 +30,17 @@ sdc  = ["constraints/tte_pipe.sdc"]
 # Port budgets
 # -----------------------------------------------------------------------------
 
-# The top's stream budgets plus one port buffer and its channel wire
+# The top's stream budgets plus its port buffer, the channel wire and the
+# clock allowance (specification, section 4.1)
 [[timing.port]]
 name      = "rx*"
-input_ns  = [0.0, 0.330]
-output_ns = [0.0, 0.330]
+input_ns  = [0.0, 0.365]
+output_ns = [0.0, 0.365]
 
 [[timing.port]]
 name      = "tx*"
-input_ns  = [0.0, 0.295]
-output_ns = [0.0, 0.295]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
 
 # Registered on both sides of the boundary, half a period each
 [[timing.port]]
