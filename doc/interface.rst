@@ -60,7 +60,9 @@ The pipe raises ``txN_tvalid`` with a beat and keeps the beat, ``tkeep``,
 ``tlast`` and ``tuser``, unchanged until a rising edge at which ``txN_tready``
 is high. ``txN_tvalid`` may fall between the beats of a packet when the next
 beat has not yet arrived at the receive port, because packets are forwarded
-cut-through. ``txN_tuser`` follows section 6.2 of the specification: the
+cut-through. A decapsulated packet leaves in as many cycles as it arrived in
+beats, so each beat that the removal saves is an idle cycle within or after the
+packet. ``txN_tuser`` follows section 6.2 of the specification: the
 action, result and tunnel type on every beat, and the checks and frame error
 on the last.
 
@@ -81,10 +83,10 @@ kept Ethernet header is rewritten.
 receive beats into its payload buffer, which holds 128 beats, and lowers
 ``rxN_tready`` before the buffer or the metadata store can overflow. When
 ``txN_tready`` rises again, the held beat leaves at that edge and the buffered
-beats follow one a cycle. After a stall long enough to fill the buffer, the
-beats that had already passed the buffer leave first, with the gaps they had,
-and up to three idle cycles may fall within the first six cycles while the
-read path behind the buffer restarts. No beat is lost, repeated or reordered
+beats follow at one received beat a cycle. After a stall long enough to fill
+the buffer, the beats that had already passed the buffer leave first, with the
+gaps they had, and up to three idle cycles may fall within the first six cycles
+while the read path behind the buffer restarts. No beat is lost, repeated or reordered
 by a stall of any length. The cycles below show a one-cycle stall.
 
 =====  ===============  ===============  ===========================
@@ -147,7 +149,8 @@ Register                      Effect of a write
                               so a write during a command affects only the next
 ``ACTION``                    As ``KEY0`` to ``KEY5``
 ``COMMAND``                   Starts a command if none runs, else is rejected
-                              (specification, section 9.5)
+                              (specification, section 9.5). An opcode other
+                              than 1 to 4 is ignored
 Pipe configuration            Written to the pipe named in the address. It has
                               reached the pipe when ``reg_ack`` rises
 Configuration, all            As pipe configuration, to all four pipes
@@ -173,7 +176,7 @@ Insert, key present             0, ``CMD_STATUS[9]`` = 1    Action rewritten in 
 Insert, key absent              0                           ``CMD_STATUS[7:4]`` moves,
                                                             ``[8]`` if put in the
                                                             stash
-Insert, no path, stash full     2                           Nothing changed
+Insert to a full stash          2                           Nothing changed
 Delete                          0, or 1 if not found
 Search                          0, or 1 if not found        ``RESULT_ACTION``,
                                                             ``RESULT_LOC``
@@ -216,15 +219,17 @@ given below.
 | Register read while a command runs       | Served. ``STATUS[1]`` and            |
 |                                          | ``CMD_STATUS[0]`` read 1             |
 +------------------------------------------+--------------------------------------+
-| ``COMMAND`` write while a command runs   | Rejected, outcome 3 (section 9.5)    |
+| ``COMMAND`` write while a command runs   | Rejected, outcome 3 (section 9.5).   |
+|                                          | An opcode other than 1 to 4 is       |
+|                                          | ignored, with no outcome 3           |
 +------------------------------------------+--------------------------------------+
 | ``KEY*`` or ``ACTION`` write while a     | Affects the next command only        |
 | command runs                             |                                      |
 +------------------------------------------+--------------------------------------+
 | ``COMMAND`` write during the table clear | Accepted, busy, runs after the clear |
 +------------------------------------------+--------------------------------------+
-| Insert that finds no path with the stash | Outcome 2, nothing changed           |
-| full                                     |                                      |
+| Insert whose path reaches no empty row,  | Outcome 2, nothing changed           |
+| with the stash full                      |                                      |
 +------------------------------------------+--------------------------------------+
 | Command repeated after ``reg_rst_n``     | Insert updates the key, one copy.    |
 |                                          | Delete reports outcome 1 (section    |

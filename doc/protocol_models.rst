@@ -152,11 +152,14 @@ The model holds one half of the table at three ways of two rows, a one-entry
 stash and four keys, each with a fixed row in every way. Commands come one at
 a time and are an insert of any key with either of two actions, or a delete of
 any key. The engine updates a present key in place, writes an absent key into a
-free row among its own, or searches for a path. The search may take its steps
-in any order that a search could, up to eight moves, and may give up at any
-point, which puts the key in the stash or, with the stash full, ends the command
-as table full. The engine then writes one row per bank cycle, from the free end
-backwards, rejecting any step to a row already on the path.
+free row among its own, or builds a path. The model lets the path take its
+steps in any order, up to eight moves, and give up at any point, which puts the
+key in the stash or, with the stash full, ends the command as table full. The
+design's engine follows one path and gives up only where that path reaches no
+empty row within eight moves (specification, section 7.5). The model allows
+more than that and covers that path among the others. Either way the engine
+writes one row per bank cycle, from the free end backwards, rejecting any step
+to a row already on the path.
 
 Every key is looked up in every bank cycle, reading the three ways and the
 stash at once, as section 7.6 of the specification states. The checks are as
@@ -202,10 +205,9 @@ written while one runs, which the register port model covers.
 3.3 What was decided
 --------------------
 
-* The search order is left free, so that the model covers a breadth-first
-  search, a depth-first one and a random walk alike. A breadth-first search
-  never returns to a row, because a path that does contains a shorter one, but
-  the rejection rule holds for every order.
+* The order of the steps is left free, so that the model covers the design's
+  one path along with every other order, and the rejection rule is checked for
+  each of them.
 * The engine's reads are taken as current until it writes, because nothing
   else writes the table while a command runs.
 * An entry held in two rows during a move carries one action in both, and the

@@ -324,8 +324,10 @@ of the packet.
 
 * Ethernet, with up to two VLAN tags (TPID 0x8100 or 0x88A8). A third tag ends
   parsing as not tunneled.
-* Outer IPv4 (EtherType 0x0800) or IPv6 (0x86DD). IPv6 extension headers are
-  not parsed, except that a Fragment header (next header 44) marks a fragment.
+* Outer IPv4 (EtherType 0x0800) or IPv6 (0x86DD). An IPv6 Fragment header
+  (next header 44) marks a fragment, and any other IPv6 extension header ends
+  parsing. A packet with such a header behind its outer IPv6 header is not a
+  tunnel, and the L4 check behind such a header, outer or inner, is ``NONE``.
 * UDP (protocol 17) to the VXLAN port (default 4789) or the Geneve port
   (default 6081), GRE (protocol 47), or IP-in-IP (protocol 4 carries IPv4,
   41 carries IPv6).
@@ -368,7 +370,9 @@ Code  Name                Meaning and forwarding
 On a hit the inner protocol selects what is removed.
 
 * Inner Ethernet (VXLAN, Geneve or GRE with protocol 0x6558): bytes 0 up to
-  the inner Ethernet header are removed.
+  the inner Ethernet header are removed. The inner Ethernet header may carry
+  up to two VLAN tags, skipped as in the outer header. After a third tag the
+  inner checks are ``NONE``.
 * Inner IPv4 or IPv6 (IP-in-IP, Geneve or GRE with 0x0800 or 0x86DD): the outer
   Ethernet header and its VLAN tags are kept, the bytes from the outer IP header
   up to the inner IP header are removed, and the last EtherType is rewritten to
@@ -386,15 +390,16 @@ Code  Name             Meaning
 0     ``NONE``         The packet has no such checksum (IPv6 header, UDP
                        checksum 0, GRE without C, IP-in-IP outer L4)
 1     ``GOOD``         Checked and correct
-2     ``BAD``          Checked and wrong, or the frame ends before the IP
-                       packet does
+2     ``BAD``          Checked and wrong, or, for an L4 check, the frame
+                       ends before the IP packet does
 3     ``NOT_CHECKED``  Present, but not checked (section 5.5)
 ====  ===============  ========================================================
 
 The outer IP check is the outer IPv4 header checksum. The outer L4 check is the
 UDP, TCP or GRE checksum carried by the outer IP packet. The inner checks are
 the inner IPv4 header checksum and the inner TCP or UDP checksum, and are
-reported for every packet whose tunnel header is complete. L4 sums cover the
+reported for every packet whose tunnel header is complete. An IPv4 header
+check, outer or inner, covers the header alone. L4 sums cover the
 pseudo-header and exactly the bytes of the IP packet as its total length
 (IPv4) or payload length (IPv6) gives. Bytes after the end of the IP packet
 (Ethernet padding) are excluded.
@@ -450,27 +455,41 @@ sections 5.2 to 5.6.
 Case                                                Result and checks
 ==================================================  ==========================================
 Frame ends before the EtherType or inside a tag     ``BYPASS``, all checks ``NONE``
-Frame shorter than the minimum outer IP header      ``MALFORMED``, tunnel type 0, outer IP
-                                                    ``BAD`` (IPv4) or ``NONE`` (IPv6), outer
+Frame shorter than the minimum outer IP header,     ``MALFORMED``, tunnel type 0, outer IP
+whatever its version and IHL                        ``BAD`` (IPv4) or ``NONE`` (IPv6), outer
                                                     L4 ``BAD``
-EtherType 0x0800 with version other than 4, or      ``MALFORMED``, outer IP ``BAD`` (IPv4) or
-IHL below 5 (0x86DD with version other than 6)      ``NONE`` (IPv6), outer L4 ``NONE``
-Frame cut inside the IPv4 options                   ``MALFORMED``, outer IP ``BAD``, outer L4
-                                                    ``BAD``
+EtherType 0x0800 with version other than 4, or IHL  ``MALFORMED``, outer IP ``BAD`` (IPv4) or
+below 5 (0x86DD with version other than 6)          ``NONE`` (IPv6), outer L4 ``NONE``
+Frame cut inside the IPv4 options, fragments        ``MALFORMED`` (not ``FRAGMENT``), outer IP
+included                                            ``BAD``, outer L4 ``BAD``
 UDP ports lie beyond the frame                      ``BYPASS``
+Geneve version other than 0                         ``MALFORMED``, even where the options end
+                                                    beyond byte 128
 Frame of 128 bytes or less ends before a tunnel     ``MALFORMED`` (the frame end is found
 header that would also end beyond byte 128          first)
 Frame over 128 bytes ends at or before the end of   ``LONG_HEADER``, as the header's length
 a tunnel header that ends beyond byte 128           alone decides (see below)
 Frame ends before its IP packet                     The L4 check of that packet is ``BAD``,
-                                                    except in a frame over 128 bytes whose
-                                                    L4 header lies beyond the window
-                                                    (section 5.5), where it is
-                                                    ``NOT_CHECKED``
+                                                    except in a frame over 128 bytes whose L4
+                                                    header lies beyond the window (section
+                                                    5.5), where it is ``NOT_CHECKED``. It is
+                                                    ``NONE`` where the packet carries no L4
+                                                    checksum (UDP checksum 0, GRE without C,
+                                                    IP-in-IP) and where the frame ends before
+                                                    the GRE flags, but ``BAD`` for a UDP
+                                                    header cut by the frame
 IP packet shorter than the first eight bytes of     The L4 check of that packet is ``BAD``,
-its L4 header, with the IP header within the        wherever the L4 header lies, because
-window                                              the lengths alone decide it
-Inner IPv4 header ends beyond byte 128              Inner IP and inner L4 ``NOT_CHECKED``,
+its L4 header, with the IP header within the        wherever the L4 header lies and whatever
+window                                              the UDP checksum, because the lengths
+                                                    alone decide it
+Tunnel header or inner packet beyond the end of     Read from the frame all the same
+the outer IP packet
+Frame ends inside the inner Ethernet header         Inner checks ``NONE``
+Inner EtherType beyond byte 128                     Inner IP and inner L4 ``NOT_CHECKED``
+Inner IP header cut by the frame, or with a wrong   Inner IP and inner L4 checks as the rows
+version or IHL                                      for the outer IP header give them
+Inner IPv4 or IPv6 header ends beyond byte 128      Inner IP ``NOT_CHECKED`` (IPv4) or
+                                                    ``NONE`` (IPv6), inner L4 ``NOT_CHECKED``
                                                     whatever the protocol
 VXLAN and Geneve ports set equal                    VXLAN is taken
 Tunnel type field                                   Given for ``MALFORMED`` tunnel headers and
@@ -584,13 +603,14 @@ bank cycle (section 10.3).
 An insert of a key that is present, in a way or in the stash, rewrites the
 action in place with one write and sets ``CMD_STATUS[9]``. An absent key is
 written into an empty row among its four rows if there is one. Otherwise the
-engine searches for a cuckoo path of at most eight moves. The first step takes
-one of the key's four rows, and each further step moves the entry found there
-to one of that entry's rows in another way. The path ends at an empty row.
+engine follows one path. The new key evicts the entry in its way-0 row. Each
+evicted entry goes to an empty row among its rows in the other ways, the first
+after its own way, or else evicts the entry in the first way after its own
+whose row is not on the path. A key whose path reaches no empty row within
+eight moves goes to the stash, even where another path exists.
 
-A step to a row that is already on the path is rejected. Such a path evicts the
-entry in that row twice, and written out it leaves one entry in two rows and
-loses another (section 15).
+A path that came back to a row would evict its entry twice, and written out it
+would leave one entry in two rows and lose another (section 15).
 
 The engine writes a path from the free end backwards, one row per bank cycle.
 The last entry moved goes into the empty row first, each earlier entry goes
@@ -599,7 +619,7 @@ goes into its own row last. Every entry is therefore held in at least one row
 in every cycle, and an entry being moved is held for a while in two rows with
 one action. ``CMD_STATUS[7:4]`` counts the entries moved.
 
-A key that finds no path is written into a free stash entry, and
+A key that goes to the stash is written into a free stash entry, and
 ``CMD_STATUS[8]`` is set. With all four stash entries in use the command ends
 with outcome 2 (table full) and changes nothing. The engine never moves an
 entry between the stash and the ways, so an entry leaves the stash only when
@@ -703,13 +723,13 @@ Address         Access  Name                Fields
 0x0020          RO      ``MBIST_RESULT0``   Fail flags of macros 0 to 31
 0x0021          RO      ``MBIST_RESULT1``   Fail flags of macros 32 to 47
 0x0022          RO      ``LOOKUP_ERRORS``   Lookups with an error, wrapping
-0x0100-0x011F   RO      Pipe counters       ``0x0100 + 8p + c`` (section 9.3)
+0x0100-0x011F   RO      Pipe counters       ``0x0100 + 8p + c`` (section 9.3).
+                                            ``0x0100 + 8p + 7`` reads 0
 0x1000-0x13FF   WO      Pipe configuration  [9:8] pipe, [7:0] ``cfg_addr``
 0x1400-0x14FF   WO      Configuration, all  [7:0] ``cfg_addr``, to all pipes
 ==============  ======  ==================  ==================================
 
-A command written while one runs is rejected and changes nothing. Macro
-numbers for BIST are ``10p + m`` for macro ``m`` of pipe ``p`` (0 to 7
+Macro numbers for BIST are ``10p + m`` for macro ``m`` of pipe ``p`` (0 to 7
 payload, 8 and 9 metadata) and ``40 + 2w + h`` for the bank of way ``w`` and
 half ``h``.
 
@@ -740,7 +760,12 @@ write-only.
 ==================  ==========================================================
 
 A configuration write has reached the pipe when ``reg_ack`` rises, so every
-packet accepted after that uses the new value.
+packet accepted after that uses the new value. At the pipe's ports, a write
+taken with ``cfg_valid`` at one rising edge is used by every packet whose first
+beat is taken at the second rising edge after it, or later.
+
+Where two valid endpoints match the outer destination, the lowest index is
+taken.
 
 9.5 Commands through the register port
 --------------------------------------
@@ -749,7 +774,8 @@ Registers can be read and written while a command runs. A ``COMMAND`` write
 while ``CMD_STATUS[0]`` is 1 is rejected. It leaves the table, the stash and the running command alone, and
 ``CMD_STATUS`` reports outcome 3 from then until the next accepted command,
 while its busy bit and bits 9 to 4 keep describing the running command. An
-opcode other than 1 to 4 is ignored.
+opcode other than 1 to 4 is ignored, also while a command runs, and does not
+report outcome 3.
 
 A command written during the table clear after a core reset is accepted, reads
 as busy, and runs when the clear has finished. A core reset abandons a running
@@ -988,8 +1014,8 @@ Key queue          8 keys              Bursts of short frames while the
 Credits, top FIFO  4 per pipe          A credit loop of 5 cycles at up to
                                        0.8 requests a cycle, twice the 0.404
                                        that 64-byte frames need
-Stash              4 entries           Keys that find no path within eight
-                                       moves
+Stash              4 entries           Keys whose path reaches no empty row
+                                       within eight moves
 =================  ==================  =====================================
 
 ``rx_tready`` counts free payload, metadata, lane and key-queue space, less
