@@ -269,8 +269,12 @@ asserted.
 +======================================+==========================================+
 | Before ``reg_ack`` has risen         | The access waits and is carried out once |
 |                                      | the core is out of reset. A read returns |
-|                                      | the value after the reset. A command     |
-|                                      | runs after the table clear               |
+|                                      | the value after the reset. An insert,    |
+|                                      | delete or search is rejected with        |
+|                                      | outcome 3, because the reset has cleared |
+|                                      | its operands (specification, section     |
+|                                      | 9.5). A read entry runs after the table  |
+|                                      | clear                                    |
 +--------------------------------------+------------------------------------------+
 | After ``reg_ack`` has risen, with    | ``reg_ack`` falls and stays low until    |
 | ``reg_req`` still high               | ``reg_req`` falls. The access is         |

@@ -102,13 +102,17 @@ Its writer had to decide the following.
   data are never reset.
 * A request still out when the ``reg_clk`` side sees a core reset is
   withdrawn, sent again after the reset and carried out once. A command so
-  repeated runs on the cleared table, because the reset abandoned the first.
+  repeated finds the table cleared, because the reset abandoned the first. An
+  insert, delete or search is then rejected, because the reset also cleared
+  its operands (specification, section 9.5).
 * ``reg_ack`` taken low by a core reset stays low until ``reg_req`` falls.
 * A register reset clears the core's handshake once the core sees it, but an
   access the core has already taken is finished. A command may therefore run
   for a request that was cut off, and a repeated insert updates the key.
 * A ``COMMAND`` write during the table clear is accepted and waits for the
-  clear, so a command is never acknowledged and then lost.
+  clear, so a command is never acknowledged and then lost. A command whose
+  operands were cleared by the reset is rejected instead (specification,
+  section 9.5).
 
 2.4 Counterexamples
 -------------------

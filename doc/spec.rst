@@ -84,12 +84,16 @@ Reset                 Effect
 ====================  =========================================================
 ``core_rst_n`` alone  Clears the pipes, the table logic, the stash, the pipe
                       configuration, the counters and every register of section
-                      9.2. A running command is abandoned and its outcome is
-                      lost. After the release the table is cleared (section 8),
-                      and ``rxN_tready`` stays low until that has finished. The
-                      ``reg_clk`` side of the register port is not reset, and a
-                      register access in progress completes after the reset as
-                      section 9.6 describes
+                      9.2. Every stash entry is then empty, and a read entry of
+                      it returns zeros, as for an empty row. A running command
+                      is abandoned and its outcome is lost, and an insert,
+                      delete or search is rejected until its operands have been
+                      written again (section 9.5). After the release the table
+                      is cleared (section 8), and ``rxN_tready`` stays low
+                      until that has finished. The ``reg_clk`` side of the
+                      register port is not reset, and a register access in
+                      progress completes after the reset as section 9.6
+                      describes
 ``reg_rst_n`` alone   Clears the ``reg_clk`` side of the register port, and the
                       ``core_clk`` side's handshake once it sees the reset. The
                       streams, the table, the registers and a running command
@@ -751,9 +755,20 @@ while ``CMD_STATUS[0]`` is 1 is rejected. It leaves the table, the stash and the
 while its busy bit and bits 9 to 4 keep describing the running command. An
 opcode other than 1 to 4 is ignored.
 
-A command written during the table clear after a core reset is accepted, reads
-as busy, and runs when the clear has finished. A core reset abandons a running
-command, and its outcome is lost.
+A core reset clears ``KEY0`` to ``KEY5`` and ``ACTION``, and a command that
+needs them is rejected until they have been written again. An insert needs the
+six ``KEY`` words and ``ACTION`` written since the last core reset, and a
+delete or a search the six ``KEY`` words. A read entry takes its operands from
+the ``COMMAND`` write alone. A command rejected for its operands starts
+nothing and leaves the table and the stash alone. With no command running,
+``CMD_STATUS`` then reads outcome 3 and busy 0 until the next accepted command.
+This applies to a ``COMMAND`` write held across a core reset (section 9.6), to
+one raised during the reset and to one written after it, so the all-zero key
+enters the table only when ``KEY0`` to ``KEY5`` have been written as 0.
+
+A command written during the table clear after a core reset, with its operands
+written since the reset, is accepted, reads as busy, and runs when the clear
+has finished. A core reset abandons a running command, and its outcome is lost.
 
 A command may be repeated when its access was cut off by a register reset,
 because the core may have carried it out (section 9.6). A repeated insert finds

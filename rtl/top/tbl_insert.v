@@ -257,9 +257,11 @@ module tbl_insert (
 
     wire [255:0] response_entry = ins_rsp_data[256*capture_way_q +: 256];
 
-    wire [165:0] stash_entry_key    = stash_key[166*stash_index_q +: 166];
-    wire [31:0]  stash_entry_action = stash_action[32*stash_index_q +: 32];
+    // An empty stash entry reads as zeros. Its key and action have no reset,
+    // and a core reset clears only the valid bits.
     wire         stash_entry_valid  = stash_valid[stash_index_q];
+    wire [165:0] stash_entry_key    = stash_key[166*stash_index_q +: 166] & {166{stash_entry_valid}};
+    wire [31:0]  stash_entry_action = stash_action[32*stash_index_q +: 32] & {32{stash_entry_valid}};
     wire [255:0] stash_entry = entry_encode({49'd0, stash_entry_valid, stash_entry_action, stash_entry_key}, 8'd0);
 
     wire [2:0] stash_free_first = first_from(~stash_valid, 2'd0);

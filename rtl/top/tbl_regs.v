@@ -52,6 +52,9 @@ module tbl_regs (
 
     localparam [31:0] ID_VALUE = 32'h54544531;
 
+    localparam [2:0] OP_INSERT     = 3'd1;
+    localparam [2:0] OP_READ_ENTRY = 3'd4;
+
     localparam [2:0] OUTCOME_REJECTED = 3'd3;
 
     // Local copy of the core reset, as in every table unit. The register
@@ -157,6 +160,16 @@ module tbl_regs (
     assign cmd_key    = key_words[165:0];
     assign cmd_action = action_q;
 
+    // Key and action words written since the core reset
+    reg  [6:0] written_q;
+
+    always @(posedge core_clk) begin
+        if (!regs_rst_n)
+            written_q <= 7'd0;
+        else
+            written_q <= written_q | key_write;
+    end
+
     // ------------------------------------------------------------------------
     // Command
     // ------------------------------------------------------------------------
@@ -165,9 +178,17 @@ module tbl_regs (
     // because the engine raises cmd_busy one cycle after cmd_start.
     wire busy_view = cmd_busy | cmd_start;
 
-    wire opcode_known     = (access_wdata[2:0] != 3'd0) & (access_wdata[2:0] <= 3'd4);
-    wire command_accept   = command_write & opcode_known & ~busy_view;
-    wire command_rejected = command_write & opcode_known & busy_view;
+    // The core reset clears KEY0 to KEY5 and ACTION, so a key command is
+    // rejected until its operands have been written again. Otherwise an
+    // access held across the reset would run on the cleared words.
+    wire [2:0] opcode = access_wdata[2:0];
+
+    wire opcode_known     = (opcode != 3'd0) & (opcode <= OP_READ_ENTRY);
+    wire action_ready     = written_q[6] | (opcode != OP_INSERT);
+    wire operands_ready   = (opcode == OP_READ_ENTRY) | (&written_q[5:0] & action_ready);
+    wire command_refused  = busy_view | ~operands_ready;
+    wire command_accept   = command_write & opcode_known & ~command_refused;
+    wire command_rejected = command_write & opcode_known & command_refused;
 
     reg  rejected_q;
 
