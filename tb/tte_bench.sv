@@ -753,9 +753,10 @@ package tte_bench_pkg;
         // Register port
         // ---------------------------------------------------------------------
 
-        bit     reg_port_taken = 1'b0;
-        bit     reg_outstanding = 1'b0;
-        longint reg_accesses = 0;
+        bit          reg_port_taken = 1'b0;
+        bit          reg_outstanding = 1'b0;
+        longint      reg_accesses = 0;
+        logic [31:0] reg_rdata_taken;
 
         // Four-phase access. completed is 0 when a register reset cut it short,
         // and the requester then drops reg_req as the port requires.
@@ -794,6 +795,7 @@ package tte_bench_pkg;
                 return;
             end
             read_data = control.reg_rdata;
+            reg_rdata_taken = control.reg_rdata;
             repeat (hold) @(posedge control.reg_clk);
             control.reg_req <= 1'b0;
             waited = 0;
@@ -818,6 +820,13 @@ package tte_bench_pkg;
         task read_register(input bit [15:0] address, output bit [31:0] data);
             bit completed;
             reg_access(1'b0, address, 32'd0, data, completed);
+        endtask
+
+        // Read with unknown bits kept
+        task read_register_states(input bit [15:0] address, output logic [31:0] data);
+            bit [31:0] ignored;
+            read_register(address, ignored);
+            data = reg_rdata_taken;
         endtask
 
         task reg_expect(input bit [15:0] address, input bit [31:0] expected,
@@ -2058,12 +2067,14 @@ package tte_bench_pkg;
             wait_command(status);
             reg_expect(REG_RESULT_FLAGS, 32'd0, '1, "RESULT_FLAGS of an empty row read after the table clear");
 
-            // Commands during the table clear after a core reset: the first
-            // is accepted and waits, the second is rejected, and a KEY0 write
-            // while the first waits changes only the next command
+            // Commands during the table clear after a core reset: a read
+            // entry is accepted and waits, a delete behind it is rejected, and
+            // a KEY0 write while the read entry waits is kept for the next
+            // command. An insert or search needs six KEY writes after the
+            // reset, more than the clear leaves time for, so the waiting
+            // command is a read entry.
             pulse_core_reset();
-            write_register(REG_KEY0, 32'h0000_0C1E);
-            write_register(REG_COMMAND, OPCODE_INSERT);
+            write_register(REG_COMMAND, {15'd0, 3'b000, 1'b0, 2'd0, 8'h02, 3'(OPCODE_READ)});
             write_register(REG_COMMAND, OPCODE_DELETE);
             write_register(REG_KEY0, 32'h0000_0C1F);
             if (board.cycle - core_release_cycle >= TABLE_CLEAR_CYCLES)
@@ -2071,21 +2082,18 @@ package tte_bench_pkg;
             reg_expect(REG_CMD_STATUS, 32'h6, 32'hE, "CMD_STATUS after a rejected COMMAND write (spec 9.5)");
             wait_command(status);
             if (status[9:1] != 9'h003)
-                board.fail($sformatf("CMD_STATUS %h after an insert and a rejected write, expected outcome 3 and no moves (spec 9.5)",
+                board.fail($sformatf("CMD_STATUS %h after a read entry and a rejected write, expected outcome 3 and no moves (spec 9.5)",
                                      status));
-            for (int i = 0; i < 6; i++) begin
-                key_shadow[i] = i == 0 ? 32'h0000_0C1F : 32'd0;
-                key_shadow_valid[i] = 1'b1;
-            end
-            board.table_state.action_of[166'h0C1E] = 32'd0;
+            reg_expect(REG_RESULT_FLAGS, 32'd0, '1, "RESULT_FLAGS of a read entry that waited for the table clear");
+            reg_expect(REG_KEY0, 32'h0000_0C1F, '1, "KEY0 written while a read entry waited");
+            key_shadow[0] = 32'h0000_0C1F;
+            key_shadow_valid[0] = 1'b1;
             search_key(166'h0C1F, location);
-            search_key(166'h0C1E, location);
             read_register(REG_CMD_STATUS, data);
             write_register(REG_COMMAND, 32'd7);
             write_register(REG_COMMAND, 32'd0);
             reg_expect(REG_CMD_STATUS, data, '1, "CMD_STATUS after COMMAND writes of opcodes 7 and 0 (spec 9.5)");
             check_status_register("after ignored opcodes");
-            delete_key(166'h0C1E);
             wait_ready();
 
             configure_endpoints();
@@ -2754,11 +2762,77 @@ package tte_bench_pkg;
                 board.fail($sformatf("a second copy of a key was left by an insert cut at edge %0d (spec 9.5)", edge_count));
         endtask
 
+        task wait_table_ready(string what);
+            bit [31:0] data;
+            int        reads = 0;
+            do begin
+                read_register(REG_STATUS, data);
+                reads++;
+            end while (!data[0] && reads < 40);
+            if (!data[0])
+                board.fail($sformatf("%s: STATUS %h, the table clear never ended (spec 8)", what, data));
+        endtask
+
+        // Read entry of each stash entry. With none in use every result
+        // register must read 0, unknown bits included.
+        task check_stash_empty(string what);
+            bit [31:0]   status;
+            logic [31:0] data;
+            string       wrong;
+            for (int index = 0; index < 4; index++) begin
+                write_register(REG_COMMAND, 32'h0000_4004 | (index << 3));
+                wait_command(status);
+                if (status[3:1] != OUTCOME_DONE)
+                    board.fail($sformatf("%s: read entry of stash entry %0d gives CMD_STATUS %h", what, index, status));
+                wrong = "";
+                for (int r = 0; r < 8; r++) begin
+                    bit [15:0] address = r == 0 ? REG_RESULT_FLAGS : (r < 7 ? REG_RESULT_KEY0 + r - 1 : REG_RESULT_ACTION);
+                    read_register_states(address, data);
+                    if (data !== 32'd0)
+                        wrong = {wrong, $sformatf(" %s %h", r == 0 ? "RESULT_FLAGS"
+                                                         : (r < 7 ? $sformatf("RESULT_KEY%0d", r - 1) : "RESULT_ACTION"), data)};
+                end
+                if (wrong != "")
+                    board.fail($sformatf("%s: read entry of empty stash entry %0d gives%s, expected all 0 (spec 7.5)",
+                                         what, index, wrong));
+            end
+        endtask
+
+        // Stash entries read as empty entries at power-up and after a core
+        // reset that found all four in use
+        task stash_across_core_reset();
+            bit [165:0] base = reference::make_key(TUNNEL_VXLAN, 0, 32'h0000_5A00, 128'h0A05_0000);
+            bit [165:0] free = {14'd0, 24'hFF_FFFF, 96'd0, 32'hFFFF_FFFF};
+            bit [32:0]  target = {1'b1, 8'h5A, 8'hA5, 8'h3C, 8'hC2};
+            bit [165:0] key;
+            int         outcome;
+
+            board.note("stash entries after power-up and after a core reset");
+            check_stash_empty("after power-up");
+
+            // Four keys of one row in every way fill those rows, four more the stash
+            for (int i = 0; i < 8; i++) begin
+                if (!reference::key_with_hash(base, free, target, '1, i + 1, key))
+                    board.fail("bench: no key with the wanted hash");
+                insert_key(key, 32'hE500_0000 + i, 1'b0, outcome);
+                if (last_status != (i < 4 ? 32'h000 : 32'h100))
+                    board.fail($sformatf("key %0d of one row in every way: CMD_STATUS %h, expected %s (spec 7.5)",
+                                         i, last_status, i < 4 ? "000" : "100, in the stash"));
+            end
+            check_status_register("stash filled");
+
+            pulse_core_reset();
+            wait_table_ready("stash test");
+            check_stash_empty("after a core reset");
+            check_status_register("after the stash reads");
+        endtask
+
         task test_resets();
             bit [31:0]  data;
             bit [165:0] key;
 
             bring_up();
+            stash_across_core_reset();
             configure_endpoints();
             insert_basic_keys();
             board.fill_mixed_pool();
@@ -2898,6 +2972,118 @@ package tte_bench_pkg;
             join
         endtask
 
+        // ---------------------------------------------------------------------
+        // Commands whose operands a core reset has cleared
+        // ---------------------------------------------------------------------
+
+        task load_operands(bit [165:0] key, bit [31:0] action);
+            load_key(key);
+            write_register(REG_ACTION, action);
+            action_shadow = action;
+            action_shadow_valid = 1'b1;
+        endtask
+
+        task expect_rejected(string what);
+            bit [31:0] status;
+            wait_command(status);
+            if (status != 32'h0000_0006)
+                board.fail($sformatf("%s: CMD_STATUS %h, expected 006, rejected because a core reset cleared its operands (spec 9.5)",
+                                     what, status));
+        endtask
+
+        task search_zero_key(string what);
+            bit [31:0] status;
+            command(OPCODE_SEARCH, '0, 32'd0, 14'd0, status);
+            if (status[3:1] != OUTCOME_NOT_FOUND)
+                board.fail($sformatf("%s: a search of the all-zero key gives CMD_STATUS %h, expected not found (spec 9.5)",
+                                     what, status));
+        endtask
+
+        // A COMMAND write whose reg_req rises just before a core reset, held
+        // until reg_ack. The access is carried out after the reset, once.
+        task command_meets_core_reset(int opcode, string what);
+            bit [31:0] data;
+            bit        completed;
+            bit        done = 1'b0;
+            int        rises = 0;
+            fork
+                begin
+                    reg_access(1'b1, REG_COMMAND, opcode, data, completed);
+                    done = 1'b1;
+                end
+                begin
+                    @(posedge control.reg_req);
+                    pulse_core_reset();
+                end
+                begin
+                    bit ack_before = 1'b0;
+                    while (!done) begin
+                        @(posedge control.reg_clk);
+                        if (control.reg_ack === 1'b1 && !ack_before)
+                            rises++;
+                        ack_before = control.reg_ack === 1'b1;
+                    end
+                end
+            join
+            if (!completed || rises != 1)
+                board.fail($sformatf("%s: reg_ack rose %0d times for the COMMAND write that met a core reset (interface 6.2)",
+                                     what, rises));
+            expect_rejected(what);
+        endtask
+
+        task commands_across_core_reset();
+            bit [165:0] key = reference::make_key(TUNNEL_VXLAN, 0, 32'h0051_7A03, 128'h0A0B_0C0D);
+            bit [14:0]  location;
+            bit [31:0]  words [6];
+
+            board.note("commands whose operands a core reset cleared");
+            wait_table_ready("command test");
+
+            // Insert written just before a core reset
+            load_operands(key, 32'h1234_5678);
+            command_meets_core_reset(OPCODE_INSERT, "insert that met a core reset");
+            search_key(key, location);
+            search_zero_key("after an insert that met a core reset");
+
+            // Operands written before a core reset, commands after it
+            load_operands(key, 32'h1234_5678);
+            pulse_core_reset();
+            wait_table_ready("command test");
+            write_register(REG_COMMAND, OPCODE_INSERT);
+            expect_rejected("insert after a core reset that cleared its operands");
+            write_register(REG_COMMAND, OPCODE_SEARCH);
+            expect_rejected("search after a core reset that cleared its operands");
+            check_status_register("after rejected commands");
+            search_key(key, location);
+            search_zero_key("after rejected commands");
+
+            // The key written again without the action, then with it
+            load_key(key);
+            write_register(REG_COMMAND, OPCODE_INSERT);
+            expect_rejected("insert with KEY0 to KEY5 written after a core reset and ACTION not");
+            insert(key, 32'h1234_5678);
+            search_key(key, location);
+
+            // Delete written just before a core reset
+            command_meets_core_reset(OPCODE_DELETE, "delete that met a core reset");
+            wait_table_ready("command test");
+            check_status_register("after a delete that met a core reset");
+
+            // Each KEY word left out once
+            for (int i = 0; i < 5; i++)
+                words[i] = key[32 * i +: 32];
+            words[5] = {26'd0, key[165:160]};
+            for (int skipped = 0; skipped < 6; skipped++) begin
+                pulse_core_reset();
+                for (int i = 0; i < 6; i++)
+                    if (i != skipped)
+                        write_register(REG_KEY0 + i, words[i]);
+                write_register(REG_COMMAND, OPCODE_SEARCH);
+                expect_rejected($sformatf("search with KEY%0d not written after a core reset", skipped));
+            end
+            search_key(key, location);
+        endtask
+
         task test_handshake();
             bit [31:0] values [$];
             bit [15:0] addresses [$];
@@ -2955,6 +3141,8 @@ package tte_bench_pkg;
                     board.fail($sformatf("read of ID cut by both resets at edge %0d gave %h", k, data));
                 reg_expect(REG_ID, ID_VALUE, '1, $sformatf("read after both resets at edge %0d", k));
             end
+
+            commands_across_core_reset();
 
             // Traffic still runs after all of it
             wait_ready();
@@ -3265,6 +3453,17 @@ package tte_bench_pkg;
                 "line_rate": test_line_rate();
                 "workload":  test_workload();
                 "random":    test_random();
+
+                // Parts of the runs above, for short runs
+                "command_reset": begin
+                    bring_up();
+                    commands_across_core_reset();
+                end
+                "stash_reset": begin
+                    bring_up();
+                    stash_across_core_reset();
+                end
+
                 default:     board.fail($sformatf("no test named %s", board.test_name));
             endcase
         endtask
