@@ -52,10 +52,12 @@ endef
 # RTL against the frozen RTL
 # -----------------------------------------------------------------------------
 
-# The RTL of a level is proved equal to that of the RTL freeze, with every
-# clock gate taken as the enable of its registers and scan held off. Yosys
-# writes the present RTL as generic gates for the checker.
+# The RTL of a level is proved equal to that of the RTL freeze with the later
+# fixes applied, with every clock gate taken as the enable of its registers
+# and scan held off. Yosys writes the present RTL as generic gates for the
+# checker.
 EQUIV_FROZEN         ?= b2d3807
+EQUIV_FROZEN_FIXES   ?= 29e1901
 EQUIV_ELABORATE_TOOL  = yosys
 EQUIV_RTL_SCRIPTS     = $(PROJECT)/tools/equiv.mk $(PROJECT)/tools/equiv_rtl.tcl
 EQUIV_RTL_LEVELS      = $(or $(LEVEL),$(LEVELS))
@@ -73,7 +75,7 @@ define run_rtl_equivalence
 	EQUIV_TOP=$(1) EQUIV_RTL="$(2)" EQUIV_LIBS="$(3)" EQUIV_BLACKBOXES="$(4)" \
 	EQUIV_CLOCKS="$(5)" EQUIV_DIR=$(6) EQUIV_CASE=$(7) EQUIV_EXPECT=$(8) \
 	EQUIV_EDIT_FILE="$(9)" EQUIV_EDIT_FROM="$(10)" EQUIV_EDIT_TO="$(11)" \
-	EQUIV_PROJECT=$(PROJECT) EQUIV_FROZEN=$(EQUIV_FROZEN) EQUIV_SCAN_ENABLE="$(SCAN_ENABLE)" \
+	EQUIV_PROJECT=$(PROJECT) EQUIV_FROZEN=$(EQUIV_FROZEN) EQUIV_FROZEN_FIXES="$(EQUIV_FROZEN_FIXES)" EQUIV_SCAN_ENABLE="$(SCAN_ENABLE)" \
 	EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_THREADS=$(NUM_CORES) \
 	EQUIV_TOOL=$(EQUIV_TOOL) EQUIV_REF_TOOL=$(SYNTH_TOOL) EQUIV_ELABORATE_TOOL=$(EQUIV_ELABORATE_TOOL) \
 	  tclsh $(PROJECT)/tools/equiv_rtl.tcl

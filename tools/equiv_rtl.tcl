@@ -25,13 +25,23 @@ cd $work
 
 # The frozen tree is taken from the repository. Its files are found by the
 # folders of the level's present files, as the Makefile finds them.
-set frozen $work/frozen_$::env(EQUIV_FROZEN)
+# Fixes made after the freeze are applied to it from their commits, so that
+# the proof still shows the clock gates to be the only other change.
+set fixes $::env(EQUIV_FROZEN_FIXES)
+set frozen $work/frozen_[join [list $::env(EQUIV_FROZEN) {*}$fixes] _]
 if {![file isdirectory $frozen/rtl]} {
     file delete -force $frozen
     file mkdir $frozen
     if {[catch {exec git -C $project archive $::env(EQUIV_FROZEN) rtl | tar -x -C $frozen} message]} {
         file delete -force $frozen
         fail "the frozen RTL $::env(EQUIV_FROZEN) was not extracted: $message"
+    }
+    foreach fix $fixes {
+        if {[catch {exec git -C $project diff ${fix}^ $fix -- rtl | patch -p1 -s -d $frozen} message]} {
+            file delete -force $frozen
+            fail "the fix $fix was not applied to the frozen RTL: $message"
+        }
+        puts "equiv_rtl: the RTL changes of $fix are applied to the frozen RTL"
     }
 }
 
