@@ -227,6 +227,10 @@ given below.
 | command runs                             |                                      |
 +------------------------------------------+--------------------------------------+
 | ``COMMAND`` write during the table clear | Accepted, busy, runs after the clear |
+|                                          | once its operands have been written  |
+|                                          | since the reset. Otherwise rejected, |
+|                                          | outcome 3 (specification, section    |
+|                                          | 9.5)                                 |
 +------------------------------------------+--------------------------------------+
 | Insert whose path reaches no empty row,  | Outcome 2, nothing changed           |
 | with the stash full                      |                                      |
