@@ -62,3 +62,11 @@ export CLOCK_TRUNK_SLEW = 44
 
 # Farthest that such a copy may stand from the driver of its input net (um)
 export CLOCK_COPY_REACH = 45
+
+# Slew at any load of a clock net, extracted after detailed routing at the
+# slow corner, above which the net is mended on the routed layout (ps). It
+# stands for the limit of 60 ps at the typical corner, since tree nets read
+# 1.17 times as much at the slow corner (pipe, run 054). In run 054 every
+# clock net but one read at most 59 ps there, and one detoured net 114 ps.
+export CLOCK_ROUTED_SLEW = 70
+export CLOCK_NETS_TCL   = $(PROJECT)/flow/common/clock_nets.tcl

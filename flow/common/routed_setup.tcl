@@ -25,6 +25,58 @@ set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
+# Clock nets that the router led round a crowded area. The placement
+# estimate and the global routes cannot see such a detour: in run 054 one
+# net between tree cells at the top read 42 ps at placement and 76 ps on the
+# global routes, and 114 ps extracted, and its registers took their clock
+# 118 ps after those that feed them. Nets between tree cells are mended
+# first and the nets to registers after, so that a slew taken over from the
+# net before is not mended twice. Only the new and resized cells move, and
+# only the changed nets are routed again.
+source $::env(CLOCK_NETS_TCL)
+foreach net_limit [list 1e9 $::env(CLOCK_ROUTED_SLEW)] {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set ::clock_net_cells {}
+    set ::clock_net_touched {}
+    global_route -start_incremental
+    set changed [mend_clock_nets $::env(CLOCK_ROUTED_SLEW) $net_limit routed_ [expr {$net_limit < 1e9 ? 2 : 1}]]
+    foreach inst $::clock_net_cells {
+        $inst setPlacementStatus PLACED
+    }
+    if {$changed} {
+        detailed_placement
+        foreach inst $::clock_net_cells {
+            foreach pin [$inst getITerms] {
+                if {[$pin getNet] ne "NULL"} {
+                    lappend ::clock_net_touched [$pin getNet]
+                }
+            }
+        }
+        foreach net [lsort -unique $::clock_net_touched] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_connect
+    }
+    global_route -end_incremental
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    if {$changed} {
+        detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+            -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+        extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    }
+}
+puts "Routed clock nets: $::clock_net_copies tree buffers copied, $::clock_net_repeaters root repeaters and $::clock_net_gates clock gates sized up for slew"
+
 # A level may narrow the cells that the repair can add or size into
 if {[info exists ::env(ROUTED_DONT_USE)] && $::env(ROUTED_DONT_USE) ne ""} {
     set_dont_use $::env(ROUTED_DONT_USE)
