@@ -70,3 +70,6 @@ export CLOCK_COPY_REACH = 45
 # clock net but one read at most 59 ps there, and one detoured net 114 ps.
 export CLOCK_ROUTED_SLEW = 70
 export CLOCK_NETS_TCL   = $(PROJECT)/flow/common/clock_nets.tcl
+
+# Procedures on the registers at the ports with budgets
+export PORT_REGISTERS_TCL = $(PROJECT)/flow/common/port_registers.tcl

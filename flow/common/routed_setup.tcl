@@ -77,6 +77,30 @@ foreach net_limit [list 1e9 $::env(CLOCK_ROUTED_SLEW)] {
 }
 puts "Routed clock nets: $::clock_net_copies tree buffers copied, $::clock_net_repeaters root repeaters and $::clock_net_gates clock gates sized up for slew"
 
+# Port registers that the routed tree left late. In run 054 three BIST
+# result registers of the pipe stood 45 ps after the mean on extracted
+# wires, against sign-off's 33.9 ps, behind a leaf buffer whose input lay
+# 6 ps from it. Late ones move one level up, as at the tree stage, and only
+# their clock nets are routed again.
+if {[info exists ::env(PORT_REGISTER_ROUTED_SKEW)]} {
+    source $::env(PORT_REGISTERS_TCL)
+    set port_registers [port_register_pins]
+    global_route -start_incremental
+    set touched [move_late_port_registers $port_registers [clock_means] $::env(PORT_REGISTER_ROUTED_SKEW)]
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    if {[llength $touched]} {
+        detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+            -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+        extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    }
+    puts "Routed port registers: [expr {[llength $touched] / 2}] of [dict size $port_registers] one level up"
+}
+
 # A level may narrow the cells that the repair can add or size into
 if {[info exists ::env(ROUTED_DONT_USE)] && $::env(ROUTED_DONT_USE) ne ""} {
     set_dont_use $::env(ROUTED_DONT_USE)

@@ -88,11 +88,14 @@ export POST_CTS_TCL           = $(PROJECT)/flow/common/cts.tcl
 # from the mean clock arrival. One more than 20 ps before it by the tree
 # stage's estimate gets SLVT buffers of its own on its clock pin. The chain
 # ends have budgets in func and mbist too.
-export PORT_REGISTER_CLOCK_TCL = $(PROJECT)/flow/common/port_register_clock.tcl
-export PORT_REGISTER_PORTS     = rx* tx* lk_* cfg_* ev_* core_rst_n mbist_done mbist_fail mbist_result* scan_in* scan_out*
-export PORT_REGISTER_MOVE_LATE = 0
-export PORT_REGISTER_SKEW      = 20
-export PORT_REGISTER_BUFFER    = BUFx2_ASAP7_75t_SL
+# On extracted wires before the routed repair, one more than 25 ps after it
+# is moved one tree level up, which leaves 8.9 ps for sign-off's extraction.
+export PORT_REGISTER_CLOCK_TCL   = $(PROJECT)/flow/common/port_register_clock.tcl
+export PORT_REGISTER_PORTS       = rx* tx* lk_* cfg_* ev_* core_rst_n mbist_done mbist_fail mbist_result* scan_in* scan_out*
+export PORT_REGISTER_MOVE_LATE   = 0
+export PORT_REGISTER_SKEW        = 20
+export PORT_REGISTER_ROUTED_SKEW = 25
+export PORT_REGISTER_BUFFER      = BUFx2_ASAP7_75t_SL
 export LEVEL_SDC              = $(PROJECT)/constraints/tte_pipe.sdc
 
 # Behind the tree, hold is mended only at ends under the routed repair's

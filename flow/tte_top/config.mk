@@ -89,11 +89,14 @@ export BLOCK_CLOCK_HOLD_MARGIN  = 0
 # mode) may lie 5% of the period, 33.9 ps, from the mean clock arrival. One
 # more than 20 ps after it by the tree stage's estimate is moved one tree
 # level up.
-export PORT_REGISTER_CLOCK_TCL = $(PROJECT)/flow/common/port_register_clock.tcl
-export PORT_REGISTER_PORTS     = rx* tx* reg_* mbist_done mbist_fail
-export PORT_REGISTER_SKEW      = 20
-export PORT_REGISTER_BUFFER    = BUFx2_ASAP7_75t_SL
-export PORT_REGISTER_MOVE_LATE = 1
+# On extracted wires before the routed repair, one more than 25 ps after it
+# is moved one tree level up, which leaves 8.9 ps for sign-off's extraction.
+export PORT_REGISTER_CLOCK_TCL   = $(PROJECT)/flow/common/port_register_clock.tcl
+export PORT_REGISTER_PORTS       = rx* tx* reg_* mbist_done mbist_fail
+export PORT_REGISTER_SKEW        = 20
+export PORT_REGISTER_ROUTED_SKEW = 25
+export PORT_REGISTER_BUFFER      = BUFx2_ASAP7_75t_SL
+export PORT_REGISTER_MOVE_LATE   = 1
 
 # Repair waits for the constraints to be read again behind the tree
 export SKIP_CTS_REPAIR_TIMING = 1
