@@ -25,18 +25,18 @@ die height is a whole number of 0.27 um rows, rounded up to 8k + 4 rows, so
 that the pins of a copy flipped about x land on the same M4 tracks (0.048 um
 pitch, 0.012 um offset) as those of an upright copy.
 
-The derivation for the present netlist (floorplan of run 047) is given
+The derivation for the present netlist (floorplan of run 054) is given
 below.
 
 ===================================  ==================
 Quantity                             Value
 ===================================  ==================
-Cell area with scan flops            14,438 um2
+Cell area with scan flops            13,940 um2
 Macro area (8 + 2 register files)    2,452 um2
-Tap cells (every 25 um in each row)  175 um2
-Core area (65.7% after rounding)     25,969 um2
-Die                                  131.544 x 208.440 um
-Core                                 127.224 x 204.120 um
+Tap cells (every 25 um in each row)  151 um2
+Core area (65.4% after rounding)     25,280 um2
+Die                                  129.492 x 206.280 um
+Core                                 125.172 x 201.960 um
 ===================================  ==================
 
 1.2 Pipe macros
@@ -119,15 +119,15 @@ pins of a pipe, which repair sizes up, so they are made nearly as wide as the
 limit allows. The die is therefore 2 x (7.968 + pipe width + 6.48) + 91.556 um
 wide, and 15.936 um plus the taller of the pipe stack (two pipe heights and
 6.48 um) and the bank stack (4 x 84 um and a gap of at least 8.64 um) high.
-With the present pipe this gives 383.616 x 439.56 um, against about
-320 x 350 um in the plan, which assumed a pipe of 102 x 162 um.
+With the present pipe (run 054) this gives 379.512 x 435.24 um, against
+about 320 x 350 um in the plan, which assumed a pipe of 102 x 162 um.
 
-The pipe stack is 423.4 um tall and the bank stack without its gap 336 um, so
+The pipe stack is 419.0 um tall and the bank stack without its gap 336 um, so
 the banks stand flush with the north and south core edges, on the 2.16 um
-grid, and the gap between the two pairs is 100.08 um. The gap costs no die
-area. It is the centre area of section 1.4, where the four lookup buses meet
-and the table logic stands, because the 8.64 um gap of the plan leaves that
-logic no room near the centre line.
+grid, and the gap between the two pairs is 91.44 um (run 054). The gap costs
+no die area. It is the centre area of section 1.4, where the four lookup
+buses meet and the table logic stands, because the 8.64 um gap of the plan
+leaves that logic no room near the centre line.
 
 The pipes are placed as follows, so that every stream edge faces the die edge
 and every lookup pin lies near the horizontal centre line.
@@ -427,6 +427,14 @@ which keeps it behind its own clock gate. Late pipe port registers are not
 moved up a level, as they are at the top: 142 of them moved onto a few
 upper nets, which then ran slow (record of run 048).
 
+On extracted wires before the routed repair, a port register more than
+25 ps after the mean moves one level up in the same way at both levels
+(``flow/common/routed_setup.tcl``), which leaves 8.9 ps for sign-off's own
+extraction. In run 054 three BIST result registers of the pipe stood 45 ps
+after the mean there, behind a leaf buffer whose input lay 6 ps after it,
+and the next port register 24.7 ps. Only the few registers past that limit
+move, so the upper nets keep their load.
+
 5.2 Top clock tree
 ------------------
 
@@ -452,7 +460,7 @@ the mean in run 043. Behind the set-back, a port register more than 20 ps
 after the mean by the tree stage's estimate therefore takes its clock from
 the input net of its leaf buffer, one level up, where that arrival lies
 within 20 ps of the mean (``flow/common/port_register_clock.tcl``). The
-pipe applies the same rule (section 5.1).
+pipe buffers its early port registers by the same rule (section 5.1).
 
 Long clock wires are buffered after the tree, since one branch ran 300 um
 behind one buffer. Those buffers are ``BUFx12f`` in SLVT. In RVT, two of them
@@ -531,10 +539,27 @@ Run        Pipe                         Top
 042        66.6 ps, 2 pins over         95.3 ps, 1 pin over
 043        45.1 ps                      44.3 ps
 044        as run 043                   39.7 ps
+054        50.0 ps                      39.7 ps
 =========  ===========================  ===========================
 
 In runs 043 and 044 the pipe has 11 buffer copies and 69 larger clock
 gates, and the top 3 copies and 48 larger gates.
+
+Neither estimate sees a detour. In a trial top of run 054 the router led
+one net of the top's arbiter write-data branch round the crowded centre
+channel. That net
+read 42 ps at placement, 76 ps on the global routes and 114 ps extracted,
+and its registers took their clock 118 ps after the stash and insert
+registers that feed them, so hold missed by 22 ps. The same mending
+therefore runs again before the routed repair, on extracted wires, for every
+clock net above 70 ps at the slow corner (``flow/common/routed_setup.tcl``).
+That limit stands for 60 ps at the typical corner, since tree nets read
+1.17 times as much at the slow corner. Nets between tree cells are mended
+first, then, once extracted again, the nets to registers, so that a slew
+taken over from the net before is not mended twice. Only the new and resized
+cells move, and only the changed nets are routed again. In that trial every
+other clock net read at most 59 ps extracted at the slow corner, and the
+top took two buffer copies. The final layouts of run 054 have no such net.
 
 6. Scan
 =======

@@ -19,23 +19,23 @@ that made it.
 ===========================  ====================================  ==========
 Item                         Value                                 Run
 ===========================  ====================================  ==========
-Outline                      383.616 x 439.560 um (168,622 um2)    050
-Core                         381.456 x 437.400 um, 1.08 um inside  050
+Outline                      379.512 x 435.240 um (165,179 um2)    054
+Core                         377.352 x 433.080 um, 1.08 um inside  054
                              the outline on all sides
-Pipe outline                 131.544 x 208.440 um                  050
+Pipe outline                 129.492 x 206.280 um                  054
 Signal pins                  5,052
 Macros                       8 ``fakeram7_256x256`` at the top,
                              8 ``fakeregfile_128x64`` and
                              2 ``fakeregfile_32x46`` in each pipe
-Synthesized cells            82,502 in each pipe, 44,183 in the    050
-                             top's own logic, 374,191 in all
-Setup, slow corner           +7.4 ps at the top, with the pipes    050
-                             by their views, +13.8 ps in the pipe
-Hold, fast corner            +3.6 ps at the top, +8.1 ps in the    050
+Synthesized cells            77,891 in each pipe, 44,360 in the    054
+                             top's own logic, 355,924 in all
+Setup, slow corner           +11.2 ps at the top, with the pipes   054
+                             by their views, +18.6 ps in the pipe
+Hold, fast corner            +3.3 ps at the top, +7.5 ps in the    054
                              pipe
-Flat setup and hold          +1.4 ps and +4.3 ps in all three      050
+Flat setup and hold          +9.4 ps and +8.0 ps in all three      054
                              modes, by the project's check
-Sign-off                     SIGNOFF PASS, pipe and top            050
+Sign-off                     SIGNOFF PASS, pipe and top            054
 ===========================  ====================================  ==========
 
 Timing is signed off at the kit's corners below. Power and IR drop are taken
@@ -167,13 +167,13 @@ is typical only.
 Port budgets count from the mean clock arrival at the block's registers. The
 chip's clock tree must therefore place the edge at the MAC and classifier
 registers against the insertion delays below, measured from the clock pin
-(sign-off, run 053).
+(sign-off, run 054).
 
 ============  ========  ========  ========
 Clock         SS (ps)   TT (ps)   FF (ps)
 ============  ========  ========  ========
-``core_clk``  551       428       362
-``reg_clk``   247       188       158
+``core_clk``  517       403       342
+``reg_clk``   216       164       137
 ============  ========  ========  ========
 
 3.2 Resets
@@ -216,7 +216,10 @@ Reset                 Effect
                       command is abandoned and its outcome is lost. After the
                       release the table is cleared. The ``reg_clk`` side of
                       the register port is not reset, and an access in
-                      progress completes after the reset
+                      progress completes after the reset. An insert, delete
+                      or search is then rejected until its ``KEY`` and
+                      ``ACTION`` words have been written again
+                      (Zakynthos-TTE specification, section 9.5)
 ``reg_rst_n`` alone   Clears the ``reg_clk`` side of the register port, and
                       the ``core_clk`` side's handshake once it sees the
                       reset. Streams, table, registers and a running command
@@ -380,14 +383,14 @@ levels as given below, at 0.7 V, with the drop that sign-off measured at peak.
 ============  ======  =======  ==================  ==================  ====
 Level         Share   Budget   Sign-off, VDD       Sign-off, VSS       Run
 ============  ======  =======  ==================  ==================  ====
-``tte_pipe``  0.6%    4.2 mV   0.37% (2.58 mV)     0.57% (3.97 mV)     053
-``tte_top``   1.8%    12.6 mV  1.05% (7.33 mV)     0.66% (4.61 mV)     053
+``tte_pipe``  0.6%    4.2 mV   0.40% (2.78 mV)     0.38% (2.66 mV)     054
+``tte_top``   1.8%    12.6 mV  1.14% (7.97 mV)     0.71% (4.95 mV)     054
 Both          2.4%    16.8 mV
 ============  ======  =======  ==================  ==================  ====
 
 The project's IR check measures the final top with the pipes in place and
 adds each pipe's internal drop to the drop at its pins. At 1.25 times peak it
-reads 13.2 mV (1.89%) on VDD and 8.2 mV (1.17%) on VSS, against 3% (run 053).
+reads 13.6 mV (1.94%) on VDD and 8.3 mV (1.19%) on VSS, against 3% (run 054).
 The worst point on each rail lies in the top's grid, at a clock leaf buffer.
 
 Both measurements take ideal supplies at the bump sites. The drop in the
@@ -404,18 +407,18 @@ limit. Its power at the typical corner is given below.
 ==================================  ========  ==========  =========================
 Level                               Power     SRAM        Source
 ==================================  ========  ==========  =========================
-``tte_pipe``                        40.7 mW   22.1 mW     Sign-off, run 053
-``tte_top`` with its four pipes     225.9 mW  136 mW      Sign-off, run 053
-``tte_top``, project's IR check     304.8 mW  136 mW      1,000 cycles of the
-                                                          steady window, run 053
+``tte_pipe``                        39.9 mW   22.1 mW     Sign-off, run 054
+``tte_top`` with its four pipes     221.9 mW  136 mW      Sign-off, run 054
+``tte_top``, project's IR check     300.1 mW  136 mW      1,000 cycles of the
+                                                          steady window, run 054
 ==================================  ========  ==========  =========================
 
 Macro power is the specification's figure at one access a cycle (6 mW for
 each ``fakeram7_256x256``, 2.5 mW for each ``fakeregfile_128x64`` and 1 mW
 for each ``fakeregfile_32x46``), so all power and IR figures are estimates.
 Activity comes from simulation without cell delays, so glitch power is left
-out. At 0.7 V, 225.9 mW draws 323 mA. The 304.8 mW of the project's
-check, taken at 1.25 times, draws 544 mA.
+out. At 0.7 V, 221.9 mW draws 317 mA. The 300.1 mW of the project's
+check, taken at 1.25 times, draws 536 mA.
 
 7. Routing and keep-outs
 ========================
@@ -494,16 +497,16 @@ Over the pipes on M7               No top signals
 Scan is full. All flops are in chains except the stages of the
 synchronizers. Each chain holds flops of one clock domain, and each stage
 inverts, because ``SDFHx1`` has only an inverted output. The chains are given
-below (run 053).
+below (run 054).
 
 ============  ======================  ============  ===================
 Chains        Pins                    Clock         Flops per chain
 ============  ======================  ============  ===================
 0 to 31       ``scan_in[8N+7:8N]``,   ``core_clk``  2,714 to 2,720
               pipe ``N``
-32 to 34      ``scan_in[34:32]``      ``core_clk``  4,606 to 4,608
+32 to 34      ``scan_in[34:32]``      ``core_clk``  4,609 to 4,610
 35            ``scan_in[35]``         ``reg_clk``   85
-All 36                                              100,935 in all
+All 36                                              100,930 in all
 ============  ======================  ============  ===================
 
 ``scan_out`` is numbered as ``scan_in``. The chains do not join across the
@@ -512,10 +515,10 @@ again to the ``scan_out`` pin of the same number, and the four pipes carry the
 same chains because they are one layout. Chains 32 to 35 hold only the top's
 own flops.
 
-The longest chain sets the shift length, 4,608 cycles or 46.08 us at
+The longest chain sets the shift length, 4,610 cycles or 46.10 us at
 100 MHz. The scan simulation of the final netlists shifts for twice the longest
-chain, captures once and unloads, in 3 x 4,608 + 1 = 13,825 tester cycles, and
-passes through all 36 chains (run 053). The order of each chain is in the
+chain, captures once and unloads, in 3 x 4,610 + 1 = 13,831 tester cycles, and
+passes through all 36 chains (run 054). The order of each chain is in the
 scan chain report.
 
 8.2 Memory BIST
@@ -525,7 +528,7 @@ Memory BIST covers all 48 macros through a multiplexer in each macro
 wrapper. The controllers run March C- with a solid background, taking the
 elements up w0, up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0) and up
 r0. All run together at the 678 ps clock. Their run times, from the release
-of ``core_rst_n`` to their done flag on the final netlists (run 053), are
+of ``core_rst_n`` to their done flag on the final netlists (run 054), are
 given below.
 
 ===============  ======  ==============  ===========
@@ -565,7 +568,7 @@ metadata), and macro ``40 + 2w + h`` is the bank of way ``w`` and half
 
 The netlist BIST simulation plants a stuck bit in one macro and finds it
 named by its result bit, for example macro 43 as ``MBIST_RESULT1[11]``
-(run 053).
+(run 054).
 
 9. Limits of the release
 ========================
@@ -593,17 +596,17 @@ LVS                         No device was extracted. Metal and vias were      AS
                             were traced to their pins only, and inside at
                             the pipe level
 DRC                         The deck ran on 55 of the pipe's 273 windows      Sign-off runs the deck on a sample of
-                            and 335 of the top's 1,672 (run 053)              windows
-Stock DRC markers           40,175 markers in 12 rules in the pipe and        Rules that stock blocks break too, which
-                            748,841 in 17 rules at the top were not judged    sign-off does not judge
-                            (run 053)
+                            and 335 of the top's 1,672 (run 054)              windows
+Stock DRC markers           39,701 markers in 11 rules in the pipe and        Rules that stock blocks break too, which
+                            758,675 in 17 rules at the top were not judged    sign-off does not judge
+                            (run 054)
 Antennas                    Not checked                                       The kit has no antenna rules
 Glitch power                Left out of all power figures                     Activity comes from zero-delay simulation
 Dynamic drop, EM            Not analysed                                      Sign-off and the project's check compute
                                                                               static drop only
 Equivalence                 Scan paths and ``scan_out`` were not compared.    Proofs run with ``scan_en`` at 0
                             33 of 67,488 compare points in the pipe and 71
-                            of 49,176 at the top rest on 20,000 random
+                            of 49,197 at the top rest on 20,000 random
                             cycles
 Crossings                   ``scan_in`` into the pipes is listed as static    Sign-off checks crossings by structure
                             and not verified. Gray coding, pulse widths and   only
@@ -617,15 +620,15 @@ At-speed capture            No capture mode is timed. Capture runs at         Th
 9.2 Open items
 --------------
 
-The points below stay open on the layouts of run 053 (README, Open items).
+The points below stay open on the layouts of run 054 (README, Open items).
 
 * The project's IR check takes its power from 1,000 cycles of the workload's
-  steady window on zero-delay netlists, 335.8 mW for the top with its pipes
-  against sign-off's 263.1 mW over the whole workload run. One pipe's
+  steady window on zero-delay netlists, 300.1 mW for the top with its pipes
+  against sign-off's 221.9 mW over the whole workload run. One pipe's
   activity stands for all four.
-* The top's hold at sign-off is +3.6 ps. By the project's flat check, setup
-  is +1.4 ps at the top's ``mbist_done`` output, whose reference is the mean
-  clock arrival of the whole design, and hold is +4.3 ps.
+* The top's hold at sign-off is +3.3 ps. By the project's flat check, setup
+  is +9.4 ps, from a merge register to the insert engine's current entry,
+  and hold is +8.0 ps.
 * The pipe holds ``AO33x`` and ``OA33x`` cells, although synthesis was meant
   to leave out all seven- and eight-input cells. Two of the patterns matched
   no cell.
@@ -645,5 +648,5 @@ The points below stay open on the layouts of run 053 (README, Open items).
   than the layout tool does (section 2.1).
 * After a long ``txN_tready`` stall, up to three idle cycles may fall within
   the first six cycles of the restart (Zakynthos-TTE interfaces, section 3.2).
-* Cells are above the plan: 82,502 in the pipe against 70,000, and 44,183 in
+* Cells are above the plan: 77,891 in the pipe against 70,000, and 44,360 in
   the top's own logic against 35,000.

@@ -1202,7 +1202,7 @@ The spine holds the eight banks in two columns, the west one mirrored so that
 both face a centre channel of 25 um. The spine is
 2 x 33.25 + 25 + 3.5 = 95 um wide. Each column holds two banks against the
 north core edge and two against the south core edge. The pipe stack is taller
-than the bank stack, so this leaves a centre area of about 102 x 98 um between
+than the bank stack, so this leaves a centre area of about 102 x 91 um between
 the bank pairs at no cost in die area. The four lookup buses meet there, and
 the ports, arbiter, stash, merge, insert engine, register file and BIST are
 placed in it, each in a region of its own along the data flow. Each bank's
@@ -1216,8 +1216,8 @@ The pipes stand two on each side of the spine: ``u_pipe0`` north-west (MX),
 south-east (MY), so that every pipe's lookup pins meet near the horizontal
 centre line. The die-edge strips hold one port buffer for each stream pin,
 which makes them wider than the 8 um plain channels between the pipes and
-beside the spine. With the present pipe outline (131.5 x 208.4 um) the die is
-383.62 x 439.56 um. The derivation is in the implementation notes, section
+beside the spine. With the present pipe outline (129.49 x 206.28 um, run 054)
+the die is 379.51 x 435.24 um. The derivation is in the implementation notes, section
 1.3.
 
 13.3 Pins and layers
@@ -1313,11 +1313,11 @@ Stash (``u_stash``)                    1,171    920      78.6%
 Arbiter (``u_arbiter``)                1,061    920      86.7%
 Counters (``u_regs.u_counters``)       958      928      96.9%
 Insert engine (``u_insert``)           945      866      91.6%
-Registers (rest of ``u_regs``)         504      415      82.3%
+Registers (rest of ``u_regs``)         511      415      81.2%
 BIST (``u_mbist``)                     88       17       19.3%
 Table clear (``u_init``)               10       9        90.0%
 Reset synchronizers                    4        0        0%
-Total                                  13,919   12,003   86.2%
+Total                                  13,926   12,003   86.2%
 =====================================  =======  =======  =======
 
 The gates of the counters, the insert engine's sequence, the BIST sequence and

@@ -78,6 +78,10 @@ Run    Level     Stage       WNS (ps)   TNS (ps)    Hold      GR overflow  DRC  
 052d   tte_top   detail rt.  -0.5       -0.5        +8.0      --           0     --          66,506
 053    tte_pipe  final       +10.8 SO   0           +5.8 SO   --           0     26,712      90,249
 053    tte_top   final       +4.9 SO    0           +4.8 SO   --           0     165,180     62,386
+054a   tte_top   detail rt.  -14.7      -25.5       -22.4     --           0     --          64,491
+054b   tte_top   detail rt.  +21.5      0           +7.7      --           0     --          67,285
+054    tte_pipe  final       +18.6 SO   0           +7.5 SO   --           0     26,712      89,238
+054    tte_top   final       +11.2 SO   0           +3.3 SO   --           0     165,179     65,284
 =====  ========  ==========  =========  ==========  ========  ===========  ====  ==========  ========
 
 "SO" marks the figures of a whole sign-off run, at the slow corner for
@@ -120,3 +124,9 @@ that release 1.1 held by enables: a whole sign-off run of each level on one
 clean-checkout build, the top's after its bump feed points were written
 again (record of run 053). Their areas are die areas, and their cell counts
 leave out fill, decap and taps.
+
+Rows 054 carry the top's reset fixes and the pipe's restored stream budgets:
+a whole sign-off run of each level on one build (record of run 054). Rows
+054a and 054b give the flow's figures on extracted routes of two trial tops,
+before and after the mending of a detoured clock net. Areas and cell counts
+of rows 054 are as for rows 053.

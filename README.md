@@ -12,62 +12,84 @@ macros.
 
 <img src="doc/images/tte_top_final.png" width="300" alt="Final tte_top layout">
 
-*The final top (run 053): four pipes at the corners, the eight table banks
+*The final top (run 054): four pipes at the corners, the eight table banks
 in two columns on the spine, the table logic between the bank pairs.*
 
 **Status: release 1.2 candidate, both levels signed off; release runs not
-yet made.** One `make signoff` from a clean checkout of commit `f46c5cc`
-(run 053) built both levels from the sources to GDS with clock gates on
-the registers that release 1.1 held by enables, and ended in SIGNOFF PASS
-at the pipe
-([runs/signoff/tte_pipe_run053_whole.txt](runs/signoff/tte_pipe_run053_whole.txt)).
-The top's run stopped in its IR check only, on two bump feed points that
-the smaller outline had left off the straps; with the points written again
-(commit `f2dc708`) a whole sign-off run of the top on the same build ended
-in SIGNOFF PASS
-([runs/signoff/tte_top_run053_whole.txt](runs/signoff/tte_top_run053_whole.txt)).
-Every own check of the project passed on these layouts. The release runs
-(`signoff run --release`) and the further DRC seeds of release 1.2 are not
-made yet, and five targets of release 1.2 are open (`signoff/pending`).
-Release 1.1 (commit `44e2fc6`) stays buildable from its commit. The RTL is
-frozen at commit `fe10153` (specification, section 1), and the RTL of
-release 1.2 is proved equal to that of release 1.1 (commit `b2d3807`), its
-clock gates taken as enables, by `make equiv_rtl`.
+yet made.** One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` at commit
+`9de7a6d` (run 054) ended in SIGNOFF PASS at the pipe
+([runs/signoff/tte_pipe_run054_whole.txt](runs/signoff/tte_pipe_run054_whole.txt))
+and at the top
+([runs/signoff/tte_top_run054_whole.txt](runs/signoff/tte_top_run054_whole.txt)),
+and every own check of the project passed on its layouts. Run 054 carries
+two fixes of the top's RTL and the pipe's restored stream budgets (below).
+The release runs (`signoff run --release`) and the further DRC seeds of
+release 1.2 are not made yet, and four targets of release 1.2 are open
+(`signoff/pending`). Release 1.1 (commit `44e2fc6`) stays buildable from its
+commit. The RTL of release 1.2 is proved equal to that of release 1.1
+(commit `b2d3807`) with the two reset fixes of commit `29e1901` applied to
+it and its clock gates taken as enables, by `make equiv_rtl`.
+
+## Reset fixes and stream budgets (run 054)
+
+Two faults of the top's RTL are mended. A `COMMAND` write that waited
+across a core reset ran after the table clear on the `KEY0` to `KEY5` and
+`ACTION` words that the reset had cleared, so an insert put the all-zero key
+into the table and reported success. The register file now records which of
+those words have been written since the last core reset, and an insert,
+delete or search without its operands is rejected with outcome 3
+(specification, sections 2.2 and 9.5; interfaces, section 6.2). A read entry
+of an empty stash entry returned the key and action that the entry held
+before a core reset, or unknown bits after power-up. The insert engine now
+masks the entry with its valid bit, so it reads as zeros, as an empty row
+does. The testbench checks both (`test=handshake` and `test=resets`, or
+`test=command_reset` and `test=stash_reset` alone), and both checks fail on
+the RTL before the fixes.
+
+The pipe's stream budgets are now the specification's derivation with its
+clock allowance, 365 ps on `rx_*` and `rx_tready` and 330 ps on `tx_*` and
+`tx_tready` (specification, section 4.1), against 330 and 295 ps before, and
+the pipe meets them at sign-off. Two flow steps were added on the way, both
+on extracted wires before the routed repair: clock nets that the router led
+round a crowded area are mended as at the tree stage, and port registers
+that the routed tree left more than 25 ps late move one tree level up
+(record of run 054).
 
 ## Targets and results
 
 The table gives each target of the specification, and the power and area
-targets of release 1.2, against the figures of run 053, built from a clean
-checkout of commit `f46c5cc` (the top's sign-off run at commit `df41e4b`,
-on the same build). SRAM timing and power rest on the kit's fakeram and
-fakeregfile views and the specification's macro figures, so every figure
-that involves them is an estimate.
+targets of release 1.2, against the figures of run 054, one
+`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` at commit `9de7a6d`. SRAM
+timing and power rest on the kit's fakeram and fakeregfile views and the
+specification's macro figures, so every figure that involves them is an
+estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, slow corner, pipe | 678 ps | setup +10.8 ps; hold +5.8 ps at the fast corner; port registers within 22.9 ps of the mean (bar 33.9 ps) | sign-off, run 053 (SIGNOFF PASS) |
-| Clock, slow corner, top | 678 ps | setup +4.9 ps with the pipes by their views; hold +4.8 ps at the fast corner; port registers within 9.4 ps of the mean in func and mbist (bar 33.9 ps) and 48.5 ps in shift (bar 500 ps); the pipes' minimum period met | sign-off, run 053 (SIGNOFF PASS) |
-| Clock, flat across both levels | 678 ps | setup +4.2 ps, hold +3.1 ps, in every mode | `make flat_timing`, run 053 |
-| Clock-tree slew, typical corner | 60 ps at every tree pin | pipe 43.2 ps, top 40.3 ps; at the slow corner 58.8 and 50.8 ps, at the fast one 37.7 and 36.0 ps, the same in each mode | `make clock_slew`, run 053 |
-| Line rate, four ports, 128-byte tunneled frames | 100% or more | 108.38% | testbench `line_rate` run, sign-off bench of run 053 |
-| Line rate, one pipe, 70-byte frames (three lanes) | 100% or more | 113.76% | testbench `line_rate` run, sign-off bench of run 053 |
-| Lookup latency without contention | 11 cycles at most | 10 cycles (every one of 30,699 lookups without contention in the 12 testbench runs, all four pipes) | lane checks (`make lane_checks`), run 053 |
-| Starting utilization of the pipe | 66% | 65.5% at the floorplan | `make check_layout`, run 053 |
-| Pipe outline | 27,500 um2 at most | 26,712 um2 (129.492 x 206.28 um) | sign-off goals, run 053 |
-| Top outline | 169,000 um2 at most | 165,180 um2 (379.512 x 435.24 um) | sign-off goals, run 053 |
-| Plain top channels | 8 um at most | widest 7.97 um | `make check_layout`, run 053 |
-| SLVT share | 32% at most | pipe 8.2%, top 8.6%, all 8.2% | `make check_layout`, run 053 |
-| Static IR drop at peak | 0.6% in the pipe, 1.8% at the top | pipe 0.57%; top 1.05% (VDD), 0.66% (VSS) | sign-off, run 053 |
-| Static IR drop at 1.25 times peak, pipes in place | 3% per rail | 1.89% (VDD), 1.17% (VSS), pipe and top drops added, from 1,000 cycles of the peak workload (own power 304.8 mW) | `make ir_drop`, run 053 |
-| Standard-cell power at the peak workload (release 1.2) | pipe 24.9 mW, top's own 15.0 mW at most | pipe 18.58 mW (27.55 in release 1.1); top 15.23 mW (16.59), **missed** | sign-off power, `make power_breakdown`, run 053 |
-| Power of the whole block at the peak workload (release 1.2) | 250 mW at most | 225.9 mW with the memories at the specification's figures (263.1 in release 1.1, estimates) | sign-off power, run 053 |
-| Standard-cell area (release 1.2) | pipe 14,684 um2, top 9,397 um2 at most | pipe 15,094.7 um2 (15,456.5), top 10,003.5 um2 (9,891.6), **missed** | sign-off placement, run 053 |
-| Cells, pipe at `NUM_LANES` = 3 | 70,000 planned | 77,759 synthesized (estimate 11% over) | sign-off size, run 053 |
-| Cells, top's own logic | 35,000 planned | 43,914 synthesized (estimate 25% over) | sign-off size, run 053 |
-| Coverage, lines and branches | 90% | pipe 99.5% and 98.1%, top 99.6% and 98.2% | sign-off coverage, run 053 |
-| Mutants caught, all and control | 85% and 70% | pipe 96.7% and 95%, top 93.3% and 95% | sign-off mutants, run 053 |
-| BIST on every macro in simulation | all 48 pass | all pass on the final netlists of both levels, and planted faults are named by their result registers | `make bist_sim`, run 053 |
-| Scan shift and capture | every chain | 8 pipe chains and 36 at the top pass shift, load, capture and unload on the final netlists | `make scan_sim`, run 053 |
+| Clock, slow corner, pipe | 678 ps | setup +18.6 ps; hold +7.5 ps at the fast corner; port registers within 23.1 ps of the mean (bar 33.9 ps) | sign-off, run 054 (SIGNOFF PASS) |
+| Pipe stream budgets | 365 ps on `rx_*` and `rx_tready`, 330 ps on `tx_*` and `tx_tready` (specification, section 4.1) | met: setup +37.3 ps on `rx_*`, +47.3 ps on `tx_tready`, +73.8 ps on `tx_*`, +73.2 ps on `rx_tready` | sign-off slack; flow's extraction for the figures, run 054 |
+| Clock, slow corner, top | 678 ps | setup +11.2 ps with the pipes by their views; hold +3.3 ps at the fast corner; port registers within 8.0 ps of the mean in func and mbist (bar 33.9 ps) and 65.0 ps in shift (bar 500 ps); the pipes' minimum period met | sign-off, run 054 (SIGNOFF PASS) |
+| Clock, flat across both levels | 678 ps | setup +9.4 ps, hold +8.0 ps, in every mode | `make flat_timing`, run 054 |
+| Clock-tree slew, typical corner | 60 ps at every tree pin | pipe 50.0 ps, top 39.7 ps; at the slow corner 58.7 and 55.2 ps, at the fast one 47.1 and 32.1 ps, the same in each mode | `make clock_slew`, run 054 |
+| Line rate, four ports, 128-byte tunneled frames | 100% or more | 108.38% | testbench `line_rate` run, sign-off bench of run 054 |
+| Line rate, one pipe, 70-byte frames (three lanes) | 100% or more | 113.76% | testbench `line_rate` run, sign-off bench of run 054 |
+| Lookup latency without contention | 11 cycles at most | 10 cycles (every one of 30,734 lookups without contention in the 12 testbench runs, all four pipes) | lane checks (`make lane_checks`), run 054 |
+| Starting utilization of the pipe | 66% | 65.6% at the floorplan | `make check_layout`, run 054 |
+| Pipe outline | 27,500 um2 at most | 26,712 um2 (129.492 x 206.28 um) | sign-off goals, run 054 |
+| Top outline | 169,000 um2 at most | 165,179 um2 (379.512 x 435.24 um) | sign-off goals, run 054 |
+| Plain top channels | 8 um at most | widest 7.97 um | `make check_layout`, run 054 |
+| SLVT share | 32% at most | pipe 6.1%, top 6.6%, all 6.1% | `make check_layout`, run 054 |
+| Static IR drop at peak | 0.6% in the pipe, 1.8% at the top | pipe 0.40%; top 1.14% (VDD), 0.71% (VSS) | sign-off, run 054 |
+| Static IR drop at 1.25 times peak, pipes in place | 3% per rail | 1.94% (VDD), 1.19% (VSS), pipe and top drops added, from 1,000 cycles of the peak workload (own power 300.1 mW) | `make ir_drop`, run 054 |
+| Standard-cell power at the peak workload (release 1.2) | pipe 24.9 mW, top's own 15.0 mW at most | pipe 17.78 mW (27.55 in release 1.1); top 14.34 mW (16.59) | sign-off power, `make power_breakdown`, run 054 |
+| Power of the whole block at the peak workload (release 1.2) | 250 mW at most | 221.9 mW with the memories at the specification's figures (263.1 in release 1.1, estimates) | sign-off power, run 054 |
+| Standard-cell area (release 1.2) | pipe 14,684 um2, top 9,397 um2 at most | pipe 15,043.4 um2 (15,456.5), top 9,932.9 um2 (9,891.6), **missed** | `make power_breakdown`, run 054 |
+| Cells, pipe at `NUM_LANES` = 3 | 70,000 planned | 77,891 synthesized (estimate 11% over) | sign-off size, run 054 |
+| Cells, top's own logic | 35,000 planned | 44,360 synthesized (estimate 27% over) | sign-off size, run 054 |
+| Coverage, lines and branches | 90% | pipe 99.5% and 98.1%, top 99.6% and 98.2% | sign-off coverage, run 054 |
+| Mutants caught, all and control | 85% and 70% | pipe 96.7% and 95%, top 93.3% and 95% | sign-off mutants, run 054 |
+| BIST on every macro in simulation | all 48 pass | all pass on the final netlists of both levels, and planted faults are named by their result registers | `make bist_sim`, run 054 |
+| Scan shift and capture | every chain | 8 pipe chains and 36 at the top pass shift, load, capture and unload on the final netlists | `make scan_sim`, run 054 |
 
 `NUM_LANES` is 3, the smallest setting, because one lane came to about 10,600
 cells and three lanes bring the pipe nearest the planned 70,000 (run 001).
@@ -80,38 +102,39 @@ by enables, clocked every cycle through a feedback multiplexer, now load on
 gated clocks: 13 new gates in the pipe (its stream registers in the strip,
 egress, buffer, checksum, beat sum, dispatch and lookup) and 32 at the top
 (its statistics counters, the insert engine's sequence, BIST and the table
-clear). The RTL is proved equal to that of release 1.1 with the gates taken
-as enables (`make equiv_rtl`), and the locked testbench passes unchanged.
+clear). The RTL is proved equal to that of release 1.1, with the reset fixes
+of run 054 applied to it and the gates taken as enables (`make equiv_rtl`).
 Before routing, the pipe mends hold only at ends under the routed margin,
 and cells with setup slack to spare step to a slower Vt at both levels
-(records of runs 051 to 053). The outlines follow the smaller netlists.
+(records of runs 051 to 053). The outlines follow the smaller netlists. The
+layouts of release 1.2 are those of run 054.
 
 Release 1.2 is not yet complete: its release runs and the further DRC
-seeds are to be made, and five of its targets are open
+seeds are to be made, and four of its targets are open
 (`signoff/pending`). The table compares it with release 1.1. Power is
 sign-off's at the peak workload, and area is the standard cells'.
 
-| Figure | Pipe, 1.1 (run 050) | Pipe, 1.2 (run 053) | Top, 1.1 (run 050) | Top, 1.2 (run 053) |
+| Figure | Pipe, 1.1 (run 050) | Pipe, 1.2 (run 054) | Top, 1.1 (run 050) | Top, 1.2 (run 054) |
 |---|---|---|---|---|
-| Standard-cell power | 27.55 mW | 18.58 mW | 16.59 mW | 15.23 mW |
-| Power with the memories | 49.6 mW | 40.7 mW | 263.1 mW (whole block) | 225.9 mW (whole block) |
-| Standard-cell area | 15,456.5 um2 | 15,094.7 um2 | 9,891.6 um2 | 10,003.5 um2 |
-| Cells | 93,371 | 90,249 | 64,641 | 62,386 |
-| Hold buffers | 2,493 | 4,027 | 3,484 | 2,201 |
+| Standard-cell power | 27.55 mW | 17.78 mW | 16.59 mW | 14.34 mW |
+| Power with the memories | 49.6 mW | 39.9 mW | 263.1 mW (whole block) | 221.9 mW (whole block) |
+| Standard-cell area | 15,456.5 um2 | 15,043.4 um2 | 9,891.6 um2 | 9,932.9 um2 |
+| Cells | 93,371 | 89,238 | 64,641 | 65,284 |
+| Hold buffers | 2,493 | 3,329 | 3,484 | 3,880 |
 | Flops behind a clock gate | 15,301 (70.3%) | 19,681 (90.5%) | 10,994 (79.0%) | 12,003 (86.2%) |
-| Setup at sign-off | +13.8 ps | +10.8 ps | +7.4 ps | +4.9 ps |
-| Hold at sign-off | +8.1 ps | +5.8 ps | +3.6 ps | +4.8 ps |
-| Routed hold by the flow | +8.6 ps | +8.1 ps | +8.0 ps | +7.7 ps |
+| Setup at sign-off | +13.8 ps | +18.6 ps | +7.4 ps | +11.2 ps |
+| Hold at sign-off | +8.1 ps | +7.5 ps | +3.6 ps | +3.3 ps |
+| Routed hold by the flow | +8.6 ps | +8.0 ps | +8.0 ps | +7.96 ps |
 | Outline | 131.544 x 208.44 um | 129.492 x 206.28 um | 383.616 x 439.56 um | 379.512 x 435.24 um |
 
-The pipe's standard-cell power fell by a third, and the whole block meets
-its power target. The area targets were missed at both levels: flops are
-half of each level's area, the gates remove only their enable multiplexers,
-and the gated clock tree put 1,534 more hold buffers before the pipe's
-ingress registers. At the top, timing repair behind the tree upsized flops
-and buffers on the clock-gated pipes' views, which also left the top's own
-power 0.23 mW above its target and its routed hold at 7.7 ps against the
-flow's margin of 8 ps (record of run 053).
+The standard-cell power fell by 35% in the pipe and by 14% at the top, and
+both meet their targets, as does the whole block. The area targets were
+missed at both levels: flops are half of each level's area, the gates
+remove only their enable multiplexers, and the gated clock tree puts more
+hold buffers before the pipe's ingress registers. At the top, timing repair
+behind the tree upsizes flops and buffers on the clock-gated pipes' views.
+The top's routed hold by the flow's extraction is 7.96 ps against its margin
+of 8 ps (records of runs 053 and 054).
 
 ## Release 1.1
 
@@ -194,7 +217,8 @@ Continuous integration (`.ci/run`, which runs `make ci` at eight threads)
 passed on commit `3462095` of release 1.2 from a fresh clone with an empty
 home folder in 41.8 minutes, while a whole `make signoff` ran beside it on
 the machine; alone, release 1.1's took 30.7 minutes (commit `f9e2f2d`).
-It routes the top to +5.7 ps of setup and +7.7 ps of hold by the flow's
+It was not run again from a fresh clone on the commits of run 054, whose
+flow routes the top to +9.4 ps of setup and +7.96 ps of hold by the flow's
 extraction, with no router violation.
 
 ## Documents
@@ -214,13 +238,13 @@ extraction, with no router violation.
 
 `signoff/pending` lists the open targets of release 1.2, each with its
 figure and what limits it: the standard-cell area of both levels, the top's
-own standard-cell power, the top's routed hold margin of 8 ps by the flow's
-extraction, and the further DRC seeds. These points also stay open:
+routed hold margin of 8 ps by the flow's extraction (7.96 ps), and the
+further DRC seeds. These points also stay open:
 
 - Mutants left alive by sign-off's draw on release 1.1, each with a test
   that tried to catch it and an assertion, run in every testbench run, that
-  shows why none can from sign-off's start state (the draw of run 053 is in
-  the record of run 053). At the pipe, a lane's stage valid bits without
+  shows why none can from sign-off's start state (run 054 drew the same
+  survivors as run 053, whose record gives the draw). At the pipe, a lane's stage valid bits without
   reset (control draw) empty within ten core cycles once `accept` falls,
   while the specification's shortest reset is about 59 core cycles
   (`lane_stages_empty_at_release`). At the top, a lane's `stage_valid[4]`
@@ -259,9 +283,9 @@ extraction, and the further DRC seeds. These points also stay open:
   5,453 against 3,484, runs 052c and 052d).
 - The clock gates put the pipe's ingress registers about 43 ps after the
   mean clock arrival at the fast corner, and the pipe's hold buffers rose
-  from 2,493 to 4,027, 3,242 of them before the ingress registers (record of
-  run 053). The tree builder balances the gated branches coarsely; no
-  script of the project corrects that yet.
+  from 2,493 to 4,027 in run 053, 3,242 of them before the ingress
+  registers, and stand at 3,329 in run 054. The tree builder balances the
+  gated branches coarsely; no script of the project corrects that yet.
 - The latency check matches responses to requests in order in each pipe, so
   a response out of order is left to the testbench's own checks. Few
   lookups are without contention in some runs (one in `test=credits`, all
@@ -289,12 +313,13 @@ extraction, and the further DRC seeds. These points also stay open:
   holds `AO33x`/`OA33x` cells (record of run 009).
 - The transmit restart check allows up to three idle cycles after a long
   stall, as the interface notes state.
-- Cells are above the plan: 77,759 in the pipe against 70,000 and 43,914
-  in the top's own logic against 35,000 (run 053); these were estimates
+- Cells are above the plan: 77,891 in the pipe against 70,000 and 44,360
+  in the top's own logic against 35,000 (run 054); these were estimates
   that did not hold.
-- `make equiv_rtl` takes the RTL of release 1.1 from the repository's
-  history (`git archive b2d3807`), so a shallow clone cannot run it. Its
-  proofs pair registers freely (mode replace) and hold scan off.
+- `make equiv_rtl` takes the RTL of release 1.1 and the reset fixes from
+  the repository's history (`git archive b2d3807` and the changes of commit
+  `29e1901`), so a shallow clone cannot run it. Its proofs pair registers
+  freely (mode replace) and hold scan off.
 
 The equivalence step compares each routed netlist with its RTL with scan
 held off; the scan path and the crossings at the top are not compared by it,
