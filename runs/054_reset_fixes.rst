@@ -61,9 +61,9 @@ Wire capacitance         21.6 fF     --       30.3 fF
 The write-data registers took their clock 118 ps after the stash and insert
 registers that feed them, so their scan and data inputs missed hold, and
 the routed repair could not mend them in four rounds. Every other clock net
-read at most 59 ps extracted at the slow corner. The tree builder's own
-routed repair (``repair_clock_tree``) brought the slew down, but lost setup
-in both of its rounds and took them back.
+read at most 59 ps extracted at the slow corner. The layout tool's own
+repair of a routed tree brought the slew down, but lost setup in both of
+its rounds and took them back (tools notes, section 4).
 
 The mending of the tree stage (implementation notes, section 5.3) now runs
 again before the routed repair, on extracted wires. It copied the net's
