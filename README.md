@@ -21,8 +21,7 @@ yet made.** One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` at commit
 ([runs/signoff/tte_pipe_run054_whole.txt](runs/signoff/tte_pipe_run054_whole.txt))
 and at the top
 ([runs/signoff/tte_top_run054_whole.txt](runs/signoff/tte_top_run054_whole.txt)),
-and every own check of the project passed on its layouts. Run 054 carries
-two fixes of the top's RTL and the pipe's restored stream budgets (below).
+and every own check of the project passed on its layouts.
 The release runs (`signoff run --release`) and the further DRC seeds of
 release 1.2 are not made yet, and four targets of release 1.2 are open
 (`signoff/pending`). Release 1.1 (commit `44e2fc6`) stays buildable from its
@@ -30,30 +29,23 @@ commit. The RTL of release 1.2 is proved equal to that of release 1.1
 (commit `b2d3807`) with the two reset fixes of commit `29e1901` applied to
 it and its clock gates taken as enables, by `make equiv_rtl`.
 
-## Reset fixes and stream budgets (run 054)
+## Reset rules and stream budgets (run 054)
 
-Two faults of the top's RTL are mended. A `COMMAND` write that waited
-across a core reset ran after the table clear on the `KEY0` to `KEY5` and
-`ACTION` words that the reset had cleared, so an insert put the all-zero key
-into the table and reported success. The register file now records which of
-those words have been written since the last core reset, and an insert,
-delete or search without its operands is rejected with outcome 3
-(specification, sections 2.2 and 9.5; interfaces, section 6.2). A read entry
-of an empty stash entry returned the key and action that the entry held
-before a core reset, or unknown bits after power-up. The insert engine now
-masks the entry with its valid bit, so it reads as zeros, as an empty row
-does. The testbench checks both (`test=handshake` and `test=resets`, or
-`test=command_reset` and `test=stash_reset` alone), and both checks fail on
-the RTL before the fixes.
+After a core reset, an insert, delete or search runs only once `KEY0` to
+`KEY5`, and `ACTION` for an insert, have been written again. Until then a
+`COMMAND` write of one of them is rejected with outcome 3 and leaves the
+table alone (specification, sections 2.2 and 9.5; interfaces, section 6.2).
+A read entry of an empty stash entry returns zeros, after power-up and after
+a core reset. The testbench checks both (`test=handshake` and `test=resets`,
+or `test=command_reset` and `test=stash_reset` alone).
 
-The pipe's stream budgets are now the specification's derivation with its
-clock allowance, 365 ps on `rx_*` and `rx_tready` and 330 ps on `tx_*` and
-`tx_tready` (specification, section 4.1), against 330 and 295 ps before, and
-the pipe meets them at sign-off. Two flow steps were added on the way, both
-on extracted wires before the routed repair: clock nets that the router led
-round a crowded area are mended as at the tree stage, and port registers
-that the routed tree left more than 25 ps late move one tree level up
-(record of run 054).
+The pipe's stream budgets are the specification's derivation with its clock
+allowance, 365 ps on `rx_*` and `rx_tready` and 330 ps on `tx_*` and
+`tx_tready` (specification, section 4.1), and the pipe meets them at
+sign-off. Before the routed repair, the flow mends clock nets that the router
+led round a crowded area, as the tree stage does, and moves port registers
+that the routed tree left more than 25 ps late one tree level up (record of
+run 054).
 
 ## Targets and results
 
