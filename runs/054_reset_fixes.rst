@@ -7,7 +7,12 @@ file now rejects a key command whose operands a core reset has cleared, and
 the insert engine reads an empty stash entry as zeros. The pipe's stream
 budgets are those that the specification derives in section 4.1, 365 ps on
 ``rx_*`` and ``rx_tready`` and 330 ps on ``tx_*`` and ``tx_tready``, against
-330 and 295 ps before. Its figures come from one
+330 and 295 ps before. On the RTL before the fixes, an insert whose
+``COMMAND`` write met a core reset ran on the cleared words, reported
+``CMD_STATUS`` 0x000 and left the all-zero key in the table, and empty stash
+entries returned their old keys and actions after a core reset (unknown bits
+after power-up). The testbench's new checks fail there with those values and
+pass on the fixed RTL. Its figures come from one
 ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` at commit ``9de7a6d``, on a
 build of the same thread count whose stages were run from the sources in
 this session. A clean checkout of the earlier commit ``ee3a65f`` gave final
