@@ -12,10 +12,10 @@ budgets are those that the specification derives in section 4.1, 365 ps on
 ``CMD_STATUS`` 0x000 and left the all-zero key in the table, and empty stash
 entries returned their old keys and actions after a core reset (unknown bits
 after power-up). The testbench's new checks fail there with those values and
-pass on the fixed RTL. Its figures come from one
+pass on the fixed RTL. The run's figures come from one
 ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` at commit ``9de7a6d``, on a
-build of the same thread count whose stages were run from the sources in
-this session. A clean checkout of the earlier commit ``ee3a65f`` gave final
+build of the same thread count, made from the sources at that commit. A
+clean checkout of the earlier commit ``ee3a65f`` gave final
 DEFs equal to that build's at both levels. Two trial layouts came first and
 are given in sections 2 and 3 (runs 054a and 054b).
 
