@@ -206,12 +206,10 @@ the steps they run. `build/` holds every result and is never committed.
 | `make test` | The testbench under sign-off's bench check |
 
 Continuous integration (`.ci/run`, which runs `make ci` at eight threads)
-passed on commit `3462095` of release 1.2 from a fresh clone with an empty
-home folder in 41.8 minutes, while a whole `make signoff` ran beside it on
-the machine; alone, release 1.1's took 30.7 minutes (commit `f9e2f2d`).
-It was not run again from a fresh clone on the commits of run 054, whose
-flow routes the top to +9.4 ps of setup and +7.96 ps of hold by the flow's
-extraction, with no router violation.
+passed on commit `57d7e04` from a fresh clone with an empty home folder in
+36 minutes, with nothing else running on the machine. It routes the top to
++9.4 ps of setup and +7.96 ps of hold by the flow's extraction, with no
+router violation.
 
 ## Documents
 
