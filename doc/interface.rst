@@ -45,7 +45,9 @@ Cycle  ``rxN_tvalid``   ``rxN_tready``   Beat taken
 --------
 
 Each port takes one beat a cycle when the classifier takes one beat a cycle and
-the table keeps up. Tunneled line rate holds on all four ports from 128-byte
+the table keeps up. Packets whose removal saves two beats take one cycle more
+than they have beats, so back to back such packets of n beats are taken at n
+beats in n + 1 cycles. Tunneled line rate holds on all four ports from 128-byte
 frames, and on one port alone down to 64-byte frames (specification, sections
 11.2 and 11.3). Below those sizes the table or the lanes set the rate, and
 ``rxN_tready`` holds the MAC back. No beat is dropped.
@@ -61,10 +63,10 @@ The pipe raises ``txN_tvalid`` with a beat and keeps the beat, ``tkeep``,
 is high. ``txN_tvalid`` may fall between the beats of a packet when the next
 beat has not yet arrived at the receive port, because packets are forwarded
 cut-through. A decapsulated packet leaves in as many cycles as it arrived in
-beats, so each beat that the removal saves is an idle cycle within or after the
-packet. ``txN_tuser`` follows section 6.2 of the specification: the
-action, result and tunnel type on every beat, and the checks and frame error
-on the last.
+beats, and in one cycle more where the removal saves two beats, so each cycle
+beyond its output beats is an idle cycle within or after the packet.
+``txN_tuser`` follows section 6.2 of the specification: the action, result
+and tunnel type on every beat, and the checks and frame error on the last.
 
 A packet leaves its port in the order in which it arrived at the receive port
 of the same number (specification, section 5.7). Its first beat leaves only
@@ -83,7 +85,8 @@ kept Ethernet header is rewritten.
 receive beats into its payload buffer, which holds 128 beats, and lowers
 ``rxN_tready`` before the buffer or the metadata store can overflow. When
 ``txN_tready`` rises again, the held beat leaves at that edge and the buffered
-beats follow at one received beat a cycle. After a stall long enough to fill
+beats follow at one received beat a cycle, with one more cycle for each packet
+whose removal saves two beats. After a stall long enough to fill
 the buffer, the beats that had already passed the buffer leave first, with the
 gaps they had, and up to three idle cycles may fall within the first six cycles
 while the read path behind the buffer restarts. No beat is lost, repeated or reordered

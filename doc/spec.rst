@@ -485,7 +485,8 @@ Frame ends before its IP packet                     The L4 check of that packet 
 IP packet shorter than the first eight bytes of     The L4 check of that packet is ``BAD``,
 its L4 header, with the IP header within the        wherever the L4 header lies and whatever
 window                                              the UDP checksum, because the lengths
-                                                    alone decide it
+                                                    alone decide it. GRE without C gives
+                                                    ``NONE``
 Tunnel header or inner packet beyond the end of     Read from the frame all the same
 the outer IP packet
 Frame ends inside the inner Ethernet header         Inner checks ``NONE``
