@@ -101,7 +101,7 @@ tte_top_VIEWS      = $(KIT_LEFS)/fakeram7_256x256.lef \
 tte_top_LAYERS     = M2-M7
 tte_top_CTS        = flow/common/cts_setup.tcl flow/tte_top/block_clock_delay.tcl flow/common/port_register_clock.tcl
 tte_top_ROUTE      = flow/tte_top/route_layers.tcl flow/common/grt_repair.tcl flow/common/fill_setup.tcl \
-                     flow/common/vt_recover.tcl
+                     flow/common/vt_recover.tcl flow/common/routed_hold_eco.tcl
 
 COMMON_INPUTS = $(PROJECT)/tools/tools.mk $(PROJECT)/flow/common/platform.mk
 

@@ -153,6 +153,14 @@ export VT_RECOVER_TCL   = $(PROJECT)/flow/common/vt_recover.tcl
 export VT_RECOVER_SLACK = 60
 export VT_RECOVER_KEEP  = 30
 
+# Last, ends that the full extraction puts under the hold margin plus a guard
+# take one SLVT buffer each where setup has 30 ps for it (the routed repair's
+# working extraction read up to 0.1 ps more hold than the full one)
+export ROUTED_HOLD_ECO_TCL   = $(PROJECT)/flow/common/routed_hold_eco.tcl
+export ROUTED_ECO_GUARD      = 0.5
+export ROUTED_ECO_SETUP_KEEP = 30
+export ROUTED_ECO_BUFFER     = BUFx2_ASAP7_75t_SL
+
 # Fillers fill every row, blockages included
 export PRE_FILLCELL_TCL = $(PROJECT)/flow/common/fill_setup.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -verbose
