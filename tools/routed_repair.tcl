@@ -26,6 +26,11 @@ if {[info exists ::env(VT_RECOVER_TCL)] && $::env(VT_RECOVER_TCL) ne ""} {
     source $::env(VT_RECOVER_TCL)
 }
 
+# and may mend the last hold ends on the full extraction
+if {[info exists ::env(ROUTED_HOLD_ECO_TCL)] && $::env(ROUTED_HOLD_ECO_TCL) ne ""} {
+    source $::env(ROUTED_HOLD_ECO_TCL)
+}
+
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
