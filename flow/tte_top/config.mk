@@ -154,11 +154,13 @@ export VT_RECOVER_SLACK = 60
 export VT_RECOVER_KEEP  = 30
 
 # Last, ends that the full extraction puts under the hold margin plus a guard
-# take one SLVT buffer each where setup has 30 ps for it (the routed repair's
-# working extraction read up to 0.1 ps more hold than the full one)
+# take one SLVT buffer each (the routed repair's working extraction read up
+# to 0.1 ps more hold than the full one). An end must have 50 ps of setup,
+# so that 30 ps stay behind a buffer of up to 20 ps at the slow corner, as
+# for Vt recovery: at 30 ps the tightest stream input kept 18 ps (run 055b).
 export ROUTED_HOLD_ECO_TCL   = $(PROJECT)/flow/common/routed_hold_eco.tcl
 export ROUTED_ECO_GUARD      = 0.5
-export ROUTED_ECO_SETUP_KEEP = 30
+export ROUTED_ECO_SETUP_KEEP = 50
 export ROUTED_ECO_BUFFER     = BUFx2_ASAP7_75t_SL
 
 # Fillers fill every row, blockages included
