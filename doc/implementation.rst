@@ -491,6 +491,18 @@ cost 2.6 ps of setup in the stream window, so 8 ps is taken, which held
 the level's constraints again on the extracted wires, as the repair does,
 so continuous integration judges the same figure (record of run 045).
 
+The repair judges hold on its working extraction, which prices exactly only
+the nets that can decide timing, and Vt recovery follows it, so the full
+extraction read 7.96 ps at one scan input of run 054. The routed stage
+therefore ends with an ECO on the full extraction
+(``flow/common/routed_hold_eco.tcl``). Each end under the margin plus
+0.5 ps takes one SLVT ``BUFx2`` before its pin where setup through it has
+50 ps, so that 30 ps stay behind the buffer, and only the split nets are
+routed again. In run 055 it buffered 90 ends, 52 of them stream inputs of
+the pipes. The pipe's routed margin is a setting of its repair rather than
+a target, and an ECO there changes the views that the top is built on, so
+the pipe takes none (record of run 055).
+
 The tree stage of the top still pads the ends that it mends past its
 margin, in RVT. Mended only to the margin, it left more ends to the routed
 repair, whose SLVT buffers give less hold each, and the top took 3,856 hold
@@ -697,6 +709,11 @@ Routed repair   Cells off the clock network      SLVT share of the
                 LVT, LVT to RVT), and back       the 20 ps between the flow's
                 where their paths fall under     extraction and sign-off's
                 30 ps
+Routed ECO      Top: one SLVT ``BUFx2`` at each  The repair's working
+                end under 8.5 ps of hold by the  extraction read up to 0.1 ps
+                full extraction, where setup     more hold than the full one;
+                has 50 ps                        30 ps of setup stay behind the
+                                                 buffer (section 5.2)
 Global route    Pipe: 25% of M2 and M3 and 15%   M4 and M5 hold no cell pins,
                 of M4 and M5 kept in reserve     and the grid's vias on them
                                                  are blockages already
