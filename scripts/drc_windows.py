@@ -12,6 +12,7 @@ usage: drc_windows.py LEVEL:SEED:FOLDER ..."""
 import collections
 import glob
 import json
+import math
 import os
 import statistics
 import sys
@@ -38,8 +39,13 @@ def window_of(path):
         ys.append(centre.y)
     if not xs:
         raise SystemExit(f"{path}: no window found")
-    centre = db.DPoint(statistics.median(xs), statistics.median(ys))
-    return int(centre.x // WINDOW_UM), int(centre.y // WINDOW_UM)
+    # The die splits into whole numbers of windows of at most 10 um a side
+    die = top.dbbox()
+    columns = math.ceil(die.width() / WINDOW_UM - 1e-6)
+    rows = math.ceil(die.height() / WINDOW_UM - 1e-6)
+    x = statistics.median(xs) - die.left
+    y = statistics.median(ys) - die.bottom
+    return int(x * columns // die.width()), int(y * rows // die.height())
 
 
 def main(arguments):
