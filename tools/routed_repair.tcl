@@ -7,6 +7,7 @@
 # taken back. The margins, the round count and the level's own setup script
 # are the level's settings.
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] extraction.tcl]
 source $::env(ROUTED_SETUP_TCL)
 
 # Hold is mended only at ends under the margin. By default the repair also
