@@ -10,6 +10,9 @@ NUM_CORES ?= 4
 include flow/common/platform.mk
 include tools/tools.mk
 
+# Extraction of routed wires, shared by the routed scripts and checks
+export EXTRACTION_TCL := $(PROJECT)/tools/extraction.tcl
+
 LEVELS = tte_pipe tte_top
 
 .PHONY: all synth floorplan place cts global_route route routed_timing final abstract pictures congestion early check test model clean ci
@@ -196,7 +199,7 @@ $(BUILD)/$(1)/cts.def: $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/stamps/cts.sha
 # -----------------------------------------------------------------------------
 
 $(BUILD)/$(1)/stamps/route.sha: FORCE
-	$$(call stamp,$(PROJECT)/flow/common/platform.mk $(PROJECT)/tools/routed_repair.tcl \
+	$$(call stamp,$(PROJECT)/flow/common/platform.mk $(PROJECT)/tools/routed_repair.tcl $(EXTRACTION_TCL) \
 	    $(PROJECT)/flow/common/routed_setup.tcl \
 	    $$(addprefix $(PROJECT)/,$$($(1)_ROUTE)))
 
@@ -215,7 +218,7 @@ $(BUILD)/$(1)/routed.def: $(BUILD)/$(1)/global_route.txt
 
 # Setup at the slow corner and hold at the fast one on extracted routes, and
 # the router's own violation count
-$(BUILD)/$(1)/routed_timing.txt: $(BUILD)/$(1)/routed.def $(PROJECT)/flow/common/report_routed.tcl
+$(BUILD)/$(1)/routed_timing.txt: $(BUILD)/$(1)/routed.def $(PROJECT)/flow/common/report_routed.tcl $(EXTRACTION_TCL)
 	ROUTED_ODB=$(call RESULTS,$(1))/5_route.odb ROUTED_SDC=$(PROJECT)/constraints/$(1).sdc \
 	  ROUTED_LIBS_SLOW="$$(CORNER_LIBS_slow) $$($(1)_MACRO_LIBS) $$(filter %_slow.lib,$$($(1)_VIEWS))" \
 	  ROUTED_LIBS_FAST="$$(CORNER_LIBS_fast) $$($(1)_MACRO_LIBS) $$(filter %_fast.lib,$$($(1)_VIEWS))" \

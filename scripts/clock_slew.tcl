@@ -87,7 +87,8 @@ set_propagated_clock [all_clocks]
 if {![info exists ::env(CLOCK_SLEW_ODB)]} {
     lappend lines "note  the netlist is timed with the wire loads of its constraints"
 } elseif {$::env(CLOCK_SLEW_STAGE) in {routed final}} {
-    extract_parasitics -for_timing -ext_model_file $::env(CLOCK_SLEW_RULES)
+    source $::env(EXTRACTION_TCL)
+    extract_routed_wires $::env(CLOCK_SLEW_RULES)
 } else {
     source $::env(CLOCK_SLEW_RC)
     estimate_parasitics -placement

@@ -33,7 +33,8 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 if {$::env(IR_STAGE) in {routed final}} {
-    extract_parasitics -for_timing -ext_model_file $::env(IR_RULES)
+    source $::env(EXTRACTION_TCL)
+    extract_routed_wires $::env(IR_RULES)
 } else {
     estimate_parasitics -placement
     lappend lines "note  $level: the $::env(IR_STAGE) layout is not routed, so its wires are estimated for power"

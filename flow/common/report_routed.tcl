@@ -20,7 +20,8 @@ set block [ord::get_db_block]
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
-extract_parasitics -for_timing -ext_model_file $::env(ROUTED_RULES)
+source $::env(EXTRACTION_TCL)
+extract_routed_wires $::env(ROUTED_RULES)
 set ::clock_tree_built 1
 source $::env(ROUTED_SDC)
 set_propagated_clock [all_clocks]

@@ -9,7 +9,7 @@
 # the register, where setup has room for it. Only the new buffers move, and
 # only the split nets are routed again.
 set block [ord::get_db_block]
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed_wires $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 set hold_limit  [expr {$::env(ROUTED_HOLD_MARGIN) + $::env(ROUTED_ECO_GUARD)}]
 set setup_limit $::env(ROUTED_ECO_SETUP_KEEP)
@@ -79,7 +79,7 @@ if {[llength $chosen]} {
     }
     detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
         -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_routed_wires $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
 puts "Routed hold ECO: [llength $chosen] of [dict size $ends] ends under $hold_limit ps buffered"
 report_worst_slack -max

@@ -20,7 +20,7 @@ foreach region [$block getRegions] {
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed_wires $::env(PLATFORM_DIR)/rcx_patterns.rules
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
@@ -72,7 +72,7 @@ foreach net_limit [list 1e9 $::env(CLOCK_ROUTED_SLEW)] {
     if {$changed} {
         detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
             -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
-        extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        extract_routed_wires $::env(PLATFORM_DIR)/rcx_patterns.rules
     }
 }
 puts "Routed clock nets: $::clock_net_copies tree buffers copied, $::clock_net_repeaters root repeaters and $::clock_net_gates clock gates sized up for slew"
@@ -96,7 +96,7 @@ if {[info exists ::env(PORT_REGISTER_ROUTED_SKEW)]} {
     if {[llength $touched]} {
         detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
             -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
-        extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        extract_routed_wires $::env(PLATFORM_DIR)/rcx_patterns.rules
     }
     puts "Routed port registers: [expr {[llength $touched] / 2}] of [dict size $port_registers] one level up"
 }

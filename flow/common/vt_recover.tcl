@@ -10,7 +10,7 @@
 # of the clock network keep their Vt, because their delay sets the trees'
 # balance across corners.
 set block       [ord::get_db_block]
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed_wires $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 set slack_limit $::env(VT_RECOVER_SLACK)
 set slack_keep  $::env(VT_RECOVER_KEEP)
