@@ -82,6 +82,11 @@ Run    Level     Stage       WNS (ps)   TNS (ps)    Hold      GR overflow  DRC  
 054b   tte_top   detail rt.  +21.5      0           +7.7      --           0     --          67,285
 054    tte_pipe  final       +18.6 SO   0           +7.5 SO   --           0     26,712      89,238
 054    tte_top   final       +11.2 SO   0           +3.3 SO   --           0     165,179     65,284
+055a   tte_pipe  detail rt.  +7.3       0           +8.5      --           0     --          88,625
+055a   tte_top   detail rt.  -0.2       -0.2        +8.0      --           0     --          71,805
+055b   tte_top   detail rt.  +9.4       0           +8.2      --           0     --          65,385
+055    tte_pipe  final       +18.6 SO   0           +7.5 SO   --           0     26,712      89,238
+055    tte_top   final       +11.2 SO   0           +3.6 SO   --           0     165,179     65,374
 =====  ========  ==========  =========  ==========  ========  ===========  ====  ==========  ========
 
 "SO" marks the figures of a whole sign-off run, at the slow corner for
@@ -130,3 +135,10 @@ a whole sign-off run of each level on one build (record of run 054). Rows
 054a and 054b give the flow's figures on extracted routes of two trial tops,
 before and after the mending of a detoured clock net. Areas and cell counts
 of rows 054 are as for rows 053.
+
+Rows 055 end the top's routed stage with a hold ECO on the full extraction:
+a whole sign-off run of each level on one build, whose pipe is that of run
+054 (record of run 055). Rows 055a give the flow's figures on extracted
+routes with the ECO at both levels, and row 055b the top's with 30 ps of
+setup asked of a buffered end. Areas and cell counts of rows 055 are as for
+rows 053.
