@@ -197,9 +197,9 @@ R2    The hand-off SDC counts its port delays   medium    Each minimum delay is 
 R3    The integration notes still said that     low       Row corrected: layout and sign-off    Integration notes, section 9.1.
       run-time copies of the macro views move             read the kit's views unchanged since
       the supply bars to 0.1 um.                          run 045.
-R4    Sign-off's DRC ran on 59 of the pipe's    low       For release 1.2, sign-off's drc       Pending: the layouts of release 1.2
-      294 windows and 344 of the top's 1,716.             check runs alone at ten further       do not stand yet.
-                                                          seeds at each level, and a record
-                                                          gives the windows covered and every
+R4    Sign-off's DRC ran on 59 of the pipe's    low       For release 1.2, sign-off's drc       Open at the top: seeds 1 to 10 pass
+      294 windows and 344 of the top's 1,716.             check runs alone at ten further       on the pipe and seeds 1 to 6 on the
+                                                          seeds at each level, and a record     top, and top seeds 7 to 10 were not
+                                                          gives the windows covered and every   run (record of run 055).
                                                           marker.
 ====  ========================================  ========  ====================================  ====================================

@@ -552,6 +552,7 @@ Run        Pipe                         Top
 043        45.1 ps                      44.3 ps
 044        as run 043                   39.7 ps
 054        50.0 ps                      39.7 ps
+055        as run 054                   39.7 ps
 =========  ===========================  ===========================
 
 In runs 043 and 044 the pipe has 11 buffer copies and 69 larger clock
@@ -571,7 +572,8 @@ first, then, once extracted again, the nets to registers, so that a slew
 taken over from the net before is not mended twice. Only the new and resized
 cells move, and only the changed nets are routed again. In that trial every
 other clock net read at most 59 ps extracted at the slow corner, and the
-top took two buffer copies. The final layouts of run 054 have no such net.
+top took two buffer copies. The final layouts of runs 054 and 055 have no
+such net.
 
 6. Scan
 =======

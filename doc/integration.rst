@@ -19,23 +19,23 @@ that made it.
 ===========================  ====================================  ==========
 Item                         Value                                 Run
 ===========================  ====================================  ==========
-Outline                      379.512 x 435.240 um (165,179 um2)    054
-Core                         377.352 x 433.080 um, 1.08 um inside  054
+Outline                      379.512 x 435.240 um (165,179 um2)    055
+Core                         377.352 x 433.080 um, 1.08 um inside  055
                              the outline on all sides
-Pipe outline                 129.492 x 206.280 um                  054
+Pipe outline                 129.492 x 206.280 um                  055
 Signal pins                  5,052
 Macros                       8 ``fakeram7_256x256`` at the top,
                              8 ``fakeregfile_128x64`` and
                              2 ``fakeregfile_32x46`` in each pipe
-Synthesized cells            77,891 in each pipe, 44,360 in the    054
+Synthesized cells            77,891 in each pipe, 44,360 in the    055
                              top's own logic, 355,924 in all
-Setup, slow corner           +11.2 ps at the top, with the pipes   054
+Setup, slow corner           +11.2 ps at the top, with the pipes   055
                              by their views, +18.6 ps in the pipe
-Hold, fast corner            +3.3 ps at the top, +7.5 ps in the    054
+Hold, fast corner            +3.6 ps at the top, +7.5 ps in the    055
                              pipe
-Flat setup and hold          +9.4 ps and +8.0 ps in all three      054
+Flat setup and hold          +9.4 ps and +8.0 ps in all three      055
                              modes, by the project's check
-Sign-off                     SIGNOFF PASS, pipe and top            054
+Sign-off                     SIGNOFF PASS, pipe and top            055
 ===========================  ====================================  ==========
 
 Timing is signed off at the kit's corners below. Power and IR drop are taken
@@ -167,7 +167,7 @@ is typical only.
 Port budgets count from the mean clock arrival at the block's registers. The
 chip's clock tree must therefore place the edge at the MAC and classifier
 registers against the insertion delays below, measured from the clock pin
-(sign-off, run 054).
+(sign-off, run 055).
 
 ============  ========  ========  ========
 Clock         SS (ps)   TT (ps)   FF (ps)
@@ -383,14 +383,14 @@ levels as given below, at 0.7 V, with the drop that sign-off measured at peak.
 ============  ======  =======  ==================  ==================  ====
 Level         Share   Budget   Sign-off, VDD       Sign-off, VSS       Run
 ============  ======  =======  ==================  ==================  ====
-``tte_pipe``  0.6%    4.2 mV   0.40% (2.78 mV)     0.38% (2.66 mV)     054
-``tte_top``   1.8%    12.6 mV  1.14% (7.97 mV)     0.71% (4.95 mV)     054
+``tte_pipe``  0.6%    4.2 mV   0.40% (2.78 mV)     0.38% (2.66 mV)     055
+``tte_top``   1.8%    12.6 mV  1.14% (7.97 mV)     0.71% (4.95 mV)     055
 Both          2.4%    16.8 mV
 ============  ======  =======  ==================  ==================  ====
 
 The project's IR check measures the final top with the pipes in place and
 adds each pipe's internal drop to the drop at its pins. At 1.25 times peak it
-reads 13.6 mV (1.94%) on VDD and 8.3 mV (1.19%) on VSS, against 3% (run 054).
+reads 13.6 mV (1.94%) on VDD and 8.3 mV (1.19%) on VSS, against 3% (run 055).
 The worst point on each rail lies in the top's grid, at a clock leaf buffer.
 
 Both measurements take ideal supplies at the bump sites. The drop in the
@@ -407,10 +407,10 @@ limit. Its power at the typical corner is given below.
 ==================================  ========  ==========  =========================
 Level                               Power     SRAM        Source
 ==================================  ========  ==========  =========================
-``tte_pipe``                        39.9 mW   22.1 mW     Sign-off, run 054
-``tte_top`` with its four pipes     221.9 mW  136 mW      Sign-off, run 054
+``tte_pipe``                        39.9 mW   22.1 mW     Sign-off, run 055
+``tte_top`` with its four pipes     221.9 mW  136 mW      Sign-off, run 055
 ``tte_top``, project's IR check     300.1 mW  136 mW      1,000 cycles of the
-                                                          steady window, run 054
+                                                          steady window, run 055
 ==================================  ========  ==========  =========================
 
 Macro power is the specification's figure at one access a cycle (6 mW for
@@ -497,7 +497,7 @@ Over the pipes on M7               No top signals
 Scan is full. All flops are in chains except the stages of the
 synchronizers. Each chain holds flops of one clock domain, and each stage
 inverts, because ``SDFHx1`` has only an inverted output. The chains are given
-below (run 054).
+below (run 055).
 
 ============  ======================  ============  ===================
 Chains        Pins                    Clock         Flops per chain
@@ -518,7 +518,7 @@ own flops.
 The longest chain sets the shift length, 4,610 cycles or 46.10 us at
 100 MHz. The scan simulation of the final netlists shifts for twice the longest
 chain, captures once and unloads, in 3 x 4,610 + 1 = 13,831 tester cycles, and
-passes through all 36 chains (run 054). The order of each chain is in the
+passes through all 36 chains (run 055). The order of each chain is in the
 scan chain report.
 
 8.2 Memory BIST
@@ -528,7 +528,7 @@ Memory BIST covers all 48 macros through a multiplexer in each macro
 wrapper. The controllers run March C- with a solid background, taking the
 elements up w0, up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0) and up
 r0. All run together at the 678 ps clock. Their run times, from the release
-of ``core_rst_n`` to their done flag on the final netlists (run 054), are
+of ``core_rst_n`` to their done flag on the final netlists (run 055), are
 given below.
 
 ===============  ======  ==============  ===========
@@ -568,7 +568,7 @@ metadata), and macro ``40 + 2w + h`` is the bank of way ``w`` and half
 
 The netlist BIST simulation plants a stuck bit in one macro and finds it
 named by its result bit, for example macro 43 as ``MBIST_RESULT1[11]``
-(run 054).
+(run 055).
 
 9. Limits of the release
 ========================
@@ -596,10 +596,13 @@ LVS                         No device was extracted. Metal and vias were      AS
                             were traced to their pins only, and inside at
                             the pipe level
 DRC                         The deck ran on 55 of the pipe's 273 windows      Sign-off runs the deck on a sample of
-                            and 335 of the top's 1,672 (run 054)              windows
+                            and 335 of the top's 1,672 (run 055), and alone   windows
+                            at ten further seeds on the pipe and six on the
+                            top, which together covered 209 and about
+                            870 windows; top seeds 7 to 10 were not run
 Stock DRC markers           39,701 markers in 11 rules in the pipe and        Rules that stock blocks break too, which
-                            758,675 in 17 rules at the top were not judged    sign-off does not judge
-                            (run 054)
+                            758,681 in 17 rules at the top were not judged    sign-off does not judge
+                            (run 055)
 Antennas                    Not checked                                       The kit has no antenna rules
 Glitch power                Left out of all power figures                     Activity comes from zero-delay simulation
 Dynamic drop, EM            Not analysed                                      Sign-off and the project's check compute
@@ -620,13 +623,13 @@ At-speed capture            No capture mode is timed. Capture runs at         Th
 9.2 Open items
 --------------
 
-The points below stay open on the layouts of run 054 (README, Open items).
+The points below stay open on the layouts of run 055 (README, Open items).
 
 * The project's IR check takes its power from 1,000 cycles of the workload's
   steady window on zero-delay netlists, 300.1 mW for the top with its pipes
   against sign-off's 221.9 mW over the whole workload run. One pipe's
   activity stands for all four.
-* The top's hold at sign-off is +3.3 ps. By the project's flat check, setup
+* The top's hold at sign-off is +3.6 ps. By the project's flat check, setup
   is +9.4 ps, from a merge register to the insert engine's current entry,
   and hold is +8.0 ps.
 * The pipe holds ``AO33x`` and ``OA33x`` cells, although synthesis was meant

@@ -12,22 +12,32 @@ macros.
 
 <img src="doc/images/tte_top_final.png" width="300" alt="Final tte_top layout">
 
-*The final top (run 054): four pipes at the corners, the eight table banks
+*The final top (run 055): four pipes at the corners, the eight table banks
 in two columns on the spine, the table logic between the bank pairs.*
 
 **Status: release 1.2 candidate, both levels signed off; release runs not
 yet made.** One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` at commit
-`9de7a6d` (run 054) ended in SIGNOFF PASS at the pipe
-([runs/signoff/tte_pipe_run054_whole.txt](runs/signoff/tte_pipe_run054_whole.txt))
+`e306fe8` (run 055) ended in SIGNOFF PASS at the pipe
+([runs/signoff/tte_pipe_run055_whole.txt](runs/signoff/tte_pipe_run055_whole.txt))
 and at the top
-([runs/signoff/tte_top_run054_whole.txt](runs/signoff/tte_top_run054_whole.txt)),
-and every own check of the project passed on its layouts.
-The release runs (`signoff run --release`) and the further DRC seeds of
-release 1.2 are not made yet, and four targets of release 1.2 are open
-(`signoff/pending`). Release 1.1 (commit `44e2fc6`) stays buildable from its
+([runs/signoff/tte_top_run055_whole.txt](runs/signoff/tte_top_run055_whole.txt)),
+and every own check of the project passed on its layouts. A build of the
+later commit `7022da2`, whose routed scripts extract through one shared
+procedure, gave equal final layouts, netlists and parasitics.
+Sign-off's drc check passed alone at ten further seeds on the pipe and at six of ten on the top; the other four top seeds were not run (record of run 055). The release runs (`signoff run --release`) are not made yet,
+and three targets of release 1.2 are open (`signoff/pending`). Release 1.1 (commit `44e2fc6`) stays buildable from its
 commit. The RTL of release 1.2 is proved equal to that of release 1.1
 (commit `b2d3807`) with the two reset fixes of commit `29e1901` applied to
 it and its clock gates taken as enables, by `make equiv_rtl`.
+
+## Routed hold ECO (run 055)
+
+The top's routed stage ends with an ECO on the full extraction: each end
+under the hold margin of 8 ps plus 0.5 ps takes one SLVT buffer where setup
+through it has 50 ps, and only the split nets are routed again. It buffered
+90 ends, and the top routes to +8.17 ps of hold by the flow's extraction,
+against 7.96 ps in run 054. The pipe takes no ECO and keeps the layout of
+run 054 (implementation notes, section 5.2; record of run 055).
 
 ## Reset rules and stream budgets (run 054)
 
@@ -50,38 +60,38 @@ run 054).
 ## Targets and results
 
 The table gives each target of the specification, and the power and area
-targets of release 1.2, against the figures of run 054, one
-`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` at commit `9de7a6d`. SRAM
+targets of release 1.2, against the figures of run 055, one
+`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` at commit `e306fe8`. SRAM
 timing and power rest on the kit's fakeram and fakeregfile views and the
 specification's macro figures, so every figure that involves them is an
 estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, slow corner, pipe | 678 ps | setup +18.6 ps; hold +7.5 ps at the fast corner; port registers within 23.1 ps of the mean (bar 33.9 ps) | sign-off, run 054 (SIGNOFF PASS) |
-| Pipe stream budgets | 365 ps on `rx_*` and `rx_tready`, 330 ps on `tx_*` and `tx_tready` (specification, section 4.1) | met: setup +37.3 ps on `rx_*`, +47.3 ps on `tx_tready`, +73.8 ps on `tx_*`, +73.2 ps on `rx_tready` | sign-off slack; flow's extraction for the figures, run 054 |
-| Clock, slow corner, top | 678 ps | setup +11.2 ps with the pipes by their views; hold +3.3 ps at the fast corner; port registers within 8.0 ps of the mean in func and mbist (bar 33.9 ps) and 65.0 ps in shift (bar 500 ps); the pipes' minimum period met | sign-off, run 054 (SIGNOFF PASS) |
-| Clock, flat across both levels | 678 ps | setup +9.4 ps, hold +8.0 ps, in every mode | `make flat_timing`, run 054 |
-| Clock-tree slew, typical corner | 60 ps at every tree pin | pipe 50.0 ps, top 39.7 ps; at the slow corner 58.7 and 55.2 ps, at the fast one 47.1 and 32.1 ps, the same in each mode | `make clock_slew`, run 054 |
-| Line rate, four ports, 128-byte tunneled frames | 100% or more | 108.38% | testbench `line_rate` run, sign-off bench of run 054 |
-| Line rate, one pipe, 70-byte frames (three lanes) | 100% or more | 113.76% | testbench `line_rate` run, sign-off bench of run 054 |
-| Lookup latency without contention | 11 cycles at most | 10 cycles (every one of 30,734 lookups without contention in the 12 testbench runs, all four pipes) | lane checks (`make lane_checks`), run 054 |
-| Starting utilization of the pipe | 66% | 65.6% at the floorplan | `make check_layout`, run 054 |
-| Pipe outline | 27,500 um2 at most | 26,712 um2 (129.492 x 206.28 um) | sign-off goals, run 054 |
-| Top outline | 169,000 um2 at most | 165,179 um2 (379.512 x 435.24 um) | sign-off goals, run 054 |
-| Plain top channels | 8 um at most | widest 7.97 um | `make check_layout`, run 054 |
-| SLVT share | 32% at most | pipe 6.1%, top 6.6%, all 6.1% | `make check_layout`, run 054 |
-| Static IR drop at peak | 0.6% in the pipe, 1.8% at the top | pipe 0.40%; top 1.14% (VDD), 0.71% (VSS) | sign-off, run 054 |
-| Static IR drop at 1.25 times peak, pipes in place | 3% per rail | 1.94% (VDD), 1.19% (VSS), pipe and top drops added, from 1,000 cycles of the peak workload (own power 300.1 mW) | `make ir_drop`, run 054 |
-| Standard-cell power at the peak workload (release 1.2) | pipe 24.9 mW, top's own 15.0 mW at most | pipe 17.78 mW (27.55 in release 1.1); top 14.34 mW (16.59) | sign-off power, `make power_breakdown`, run 054 |
-| Power of the whole block at the peak workload (release 1.2) | 250 mW at most | 221.9 mW with the memories at the specification's figures (263.1 in release 1.1, estimates) | sign-off power, run 054 |
-| Standard-cell area (release 1.2) | pipe 14,684 um2, top 9,397 um2 at most | pipe 15,043.4 um2 (15,456.5), top 9,932.9 um2 (9,891.6), **missed** | `make power_breakdown`, run 054 |
-| Cells, pipe at `NUM_LANES` = 3 | 70,000 planned | 77,891 synthesized (estimate 11% over) | sign-off size, run 054 |
-| Cells, top's own logic | 35,000 planned | 44,360 synthesized (estimate 27% over) | sign-off size, run 054 |
-| Coverage, lines and branches | 90% | pipe 99.5% and 98.1%, top 99.6% and 98.2% | sign-off coverage, run 054 |
-| Mutants caught, all and control | 85% and 70% | pipe 96.7% and 95%, top 93.3% and 95% | sign-off mutants, run 054 |
-| BIST on every macro in simulation | all 48 pass | all pass on the final netlists of both levels, and planted faults are named by their result registers | `make bist_sim`, run 054 |
-| Scan shift and capture | every chain | 8 pipe chains and 36 at the top pass shift, load, capture and unload on the final netlists | `make scan_sim`, run 054 |
+| Clock, slow corner, pipe | 678 ps | setup +18.6 ps; hold +7.5 ps at the fast corner; port registers within 23.1 ps of the mean (bar 33.9 ps) | sign-off, run 055 (SIGNOFF PASS) |
+| Pipe stream budgets | 365 ps on `rx_*` and `rx_tready`, 330 ps on `tx_*` and `tx_tready` (specification, section 4.1) | met: setup +37.3 ps on `rx_*`, +47.3 ps on `tx_tready`, +73.8 ps on `tx_*`, +73.2 ps on `rx_tready` | sign-off slack; flow's extraction for the figures, run 055 |
+| Clock, slow corner, top | 678 ps | setup +11.2 ps with the pipes by their views; hold +3.6 ps at the fast corner; port registers within 8.0 ps of the mean in func and mbist (bar 33.9 ps) and 65.0 ps in shift (bar 500 ps); the pipes' minimum period met | sign-off, run 055 (SIGNOFF PASS) |
+| Clock, flat across both levels | 678 ps | setup +9.4 ps, hold +8.0 ps, in every mode | `make flat_timing`, run 055 |
+| Clock-tree slew, typical corner | 60 ps at every tree pin | pipe 50.0 ps, top 39.7 ps; at the slow corner 58.7 and 55.2 ps, at the fast one 47.1 and 32.1 ps, the same in each mode | `make clock_slew`, run 055 |
+| Line rate, four ports, 128-byte tunneled frames | 100% or more | 108.38% | testbench `line_rate` run, sign-off bench of run 055 |
+| Line rate, one pipe, 70-byte frames (three lanes) | 100% or more | 113.76% | testbench `line_rate` run, sign-off bench of run 055 |
+| Lookup latency without contention | 11 cycles at most | 10 cycles (every one of 30,734 lookups without contention in the 12 testbench runs, all four pipes) | lane checks (`make lane_checks`), run 055 |
+| Starting utilization of the pipe | 66% | 65.6% at the floorplan | `make check_layout`, run 055 |
+| Pipe outline | 27,500 um2 at most | 26,712 um2 (129.492 x 206.28 um) | sign-off goals, run 055 |
+| Top outline | 169,000 um2 at most | 165,179 um2 (379.512 x 435.24 um) | sign-off goals, run 055 |
+| Plain top channels | 8 um at most | widest 7.97 um | `make check_layout`, run 055 |
+| SLVT share | 32% at most | pipe 6.1%, top 6.8%, all 6.2% | `make check_layout`, run 055 |
+| Static IR drop at peak | 0.6% in the pipe, 1.8% at the top | pipe 0.40%; top 1.14% (VDD), 0.71% (VSS) | sign-off, run 055 |
+| Static IR drop at 1.25 times peak, pipes in place | 3% per rail | 1.94% (VDD), 1.19% (VSS), pipe and top drops added, from 1,000 cycles of the peak workload (own power 300.1 mW) | `make ir_drop`, run 055 |
+| Standard-cell power at the peak workload (release 1.2) | pipe 24.9 mW, top's own 15.0 mW at most | pipe 17.78 mW (27.55 in release 1.1); top 14.34 mW (16.59) | sign-off power, `make power_breakdown`, run 055 |
+| Power of the whole block at the peak workload (release 1.2) | 250 mW at most | 221.9 mW with the memories at the specification's figures (263.1 in release 1.1, estimates) | sign-off power, run 055 |
+| Standard-cell area (release 1.2) | pipe 14,684 um2, top 9,397 um2 at most | pipe 15,043.4 um2 (15,456.5), top 9,939.4 um2 (9,891.6), **missed** | `make power_breakdown`, run 055 |
+| Cells, pipe at `NUM_LANES` = 3 | 70,000 planned | 77,891 synthesized (estimate 11% over) | sign-off size, run 055 |
+| Cells, top's own logic | 35,000 planned | 44,360 synthesized (estimate 27% over) | sign-off size, run 055 |
+| Coverage, lines and branches | 90% | pipe 99.5% and 98.1%, top 99.6% and 98.2% | sign-off coverage, run 055 |
+| Mutants caught, all and control | 85% and 70% | pipe 96.7% and 95%, top 93.3% and 95% | sign-off mutants, run 055 |
+| BIST on every macro in simulation | all 48 pass | all pass on the final netlists of both levels, and planted faults are named by their result registers | `make bist_sim`, run 055 |
+| Scan shift and capture | every chain | 8 pipe chains and 36 at the top pass shift, load, capture and unload on the final netlists | `make scan_sim`, run 055 |
 
 `NUM_LANES` is 3, the smallest setting, because one lane came to about 10,600
 cells and three lanes bring the pipe nearest the planned 70,000 (run 001).
@@ -99,24 +109,25 @@ of run 054 applied to it and the gates taken as enables (`make equiv_rtl`).
 Before routing, the pipe mends hold only at ends under the routed margin,
 and cells with setup slack to spare step to a slower Vt at both levels
 (records of runs 051 to 053). The outlines follow the smaller netlists. The
-layouts of release 1.2 are those of run 054.
+layouts of release 1.2 are those of run 055, whose pipe is that of run
+054.
 
-Release 1.2 is not yet complete: its release runs and the further DRC
-seeds are to be made, and four of its targets are open
+Release 1.2 is not yet complete: its release runs are to be made, and four of the top's ten further DRC seeds,
+and three of its targets are open
 (`signoff/pending`). The table compares it with release 1.1. Power is
 sign-off's at the peak workload, and area is the standard cells'.
 
-| Figure | Pipe, 1.1 (run 050) | Pipe, 1.2 (run 054) | Top, 1.1 (run 050) | Top, 1.2 (run 054) |
+| Figure | Pipe, 1.1 (run 050) | Pipe, 1.2 (run 055) | Top, 1.1 (run 050) | Top, 1.2 (run 055) |
 |---|---|---|---|---|
 | Standard-cell power | 27.55 mW | 17.78 mW | 16.59 mW | 14.34 mW |
 | Power with the memories | 49.6 mW | 39.9 mW | 263.1 mW (whole block) | 221.9 mW (whole block) |
-| Standard-cell area | 15,456.5 um2 | 15,043.4 um2 | 9,891.6 um2 | 9,932.9 um2 |
-| Cells | 93,371 | 89,238 | 64,641 | 65,284 |
-| Hold buffers | 2,493 | 3,329 | 3,484 | 3,880 |
+| Standard-cell area | 15,456.5 um2 | 15,043.4 um2 | 9,891.6 um2 | 9,939.4 um2 |
+| Cells | 93,371 | 89,238 | 64,641 | 65,374 |
+| Hold buffers | 2,493 | 3,329 | 3,484 | 3,970 |
 | Flops behind a clock gate | 15,301 (70.3%) | 19,681 (90.5%) | 10,994 (79.0%) | 12,003 (86.2%) |
 | Setup at sign-off | +13.8 ps | +18.6 ps | +7.4 ps | +11.2 ps |
-| Hold at sign-off | +8.1 ps | +7.5 ps | +3.6 ps | +3.3 ps |
-| Routed hold by the flow | +8.6 ps | +8.0 ps | +8.0 ps | +7.96 ps |
+| Hold at sign-off | +8.1 ps | +7.5 ps | +3.6 ps | +3.6 ps |
+| Routed hold by the flow | +8.6 ps | +7.98 ps | +8.0 ps | +8.17 ps |
 | Outline | 131.544 x 208.44 um | 129.492 x 206.28 um | 383.616 x 439.56 um | 379.512 x 435.24 um |
 
 The standard-cell power fell by 35% in the pipe and by 14% at the top, and
@@ -125,8 +136,9 @@ missed at both levels: flops are half of each level's area, the gates
 remove only their enable multiplexers, and the gated clock tree puts more
 hold buffers before the pipe's ingress registers. At the top, timing repair
 behind the tree upsizes flops and buffers on the clock-gated pipes' views.
-The top's routed hold by the flow's extraction is 7.96 ps against its margin
-of 8 ps (records of runs 053 and 054).
+The top's routed hold by the flow's extraction meets its margin of 8 ps
+since the hold ECO of run 055, which added 90 buffers (6.5 um2). The pipe's
+routed margin is a setting of its repair, not a target (record of run 055).
 
 ## Release 1.1
 
@@ -207,9 +219,10 @@ the steps they run. `build/` holds every result and is never committed.
 
 Continuous integration (`.ci/run`, which runs `make ci` at eight threads)
 passed on commit `57d7e04` from a fresh clone with an empty home folder in
-36 minutes, with nothing else running on the machine. It routes the top to
-+9.4 ps of setup and +7.96 ps of hold by the flow's extraction, with no
-router violation.
+36 minutes, with nothing else running on the machine, and routed the top
+to +9.4 ps of setup and +7.96 ps of hold by the flow's extraction. With the
+hold ECO the flow routes the top to +9.4 ps and +8.17 ps with no router
+violation (run 055). Continuous integration was not run again since.
 
 ## Documents
 
@@ -227,9 +240,8 @@ router violation.
 ## Open items
 
 `signoff/pending` lists the open targets of release 1.2, each with its
-figure and what limits it: the standard-cell area of both levels, the top's
-routed hold margin of 8 ps by the flow's extraction (7.96 ps), and the
-further DRC seeds. These points also stay open:
+figure and what limits it: the standard-cell area of both levels, and the top's further DRC seeds that were not run.
+These points also stay open:
 
 - Mutants left alive by sign-off's draw on release 1.1, each with a test
   that tried to catch it and an assertion, run in every testbench run, that
